@@ -20,3 +20,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0                  # scan shift, 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+# tile outline at 68% utilization, fixed at RTL freeze: 53.622 x 51.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 2751.0

@@ -64,3 +64,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mac_utilization_pct"
 min = 95.0
+
+# top outline at RTL freeze: the frozen tile array, 8 um channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 75615.0
