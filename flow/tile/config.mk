@@ -2,13 +2,14 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_DIR)/flow/floorplan.mk
+PROJECT_BUILD ?= $(PROJECT_DIR)/build
 
 export DESIGN_NAME     = mte_tile
 export DESIGN_NICKNAME = mte_tile
 export PLATFORM        = asap7
 
 # synthesis
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/mte_tile/synth/mte_tile.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/mte_tile/synth/mte_tile.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/mte_tile.sdc
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC

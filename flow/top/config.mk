@@ -2,14 +2,15 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_DIR)/flow/floorplan.mk
-TILE_VIEWS = $(PROJECT_DIR)/build/mte_tile/layout
+PROJECT_BUILD ?= $(PROJECT_DIR)/build
+TILE_VIEWS = $(PROJECT_BUILD)/mte_tile/layout
 
 export DESIGN_NAME     = mte_top
 export DESIGN_NICKNAME = mte_top
 export PLATFORM        = asap7
 
 # synthesis
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/mte_top/synth/mte_top.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_BUILD)/mte_top/synth/mte_top.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/mte_top.sdc
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
@@ -20,7 +21,7 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mte_tile_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mte_tile_fast.lib
 export ADDITIONAL_LEFS  = $(TILE_VIEWS)/mte_tile.lef
 export ADDITIONAL_LIBS  = $(TILE_VIEWS)/mte_tile_slow.lib
-export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/mte_tile/pnr/results/asap7/mte_tile/base/6_final.gds
+export ADDITIONAL_GDS   = $(PROJECT_BUILD)/mte_tile/pnr/results/asap7/mte_tile/base/6_final.gds
 
 # M8 and M9 carry the grid, and the platform gives them no resistance
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/top/setRC.tcl
@@ -29,7 +30,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/top/setRC.tcl
 export CORE_UTILIZATION   = 30
 export TOP_UTILIZATION    = 0.65
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/top/floorplan.tcl
-export PIN_ORDER_FILE     = $(PROJECT_DIR)/build/mte_top/pin_order.txt
+export PIN_ORDER_FILE     = $(PROJECT_BUILD)/mte_top/pin_order.txt
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
