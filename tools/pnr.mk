@@ -23,7 +23,7 @@ PNR_CTS_ARGS_mte_tile ?= -max_skew 40
 # is copied in as 1_2_yosys.v.
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(2)/config.mk WORK_HOME=$(BUILD)/$(1)/pnr \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PROJECT_BUILD=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
   DONT_USE_CELLS='$(PNR_DONT_USE)' PNR_CTS_ARGS='$(PNR_CTS_ARGS_$(1))' \
   -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
