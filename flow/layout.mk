@@ -11,6 +11,7 @@ include $(LAYOUT_ROOT)/tools/pnr.mk
 .PHONY: floorplan-top place-top timing-place-top cts-top grt-top route-top final-top gds-top pin-order
 .PHONY: timing-cts-top timing-grt-top timing-route-top image-top
 .PHONY: floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad floorplan-check-bad-top
+.PHONY: floorplan-check-swapped-top
 
 floorplan-tile: $(BUILD)/mte_tile/layout/2_floorplan.def
 place-tile: $(BUILD)/mte_tile/layout/3_place.def
@@ -82,11 +83,12 @@ timing-grt-top: grt-top
 timing-route-top: route-top
 	$(call pnr_timing,mte_top,top,5_route,$(TIMING_CORNER))
 
-# Write the south-edge pin order from the memory partition's bus order
+# The top's floorplan writes the south-edge pin order for its die, from the memory partition's
+# bus order, and places those pins from it
 pin-order: $(BUILD)/mte_top/pin_order.txt
-$(BUILD)/mte_top/pin_order.txt: $(LAYOUT_ROOT)/scripts/pin_order.py
-	mkdir -p $(@D)
-	$(PYTHON) $< -o $@
+$(BUILD)/mte_top/pin_order.txt: $(call pnr_results,mte_top)/2_floorplan.odb
+	test -s $@
+	touch $@
 
 # Hold the placed designs to the floorplan and scan targets
 floorplan-check: floorplan-check-tile floorplan-check-top
@@ -105,6 +107,14 @@ floorplan-check-bad-top: $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_top/pi
 	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_top --def $(BUILD)/mte_top/layout/bad_top.def \
 	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
 	  --landing $(BUILD)/mte_tile/layout/landing_points.toml
+
+# See the check fail on the placed top with two south pins swapped, opa_data[0] and opa_data[1]
+floorplan-check-swapped-top: $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_top/pin_order.txt
+	sed '/^ *- opa_data\[[01]\] + NET /y/01/10/' $< > $(BUILD)/mte_top/layout/swapped_top.def
+	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_top --def $(BUILD)/mte_top/layout/swapped_top.def \
+	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
+	  --landing $(BUILD)/mte_tile/layout/landing_points.toml | tee $(BUILD)/mte_top/layout/swapped_top.log
+	grep 'FAIL south pins' $(BUILD)/mte_top/layout/swapped_top.log
 
 # See the check fail on a tile layout that breaks its targets
 floorplan-check-bad:

@@ -162,8 +162,23 @@ def check_tile_pins(check, design):
     check.result("drain alignment", not offsets, f"drain_in above drain_out, misaligned: {' '.join(offsets[:8]) or 'none'}")
 
 
-def check_top(check, design, sizes, settings, pin_order, landing):
+def read_pin_order(path):
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        try:
+            name, edge, layer, position = words
+            entries.append((name, edge, layer, float(position)))
+        except ValueError:
+            raise SystemExit(f"floorplan_check: FAIL unreadable line {number} of {path}: {line.strip()}")
+    return entries
+
+
+def check_top(check, design, sizes, settings, pin_file, landing):
     units = design["units"]
+    pin_order = read_pin_order(pin_file)
     tiles = {name: component for name, component in design["components"].items()
              if re.fullmatch(r"u_tile_r\d_c\d", name)}
     check.result("tiles", len(tiles) == 16, f"{len(tiles)} tiles u_tile_r*_c*")
@@ -252,12 +267,26 @@ def check_top(check, design, sizes, settings, pin_order, landing):
                  f"every point of {os.path.basename(landing)} on an M8 strap of its net, "
                  f"missed: {' '.join(misses[:6]) or 'none'}")
 
-    # South edge order
-    expected = [line.strip() for line in open(pin_order) if line.strip() and not line.startswith("#")]
+    # South edge pins against the pin order file, by name, edge, layer and position
+    wrong = []
+    for name, edge, layer, position in pin_order:
+        pin = design["pins"].get(name)
+        if pin is None or pin["location"] is None:
+            wrong.append(f"{name} not placed")
+            continue
+        along = pin["location"][0 if edge in ("south", "north") else 1]
+        found = (pin_side(design, name), pin["layer"], along)
+        if found != (edge, layer, round(position * units)):
+            wrong.append(f"{name} {found[0]} {found[1]} {along / units:.3f} um, listed {edge} {layer} {position:.3f} um")
+    listed = {entry[0] for entry in pin_order}
     south = [name for name in design["pins"] if design["pins"][name]["location"] and pin_side(design, name) == "south"]
-    south.sort(key=lambda name: design["pins"][name]["location"][0])
-    check.result("south pin order", south == expected,
-                 f"{len(south)} south pins against {len(expected)} in {os.path.basename(pin_order)}")
+    wrong += [f"{name} not listed" for name in south if name not in listed]
+    positions = [entry[3] for entry in pin_order]
+    ascending = all(west < east for west, east in zip(positions, positions[1:]))
+    check.result("south pins", bool(pin_order) and ascending and not wrong,
+                 f"{len(south)} south pins against {len(pin_order)} lines of {os.path.basename(pin_file)}, "
+                 f"listed {'west to east' if ascending else 'out of order'}, "
+                 f"{len(wrong)} differ: {'; '.join(wrong[:4]) or 'none'}")
 
     west = [name for name in design["pins"]
             if any(re.fullmatch(pattern, name) for pattern in TOP_WEST)]

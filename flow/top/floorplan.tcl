@@ -104,16 +104,24 @@ if {$placed != 16} {
 
 source [file join [file dirname [info script]] .. pins.tcl]
 
-# Place the streams and stall on the south edge in the memory partition's order
-set order {}
+# Write the south-edge pin order for this die and place the streams and stall where it puts
+# them, so that the layout and this hand-off view give the same positions
+puts [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] .. .. scripts pin_order.py] \
+  --die-width $die_width --margin $margin --output $::env(PIN_ORDER_FILE)]
+set pin_length 0.192
 set pin_file [open $::env(PIN_ORDER_FILE)]
 foreach line [split [read $pin_file] \n] {
-  if {$line ne "" && ![string match #* $line]} {
-    lappend order $line
+  if {$line eq "" || [string match #* $line]} {
+    continue
   }
+  if {[llength $line] != 4 || [lindex $line 1] ne "south"} {
+    error "unexpected line in $::env(PIN_ORDER_FILE): $line"
+  }
+  lassign $line name side layer along
+  place_pin -pin_name $name -layer $layer -location [list $along [expr {$pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length]
 }
 close $pin_file
-place_edge $order south $margin [expr {$die_width - $margin}]
 
 # Place APB, clocks, resets and scan on the west edge beside the strip, south to north. Each
 # chain's scan input and output sit together at the height of the band of flops it sweeps.
