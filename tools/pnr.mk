@@ -47,7 +47,8 @@ $(BUILD)/mte_tile/layout/mte_tile.lef: $(call pnr_results,mte_tile)/$(PNR_ABSTRA
 	cp $(addprefix $(call pnr_results,mte_tile)/mte_tile_,slow.lib typical.lib fast.lib) $(@D)
 	cp $(call pnr_results,mte_tile)/mte_tile.lef $@
 
-# One level: each stage starts over when its inputs or scripts change
+# One level: each stage starts over when its inputs or scripts change. The third argument
+# lists further inputs of the netlist's database, the fourth further floorplan scripts.
 define pnr_level
 $(call pnr_results,$(1))/1_synth.odb: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) \
     $(LAYOUT_ROOT)/flow/$(2)/config.mk $(LAYOUT_ROOT)/flow/floorplan.mk $(3)
@@ -58,7 +59,7 @@ $(call pnr_results,$(1))/1_synth.odb: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) \
 
 $(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_results,$(1))/1_synth.odb \
     $(LAYOUT_ROOT)/flow/$(2)/floorplan.tcl $(LAYOUT_ROOT)/flow/pins.tcl $(LAYOUT_ROOT)/flow/$(2)/pdn.tcl \
-    $(LAYOUT_ROOT)/flow/landing.tcl $(wildcard $(LAYOUT_ROOT)/flow/$(2)/landing.tcl) $(LAYOUT_ROOT)/flow/scan_swap.tcl
+    $(LAYOUT_ROOT)/flow/landing.tcl $(wildcard $(LAYOUT_ROOT)/flow/$(2)/landing.tcl) $(LAYOUT_ROOT)/flow/scan_swap.tcl $(4)
 	$$(call pnr_flow,$(1),$(2)) do-floorplan
 	$(if $(wildcard $(LAYOUT_ROOT)/flow/$(2)/landing.tcl),cp $$(@D)/landing_points.toml $(BUILD)/$(1)/layout/)
 
@@ -95,8 +96,8 @@ $(BUILD)/$(1)/layout/%.def: $(call pnr_results,$(1))/%.odb
 endef
 
 $(eval $(call pnr_level,mte_tile,tile,))
-$(eval $(call pnr_level,mte_top,top,$(BUILD)/mte_tile/layout/mte_tile.lef $(BUILD)/mte_top/pin_order.txt \
-  $(LAYOUT_ROOT)/flow/top/setRC.tcl))
+$(eval $(call pnr_level,mte_top,top,$(BUILD)/mte_tile/layout/mte_tile.lef $(LAYOUT_ROOT)/flow/top/setRC.tcl, \
+  $(LAYOUT_ROOT)/scripts/pin_order.py))
 
 # Time a saved stage at one corner
 pnr_timing = $(call pnr_flow,$(1),$(2)) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/timing_report.tcl \
