@@ -118,8 +118,9 @@ Ports
      - scan chains
 
 On the south edge the groups follow the order of the table from west to
-east. Each group begins with its valid and ready pins, followed by its data
-bits in ascending order.
+east. Each group has its data bits in ascending order, with its valid and
+ready pins between the two halves (``opb_valid`` and ``opb_ready`` lie between
+``opb_data[255]`` and ``opb_data[256]``).
 
 Streams
 =======
