@@ -683,7 +683,7 @@ site grid and an even number of rows.
    * - Core
      - 51.462 x 49.140 um (182 rows), 2,528.8 um2
    * - Tile
-     - 53.622 x 51.300 um
+     - 53.622 x 51.300 um, 2,750.8 um2 (locked at 2,751 um2 or less)
    * - Utilization
      - 63.3% at the floorplan, 65.2% placed, 68.2% routed
 
@@ -725,32 +725,36 @@ the 0.048 um track pitch.
    * - Item
      - Size
    * - Tile (LEF)
-     - 51.948 x 49.680 um
+     - 53.622 x 51.300 um
    * - Tile pitch
-     - 59.952 x 57.696 um (channels 8.004 and 8.016 um)
+     - 61.632 x 59.328 um (channels 8.010 and 8.028 um)
    * - Top's cells in the netlist
      - 32,167 cells, 6,446.5 um2 with scan flip-flops
    * - Top's cells expected once placed
      - 7,735.8 um2
    * - South strip
-     - 48.144 um high, 12,001 um2 of rows, 64.8% utilization
+     - 47.028 um high, 11,949.4 um2 of rows, 65.0% utilization
    * - Margins beside the array
-     - 12.672 um west and east, 4 um north
+     - 11.808 um west, 11.898 um east, 4.020 um north
    * - Die
-     - 257.148 x 282.960 um (W:H 1:1.100)
+     - 262.224 x 288.360 um (W:H 1:1.100), 75,614.9 um2 (locked at 75,615
+       um2 or less)
+   * - Core
+     - 260.064 x 286.200 um, 74,430.3 um2
 
-These figures come from the floorplan of run ``top_route_9`` (see the run
-table), on the top's netlist with the registered APB read path and the shorter
-update-pipe stages, and on the routed tile's LEF. The placer puts the port
-registers along their pins, the APB registers in the western 100 um of the strip
-from their pins on the west edge, and the weight-update pipe in the east end
-under its ports. The crossbar slices and launch registers are not fenced, and
+These figures come from the floorplan of runs ``top_landing`` and
+``top_drc_m6`` (see the run table), which share it, on the synthesized top
+and the LEF of the tile of run ``tile_route_2``. The routed DEFs give the
+same die, core and tile origins. The placer puts the port registers along
+their pins, the APB registers in the western 100 um of the strip from their
+pins on the west edge, and the weight-update pipe in the east end under its
+ports. The crossbar slices and launch registers are not fenced, and
 land between the operand pins and the west half of the array.
 
-The strip is sized for the placed design, which fills 67.8% of its rows. The
-clock tree and hold repair add about 1,600 um2 more, most of it hold buffers
-between scan flip-flops, so the routed top fills 81.1% of the strip's rows, and
-the rest spreads into the channels and margins.
+The strip is sized for the placed design, which fills 68.5% of its rows in
+run ``top_landing``. The clock tree and hold repair add more, most of it the
+6,979 hold buffers of that run, so the routed top fills 76.0% of the strip's
+rows, and the rest spreads into the channels and margins.
 
 Pins
 ----
@@ -760,7 +764,7 @@ east: operand B, operand A, results, weight read, write-back, and ``stall``
 east of the write-back group. Each group has its data bits in ascending order,
 with its valid and ready pins between the two halves. Pins on the south
 edge are on M5, whose track pitch is 0.048 um. Four tracks (0.192 um) a pin
-spread the group over ``1,163 x 0.192 = 223 um`` of the 257.1 um edge, with
+spread the group over ``1,163 x 0.192 = 223 um`` of the 262.2 um edge, with
 three free tracks between pins for the wires into the strip. Five tracks
 (0.240 um) would need 279 um, more than the die is wide. The pin pitch is
 therefore 0.192 um, and the abutting memory partition uses the same pitch. The
