@@ -3,198 +3,706 @@ Kayes-MTE integration notes
 ===========================
 
 Kayes-MTE is delivered as one hard partition, ``mte_top``, which you place
-beside the memory partition of the learning cluster, south edge to its bus
-pins. It contains 16 instances of the hardened tile ``mte_tile``. You
-instantiate only ``mte_top``. Its function, timing and registers are in the
-specification and the interface description.
+beside the memory partition of the learning cluster with its south edge
+facing that partition's bus pins. It contains 16 instances of the hardened
+tile ``mte_tile`` in a 4 x 4 array above a strip of the top's own cells. You
+instantiate only ``mte_top``. Its function, registers and stream protocol are
+in the specification and the interface description. These notes give what
+the floorplan, timing, power and test owners of the SoC need.
 
-The layout and sign-off of both levels are in progress. No hand-off view has
-been released yet, and every figure below that comes from a layout is marked
-as pending.
+``mte_tile`` is signed off. ``mte_top`` is not signed off yet, and a final
+run of the top is still to come. Every figure below that comes from a layout
+names the run that gave it, and the last section says what each run is. The
+figures that a new run of the top can change stand in five tables, each with
+a column for its run: insertion delay, skew, IR drop, scan chains and
+sign-off status.
 
-Levels and instances
-====================
+Outline
+=======
+
+The outline of both levels is fixed. The die and core below are read from
+the routed DEF of ``tile_route_2`` and of the second whole run, and
+``top_drc_m6`` has the same outline and pins. The core is the die less a
+margin of 1.08 um on every side, in rows of 0.27 um on a site of 0.054 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Module
-     - Instances
-     - Outline
-   * - Top
-     - ``mte_top``
-     - 1, placed by the SoC
-     - about 264.5 x 291.0 um (W x H)
-   * - Tile
-     - ``mte_tile``
-     - 16 inside the top, ``u_tile_r{R}_c{C}``, R = 0 (south) to 3, C = 0
-       (west) to 3
-     - about 58.1 x 56.2 um
+     - Die (W x H)
+     - Die area
+     - Locked limit
+     - Core
+   * - ``mte_top``
+     - 262.224 x 288.360 um
+     - 75,614.9 um2
+     - 75,615 um2
+     - 260.064 x 286.200 um, 74,430.3 um2
+   * - ``mte_tile``
+     - 53.622 x 51.300 um
+     - 2,750.8 um2
+     - 2,751 um2
+     - 51.462 x 49.140 um (182 rows), 2,528.8 um2
 
-The outlines are derived in the floorplan section of the specification and
-are updated from the first synthesis.
-
-Hand-off views
-==============
-
-The Makefile builds every view from a clean checkout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Level
-     - Content
-   * - GDS
-     - top, tiles merged
-     - full layout
-   * - LEF
-     - top
-     - outline, pins, and blockage of M1 to M9 outside the pins and supply
-       straps
-   * - Liberty
-     - top, one per corner
-     - SS 0.63 V 100 C (setup and hold) and FF 0.77 V 0 C (hold), ``func``
-       mode
-   * - Netlist
-     - top and tile
-     - hierarchical Verilog, scan stitched
-   * - SPEF
-     - top and tile, one per corner
-     - extracted parasitics
-   * - SDC
-     - top, one per mode
-     - ``func`` and ``shift``
-   * - Pin order
-     - top
-     - south-edge order, generated from the memory partition's bus order
-
-Clocks and resets
-=================
-
-You must provide these clocks and resets.
+The tiles are placed unmirrored (R0). Tile ``u_tile_r{R}_c{C}`` has its
+origin at x = 11.808 + 61.632 C um and y = 55.056 + 59.328 R um, with row
+R = 0 in the south and column C = 0 in the west. The channels between tiles
+are 8.010 um across and 8.028 um up, and the array leaves 11.808 um in the
+west, 11.898 um in the east and 4.020 um in the north. The strip holds the
+top's own rows from the core's south edge up to y = 47.028 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - Requirement
+   * - Level
+     - Signal routing
+     - Supply
+   * - ``mte_top``
+     - M2 to M7, clocks from M4 up
+     - M1 and M2 rails, M5 straps in the strip and channels, M8 and M9
+       straps over the whole die
+   * - ``mte_tile``
+     - M2 to M5
+     - M1 and M2 rails, M5 straps (the tile's supply pins)
+
+Treat the whole area of the partition as blocked from M1 to M9, because its
+signals use M2 to M7 and its grid covers it on M8 and M9.
+
+Pins
+====
+
+The streams and ``stall`` are on the south edge and everything else is on the
+west edge. No pin is on the north or east edge.
+
+South edge
+----------
+
+The 1,163 south pins are on M5, at a pitch of 0.192 um (every fourth
+0.048 um track), each 0.024 um wide and 0.192 um long from the die edge. They
+follow the memory partition's bus order from west to east: operand B,
+operand A, results, weight read, write-back, then ``stall``. Within each group
+the data bits ascend, and the valid and ready pins sit between the two halves
+of the data, because they enable every data bit's input register and the
+farthest bit is then half the group away. The table gives the centre of each
+pin from the die's west edge, read from the routed DEF of the second whole
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First pin
+     - Last pin
+     - Valid, ready
+   * - Operand B
+     - 514
+     - ``opb_data[0]`` at 19.596 um
+     - ``opb_data[511]`` at 118.092 um
+     - 68.748, 68.940 um
+   * - Operand A
+     - 258
+     - ``opa_data[0]`` at 118.284 um
+     - ``opa_data[255]`` at 167.628 um
+     - 142.860, 143.052 um
+   * - Results
+     - 258
+     - ``res_data[0]`` at 167.820 um
+     - ``res_data[255]`` at 217.164 um
+     - 192.396, 192.588 um
+   * - Weight read
+     - 66
+     - ``wmr_data[0]`` at 217.356 um
+     - ``wmr_data[63]`` at 229.836 um
+     - 223.500, 223.692 um
+   * - Write-back
+     - 66
+     - ``wmw_data[0]`` at 230.028 um
+     - ``wmw_data[63]`` at 242.508 um
+     - 236.172, 236.364 um
+   * - Stall
+     - 1
+     - ``stall`` at 242.700 um
+     -
+     -
+
+The pin order file lists the same 1,163 pins from west to east, one a line
+with its edge, layer and centre. The top's floorplan writes it from the
+memory partition's bus order into ``build/mte_top/pin_order.txt`` (``make
+pin-order``) and places the pins from it, and it is part of the hand-off.
+Written for this die, it gives the position of every pin in the routed DEF
+of the second whole run. The memory partition must use the same order and
+pitch, so that every bus wire runs straight across the boundary.
+
+West edge
+---------
+
+The 102 west pins are on M4, at a pitch of 0.432 um, each 0.192 um long from
+the die edge and 0.024 um wide. They sit beside the strip, from y = 2.268 um
+to 45.900 um, south to north in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Centre (y)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 2.268, 2.700, 3.132 um
+   * - ``apb_paddr[11:0]``, ascending
+     - 3.564 to 9.180 um
+   * - ``apb_pwdata[31:0]``, ascending
+     - 9.612 to 25.596 um
+   * - ``apb_prdata[31:0]``, ascending
+     - 26.028 to 42.012 um
+   * - ``apb_pready``, ``apb_pslverr``
+     - 42.444, 43.740 um
+   * - ``apb_rst_n``, ``apb_clk``, ``core_clk``, ``core_rst_n``, ``scan_en``
+     - 44.172, 44.604, 45.036, 45.468, 45.900 um
+
+Each scan chain's ``scan_in[k]`` and ``scan_out[k]`` are inserted next to each
+other among the APB pins, at the height of the band of the strip that the
+chain sweeps. The scan section gives their positions.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period
+     - Drives
    * - ``core_clk``
-     - 1.2 GHz (0.833 ns) in functional operation, 100 MHz in scan shift
+     - 0.833 ns (1.2 GHz) in ``func``, 10 ns in ``shift``
+     - the array, the streams, issue, drain and the update pipe, with one tree
+       to the top's registers and the 16 tile clock pins
    * - ``apb_clk``
-     - 100 MHz, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     - Active low, asserted and released at any time. Low for at least 40 ns
-       (4 ``apb_clk`` cycles) and 16 ``core_clk`` cycles, with both clocks
-       running.
-   * - ``apb_rst_n``
-     - Active low, asserted and released at any time. Low for at least 4
-       ``apb_clk`` cycles, with ``apb_clk`` running.
-   * - ``scan_en``
-     - 0 in functional operation, 1 during scan shift
-   * - ``stall``
-     - From the cluster sequencer, synchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk`` in ``func``
+     - the APB registers and the configuration hold register
 
-The two resets need no order between them. Each synchronizer inside the
-partition makes its reset synchronous, so both clocks must run while the
-resets are low. A core reset alone empties the engine and leaves the APB
-registers, and an APB reset alone lets a running job finish. The
-specification describes both.
+The timing of the partition assumes that a ``BUFx4_ASAP7_75t_L`` drives
+each clock pin, as it does every other input. In ``shift`` the tester's scan
+clock must drive both clock pins, because chain 0 passes through the
+``apb_clk`` registers.
 
-The partition balances ``core_clk`` from its pin to every register with a
-skew of at most 120 ps. Its insertion delay, which you need to balance it
-against the memory partition, is in the Liberty views (pending layout).
+Insertion delay
+---------------
+
+The table gives the clock arrival at the register clock pins, from a rising
+edge at the pin, as the latest arrival without the 5% derates. The top's
+registers, the tile clock pins and ``apb_clk`` were timed with OpenSTA on the
+routed netlist and parasitics of the second whole run, with the tiles as
+their timing views. The delay inside a tile comes from the routed tile of
+``tile_route_2`` alone. The flat row times every register of both levels
+together (``make check-skew`` on the same databases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - Count
+     - SS min, mean, max
+     - FF min, mean, max
+     - Run
+   * - ``core_clk``, the top's own
+     - 12,096
+     - 330.1, 342.7, 357.3 ps
+     - 201.8, 210.6, 218.4 ps
+     - second whole run
+   * - ``core_clk``, tile clock pins
+     - 16
+     - 191.5, 203.9, 208.5 ps
+     - 121.6, 128.4, 131.1 ps
+     - second whole run
+   * - ``core_clk``, tile pin to the tile's registers
+     - 1,914
+     - 139.4, 146.8, 151.7 ps
+     - 79.8, 85.6, 88.6 ps
+     - ``tile_route_2``
+   * - ``core_clk``, every register, flat
+     - 42,720
+     - 320.5, 342.8, 357.2 ps
+     - 196.6, 210.4, 218.5 ps
+     - second whole run
+   * - ``apb_clk``
+     - 276
+     - 358.5, 361.9, 363.8 ps
+     - 209.0, 210.8, 213.1 ps
+     - second whole run
+
+Sign-off counts the port budgets from the mean arrival at the top's own
+registers, taken midway between the early and late arrival with the derates.
+In the second whole run that mean was about 337.1 ps at SS and 209.3 ps at FF
+for ``core_clk``, and 359.4 ps and 209.7 ps for ``apb_clk``. Balance your
+clock at the registers on the other side of each stream, and at the APB
+master, against these means.
+
+Skew
+----
+
+The partition closes its skew on its own. Toward your side it assumes that
+your registers at the other end of each port see the clock edge at the mean
+arrival above. The partition times its own registers at their real arrival
+and keeps its clock uncertainty of 25 ps for setup and 10 ps for hold as its
+margin, so any skew between your registers and that mean must come out of
+your side of the port budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scope
+     - Limit
+     - SS
+     - FF
+     - Run
+   * - Across one tile's registers
+     - 50 ps
+     - 12.3 ps
+     - 8.8 ps
+     - ``tile_route_2``
+   * - Top's registers against each tile's pin arrival plus its mean internal
+       delay
+     - 70 ps
+     - 27.0 ps
+     - 16.6 ps
+     - second whole run
+   * - Every ``core_clk`` register, flat
+     - 120 ps
+     - 36.7 ps
+     - 21.9 ps
+     - second whole run
+
+The specification shares the 120 ps across the hierarchy out between the
+levels. Sign-off also holds every register on a port path within 41.65 ps
+(5% of the period) of the mean arrival, and the tile's spread was 4.3 ps at
+SS in ``tile_route_2``.
 
 Port budgets
 ============
 
-The port delays are external delays on the partition's pins, relative to
-``core_clk`` or ``apb_clk`` at the pin. With a setup uncertainty of 25 ps, the
-partition keeps the rest of the period for its own path from the pin to the
-first register, or from the last register to the pin. You must meet the
-external delay on your side.
+Each external delay is the time that your side takes, counted from the mean
+clock arrival at the partition's registers (above) and not from the edge at
+the pin. The constraints of ``mte_top`` set them, and the sign-off
+configuration holds the constraints to the same limits. The partition keeps
+the rest of the period, less the setup uncertainty of 25 ps, for its path
+from the pin to the first register or from the last register to the pin.
+Every stream input lands in a register next to its pin, and every stream
+output comes straight from a register.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
-     - Clock period
-     - External delay (max, min)
+     - Clock, period
+     - External delay, min and max
      - Inside the partition
    * - ``opa_*``, ``opb_*``, ``res_*``, ``wmr_*``, ``wmw_*``
      - ``func``
-     - 0.833 ns
-     - 330 ps, 0 ps
+     - ``core_clk``, 0.833 ns
+     - 0, 330 ps
      - 478 ps
    * - ``stall``
      - ``func``
-     - 0.833 ns
-     - 380 ps, 0 ps
+     - ``core_clk``, 0.833 ns
+     - 0, 380 ps
      - 428 ps
    * - ``apb_*``
      - ``func``
-     - 10 ns
-     - 5 ns, 0 ns
+     - ``apb_clk``, 10 ns
+     - 0, 5 ns
      - 4.975 ns
+   * - ``scan_in*``, ``scan_out*``
+     - ``func``
+     - ``core_clk``, 0.833 ns
+     - 0, 583.1 ps (70% of the period)
+     - 224.9 ps
    * - every port, ``scan_en`` included
      - ``shift``
-     - 10 ns
-     - 5 ns, 0 ns
+     - ``core_clk`` or ``apb_clk``, 10 ns
+     - 0, 5 ns
      - 4.975 ns
 
-Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF. Every
-stream input lands in a register at its pins, and every stream output comes
-straight from a register, so the budgets above cover only the pin wiring and
-one register.
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives every input and that
+every output drives 4 fF. ``scan_en`` is held at 0 in ``func``. In ``func``
+the scan ports carry nothing that is used, but they stay timed, and their 70%
+leaves most of the period to the wire to your scan multiplexer.
 
-Pins
-====
+The reset pins have no port budget. Each reaches only the first stage of its
+reset synchronizer, the path from the pin to that stage is bounded to
+833 ps, and hold is not checked there. The paths between ``core_clk`` and
+``apb_clk`` are bounded to 833 ps inside the partition in ``func`` and timed
+together in ``shift``.
 
-The south edge carries 1,163 pins at a pitch of 0.192 um on M5, in the memory
-partition's order from west to east: operand B, operand A, results, weight
-read, write-back, then ``stall``. Each group begins with its valid and ready
-pins, followed by its data bits in ascending order. The group spans about
-223 um of the 264.5 um edge. The memory partition must use the same order and
-pitch, and the pin-order view gives every pin's position. APB, clocks, resets
-and scan are on the west edge, on M4.
+Sign-off's slack check, port paths included, passed in both modes at SS, TT
+and FF in the second whole run. Its worst setup slack was +15.2 ps (``func``
+at SS) and its worst hold slack +5.9 ps (FF).
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
+Each goes through a two-flop synchronizer and is then a synchronous reset of
+its domain, because the ASAP7 scan flip-flops have no asynchronous reset. Both
+clocks must therefore run while a reset is low. Assertion and release each
+take effect two or three edges of the domain's clock after the pin changes.
+The two resets need no order between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Ports during the reset
+     - Ports after the reset
+   * - ``core_rst_n``
+     - 40 ns (4 ``apb_clk`` cycles) and 16 ``core_clk`` cycles
+     - Every stream ``*_ready`` and ``*_valid`` output is 0, so no stream
+       transfers. The APB port keeps working and the registers keep their
+       values. ``STATUS.CORE_RESET`` reads 1 and ``STATUS.BUSY`` 0.
+     - Every ready stays 0 for 8 more ``core_clk`` cycles after the internal
+       reset ends, so no stream transfers in the first 10 ``core_clk`` edges
+       after ``core_rst_n`` rises. A sender holds its beat until then.
+       ``CORE_RESET`` reads 1 for two or three more ``apb_clk`` cycles, and a
+       ``START`` in that time is refused.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - ``apb_pready`` is 0, so no APB access completes. The stream ports and
+       a running job are not affected.
+     - An access that starts in the first cycle waits, with ``apb_pready`` at
+       0, until the internal reset ends two or three ``apb_clk`` edges after
+       ``apb_rst_n`` rises, then completes against the reset values.
+
+A core reset alone loses the job in flight and empties the input buffers,
+the array, the drain chains, the results buffer and the update pipe. Stream
+beats accepted between the fall of ``core_rst_n`` and the internal reset are
+lost with it. An APB reset alone returns the registers to their reset values
+and lets a running job finish with the configuration that it copied. The
+specification describes both in full.
 
 Power
 =====
 
-The partition has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal with 0.63
-V at the slow corner. Its supply pins are its M9 straps, and you land your
-grid on every one of them. The M9 straps feed M8 straps, which cross every
-tile at most 15 um apart and drop through via stacks onto the tiles' M5
-straps.
+The partition has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at the slow corner. Its supply pins are vertical M9 straps, 1.6 um
+wide, over its whole height. Land your grid on every one of them.
 
-The static IR drop limit of 3% per rail is measured from the M9 pins, taken as
-ideal sources, and is shared between the top (2.0%) and the tiles (1.0%). The
-drop of your grid up to those pins is outside this budget and is yours to
-budget. The M9 strap pitch and the measured drop are pending the power grid
-and the first IR analysis.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 pins, centre (x)
+     - Extent (y)
+   * - ``VSS``
+     - 9 straps of 1.6 um at 8.784 + 30.816 n um, n = 0 to 8
+     - 1.071 to 287.289 um
+   * - ``VDD``
+     - 8 straps of 1.6 um at 24.192 + 30.816 n um, n = 0 to 7
+     - 1.071 to 287.289 um
+   * - ``VDD``
+     - 1 strap of 1.6 um at 3.476 um, and 4 of 0.8 um at 67.156, 128.836,
+       190.436 and 252.516 um
+     - 47.274 to 287.289 um, beside the tile array
+
+The M9 pitch of 30.816 um is half the tile column pitch. Below M9 the
+partition's own grid runs as follows. It is given for reference and needs
+nothing from you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M8, horizontal
+     - 1.6 um wide, ``VSS`` at 6.543 + 11.866 n um and ``VDD`` 5.933 um above
+       each
+     - strip, channels and margins
+   * - M8, horizontal
+     - 1.6 um wide, one at each of the tile's landing rows: ``VDD`` 4.884,
+       16.750, 28.616 and 40.483 um and ``VSS`` 10.817, 22.683, 34.549 and
+       46.415 um above the tile's origin
+     - over every tile
+   * - M5, vertical
+     - 0.12 um wide, in pairs every 5.184 um
+     - strip and channels, and each tile's own straps
+   * - M1 and M2
+     - rails on every row
+     - everywhere
+
+The M8 straps over a tile are placed from that tile's own origin, so that
+each lands exactly on the points where the tile's sign-off takes its supply.
+The grid script caps the stacked via at each M5 to M8 crossing at 6 rows of
+cuts, as in ``top_drc_m6``. The second whole run still had 14.
+
+IR drop
+-------
+
+The specification's static IR drop limit of 3% per rail is shared between
+the levels, because their drops add: 1.0% for the tile, measured from the
+top's landing points, and 2.0% for the top, measured from the M9 pins taken
+as ideal sources. Sign-off reports each drop as a share of the 0.7 V
+nominal supply, and ``make check-ir`` checks both shares and their sum on
+every rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``mte_tile``
+     - 1.0%
+     - 0.48% (3.34 mV)
+     - 0.62% (4.31 mV)
+     - ``tile_route_2``
+   * - ``mte_top``
+     - 2.0%
+     - 1.18% (8.26 mV)
+     - 1.54% (10.8 mV)
+     - second whole run
+   * - Sum
+     - 3.0%
+     - 1.66%
+     - 2.16%
+     -
+
+The whole 3% belongs to the partition, so none of it is left for your grid.
+The drop of your grid up to the M9 pins comes on top and must come out of the
+SoC's own budget.
 
 Scan
 ====
 
-The partition has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``),
-shifted at 100 MHz on ``core_clk`` with ``scan_en`` at 1. Chain k passes
-through tiles 2k and 2k + 1 (tile index 4R + C). Chain lengths are pending the
-first scan-inserted layout.
+The partition is fully scanned, with 8 chains that shift at 100 MHz on
+``core_clk`` while ``scan_en`` is 1. Every clock gate opens while ``scan_en``
+is 1. Chain k runs from ``scan_in[k]`` through flops of the top, then both
+chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
+top, to ``scan_out[k]``. The lengths below were counted by tracing every scan
+input back to its driver in the routed netlists of the second whole run and
+of ``tile_route_2``. Each tile chain holds 957 flops.
 
-Not yet signed off
-==================
+.. list-table::
+   :header-rows: 1
 
-Layout and sign-off of both levels are in progress. Until they pass, none of
-these is established:
+   * - Chain
+     - ``scan_in``, ``scan_out`` (y)
+     - Tiles
+     - Top's flops before, after the tiles
+     - Length
+   * - 0
+     - 4.428, 4.860 um
+     - ``u_tile_r0_c0``, ``u_tile_r0_c1``
+     - 1,354, 191
+     - 5,373
+   * - 1
+     - 10.044, 10.476 um
+     - ``u_tile_r0_c2``, ``u_tile_r0_c3``
+     - 772, 775
+     - 5,375
+   * - 2
+     - 15.228, 15.660 um
+     - ``u_tile_r1_c0``, ``u_tile_r1_c1``
+     - 1,217, 330
+     - 5,375
+   * - 3
+     - 20.844, 21.276 um
+     - ``u_tile_r1_c2``, ``u_tile_r1_c3``
+     - 773, 774
+     - 5,375
+   * - 4
+     - 26.460, 26.892 um
+     - ``u_tile_r2_c0``, ``u_tile_r2_c1``
+     - 1,216, 329
+     - 5,373
+   * - 5
+     - 32.076, 32.508 um
+     - ``u_tile_r2_c2``, ``u_tile_r2_c3``
+     - 772, 775
+     - 5,375
+   * - 6
+     - 37.260, 37.692 um
+     - ``u_tile_r3_c0``, ``u_tile_r3_c1``
+     - 1,217, 330
+     - 5,375
+   * - 7
+     - 42.876, 43.308 um
+     - ``u_tile_r3_c2``, ``u_tile_r3_c3``
+     - 770, 777
+     - 5,375
 
-* timing at the SS and FF corners with extracted parasitics, in both modes,
-  including the port budgets and skew above,
-* static IR drop at both levels,
-* DRC and LVS,
-* the outlines, insertion delay, M9 strap pitch and chain lengths, which come
-  from the layout.
+The chains hold 42,996 flops in all, every flop of the partition, so a load
+takes 5,375 shift cycles (53.75 us at 100 MHz). Every chain inverts an odd
+number of times, so the bit that you shift in at ``scan_in[k]`` leaves
+``scan_out[k]`` complemented. Chain 0 also holds the ``apb_clk`` registers,
+which is why both clock pins take the scan clock in ``shift``. The ``shift``
+mode times shift and capture at 10 ns, including the change of ``scan_en``
+at every flop and clock gate.
 
-The specification's figures that depend on the RTL (the drain latency L and
-the full-rate reduction depth) are also pending.
+The project's scan simulation shifts a flush pattern through all 8 chains of
+the routed netlists, captures and unloads, and passed on the netlists of the
+second whole run.
+
+Hand-off views
+==============
+
+``make handoff`` writes every view from the routed databases into
+``build/handoff/``, with a manifest of the views and the commit that they
+were built from. The LEF and Liberty views are also committed under
+``views/``, so that you can read them without a build. In the file names,
+``LEVEL`` is ``mte_tile`` or ``mte_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``LEVEL.gds``
+     - the tile, and the top with the tile merged into it
+   * - LEF
+     - ``LEVEL.lef``
+     - outline, pins and blockages of both levels
+   * - Liberty
+     - ``LEVEL_MODE_CORNER.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for the modes
+       ``func`` and ``shift``
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL_supply.v``
+     - routed netlists, without and with supply pins
+   * - SPEF
+     - ``LEVEL.spef``
+     - extracted parasitics for max and min RC, from one file, because the
+       kit has one set of RC rules
+   * - SDC
+     - ``LEVEL_MODE.sdc``
+     - constraints of each mode, written from the routed database
+   * - Timing reports
+     - ``reports/LEVEL_MODE_CORNER.rpt``
+     - paths of each mode at SS and FF
+   * - Pin order
+     - ``mte_top_pin_order.txt``
+     - the south-edge pin order, west to east
+   * - Manifest
+     - ``manifest.csv``
+     - every view with its checksum and source commit
+
+To rebuild the views, run ``make handoff`` in a checkout. It first builds
+each level through routing and GDS where its database is missing or older
+than its inputs, so from a clean checkout it runs the whole layout flow of
+both levels.
+
+Sign-off status
+===============
+
+``mte_tile`` is signed off: ``signoff run signoff/mte_tile.toml`` gave
+SIGNOFF PASS with 27 checks in ``tile_route_2``. ``mte_top`` is not. Its
+first whole run, on the layout of ``top_landing``, failed ``structure``,
+``equiv``, ``rtl`` and ``drc``. The first three were fixed in the scan
+stitch and the sign-off configuration, and passed in the second whole run
+together with every other check that reported there. That run's ``drc``,
+``mutants``, ``levels``, ``goals`` and ``record`` did not report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``mte_tile`` (``tile_route_2``)
+     - ``mte_top``
+     - Run of the top's figure
+   * - Setup slack, ``func``, SS
+     - 0
+     - +29.4 ps
+     - +15.2 ps, flat +8.1 ps
+     - second whole run
+   * - Hold slack, FF
+     - 0
+     - +7.3 ps
+     - +5.9 ps, flat +5.5 ps
+     - second whole run
+   * - Setup and hold slack after the grid change
+     - 0
+     -
+     - +18.8 ps, +7.2 ps
+     - ``top_drc_m6``
+   * - Static IR drop, worst rail
+     - 1.0%, 2.0%
+     - 0.62%
+     - 1.54%
+     - second whole run
+   * - DRC markers beyond a stock block's
+     - 0
+     - 0
+     - 432 (M6.W.2), then 0 in three windows
+     - first whole run, then ``top_drc_m6``
+   * - LVS, opens and shorts
+     - 0
+     - 0
+     - 0
+     - first and second whole run
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - ``top_drc_m6``
+   * - Utilization
+     - 68% (tile), 70% (strip)
+     - 68.2%
+     - strip 68.5% placed, 76.0% routed
+     - ``top_landing``
+   * - Power, workload
+     -
+     - 5.6 mW
+     - 107.3 mW with the tiles
+     - first whole run
+
+These items are still open and stand in the project's list of open items:
+
+* Rule M6.W.2 at the M5 to M8 via stacks. The grid now caps the stacks at 6
+  rows of cuts (0.624 um M6 pads), which cleared the rule in three DRC
+  windows in ``top_drc_m6``. No whole DRC, LVS or IR run has judged the new
+  grid yet, and each crossing now has 6 cuts a via level where it had 14.
+* The strip's utilization after routing, 76.0% against the 70% of the
+  floorplan check in ``top_landing``, most of it hold buffers on data inputs
+  of flops behind late clock branches.
+* Equivalence of the routed netlists in CI. CI proves the synthesized
+  netlists equal to the RTL, and sign-off's ``equiv`` and ``rtl`` checks
+  cover the routed ones.
+
+``make signoff`` has not yet run as one command from an empty build.
+
+Runs behind the figures
+=======================
+
+The run table of the project lists every run, and the run records describe
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What it is
+   * - ``tile_route_2``
+     - ``mte_tile``
+     - The frozen tile, with its core sized for 68% of the routed cells. Its
+       GDS, LEF and timing views are the ones that every top run reads.
+   * - ``top_landing``
+     - ``mte_top``
+     - The top with its M8 straps on the tile's landing rows. The first whole
+       sign-off run judged this layout.
+   * - second whole run
+     - ``mte_top``
+     - The floorplan and grid of ``top_landing``, rebuilt with the fixed scan
+       stitch (run record *Top sign-off*, section *Second whole run*). It is
+       the routed database on which the figures measured for these notes
+       were taken.
+   * - ``top_drc_m6``
+     - ``mte_top``
+     - The grid with the M5 to M8 stacks capped at 6 rows. Only its grid,
+       routing and slack were signed off, with the DRC deck run in three
+       windows.
