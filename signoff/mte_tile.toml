@@ -39,3 +39,12 @@ reason = "scan flops are swapped in and stitched into two chains in layout; the 
 what = "unread_input"
 names = ["ctl_pass"]
 reason = "the pass bit selects the lane half only at LANES = 4"
+
+# Abstract and timing models that integration reads, copied from make handoff
+[[rebuilt]]
+committed = "views/mte_tile.lef"
+built = "build/handoff/mte_tile.lef"
+
+[[rebuilt]]
+committed = "views/mte_tile_*.lib"
+built = "build/handoff/mte_tile_*.lib"

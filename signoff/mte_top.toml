@@ -68,3 +68,12 @@ reason = "status levels, each bit through its own synchronizer; the block count 
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 reason = "each reset pin reaches only the first stage of its reset synchronizer"
+
+# Abstract and timing models that integration reads, copied from make handoff
+[[rebuilt]]
+committed = "views/mte_top.lef"
+built = "build/handoff/mte_top.lef"
+
+[[rebuilt]]
+committed = "views/mte_top_*.lib"
+built = "build/handoff/mte_top_*.lib"
