@@ -123,9 +123,9 @@ ci: $(CI_STEPS)
 scan-sim-routed: final-tile final-top
 	$(MAKE) scan-sim SCAN_STAGE=final
 
-# Whole sign-off from a clean build: every level to GDS, the sign-off command
-# one level at a time, then the project's own target checks
-signoff: gds-tile views-tile final-tile gds-top final-top
+# Whole sign-off from a clean build: every level to GDS and its hand-off views, the
+# sign-off command one level at a time, then the project's own target checks
+signoff: gds-tile views-tile final-tile gds-top final-top handoff
 	signoff run signoff/mte_tile.toml -j $(THREADS)
 	signoff run signoff/mte_top.toml -j $(THREADS)
 	$(MAKE) checks
