@@ -14,7 +14,7 @@ import time
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
-BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+REGISTER = re.compile(r"^(ASYNC_)?S?DF\w*_ASAP7_75t_\w+$")
 
 
 def progress(message):
@@ -65,50 +65,44 @@ def take_off_scan_outputs(text, ports):
     return header + body
 
 
-def hand_back_box_scan_inputs(text, boxes):
-    """Connect the box scan inputs that the top's own chains feed to the scan input that
-    starts the chain, as the RTL does. With scan_en held at 0 no flop sees the change, and
-    the boxes are compared at their pins."""
-    instances = read_instances(text)
-    loads = {}
-    for index, (_, _, cell, _, pins) in enumerate(instances):
-        for pin, nets in pins.items():
-            for bit, net in enumerate(nets):
-                loads.setdefault(net, []).append((index, pin, len(nets) - 1 - bit))
-    rewired = {}
-    for port_bit in [net for net in loads if re.fullmatch(r"scan_in\[\d+\]", net)]:
-        frontier = [port_bit]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for index, pin, bit in loads.get(net, []):
-                _, _, cell, name, pins = instances[index]
-                if cell in boxes and pin == "scan_in" and net != port_bit:
-                    rewired[(index, bit)] = port_bit
-                elif BUFFER.match(cell) and pin == "A":
-                    frontier.extend(pins.get("Y", []))
-                elif SCAN_FLOP.match(cell) and pin == "SI":
-                    frontier.extend(pins.get("QN", []) + pins.get("Q", []))
+def box_pin_widths(boxes_file):
+    """Width of each pin of each black box, from the reference's box file"""
+    with open(boxes_file) as handle:
+        text = handle.read()
+    widths = {}
+    for module, body in re.findall(r"\bmodule\s+([\w$]+)\s*\(.*?\);(.*?)\bendmodule", text, re.S):
+        for msb, lsb, names in re.findall(r"\b(?:input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", body):
+            for name in names.split(","):
+                widths[(module, name.strip())] = abs(int(msb) - int(lsb)) + 1 if msb else 1
+    return widths
+
+
+def hold_box_pins(text, boxes, holds, widths):
+    """Tie the named input pins of every black box instance to constants"""
     pieces = []
     position = 0
-    for index, (start, end, cell, name, pins) in enumerate(instances):
-        changes = {bit: port for (which, bit), port in rewired.items() if which == index}
-        if not changes:
+    count = 0
+    for start, end, cell, _, pins in read_instances(text):
+        if cell not in boxes:
             continue
-        nets = pins["scan_in"]
-        for bit, port in changes.items():
-            progress(f"{name}.scan_in[{bit}] taken back from {nets[len(nets) - 1 - bit]} to {port}")
-            nets[len(nets) - 1 - bit] = port
-        statement = re.sub(r"\.scan_in\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)",
-                           lambda _: ".scan_in({" + ", ".join(net + " " if net.startswith("\\") else net for net in nets) + "})", text[start:end], count=1)
+        statement = text[start:end]
+        for pin, value in holds.items():
+            if pin not in pins or (cell, pin) not in widths:
+                continue
+            width = widths[(cell, pin)]
+            constant = f"{width}'b" + format(value, "b").zfill(width)[-width:]
+            statement = re.sub(rf"\.{pin}\s*\(\s*(\{{[^}}]*\}}|[^()]*?)\s*\)", f".{pin}({constant})", statement, count=1)
+            count += 1
         pieces.append(text[position:start])
         pieces.append(statement)
         position = end
     pieces.append(text[position:])
-    return "".join(pieces), len(rewired)
+    return "".join(pieces), count
+
+
+def register_names(text):
+    """Instance names of the flip-flops of a flat netlist"""
+    return {name.lstrip("\\") for _, _, cell, name, _ in read_instances(text) if REGISTER.match(cell)}
 
 
 def main():
@@ -122,6 +116,9 @@ def main():
     parser.add_argument("--scan", choices=["auto", "yes", "no"], default="auto")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--synth", help="synthesized netlist that the stages belong to")
+    parser.add_argument("--hold-box-pin", action="append", default=[], metavar="PIN=VALUE",
+                        help="input pin of every black box, tied in both designs")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -143,16 +140,28 @@ def main():
     scan = arguments.scan == "yes" or (arguments.scan == "auto" and any(SCAN_FLOP.match(cell) for cell in cells))
     progress(f"{top} netlist {arguments.netlist}, scan {'stitched' if scan else 'absent'}")
 
+    # Check that the netlist keeps the registers of the synthesis that gave the stages.
+    # Without them the stages can't pair the registers, and the search runs to its budget.
+    if arguments.synth:
+        with open(arguments.synth) as handle:
+            expected = register_names(handle.read())
+        found = register_names(netlist)
+        missing = sorted(expected - found)
+        extra = sorted(found - expected)
+        progress(f"{len(found)} registers in the netlist, {len(expected)} in {arguments.synth}")
+        if missing or extra:
+            for name in missing[:5]:
+                progress(f"only in the synthesized netlist: {name}")
+            for name in extra[:5]:
+                progress(f"only in the netlist under check: {name}")
+            stop(f"{len(missing)} registers missing and {len(extra)} added: the netlist does not come from "
+                 f"{arguments.synth}, so its stages can't guide the check")
+
     # Take the scan outputs off the copy of a stitched netlist
     scan_outputs = []
     if scan:
         scan_outputs = [port for port in ("scan_out",) if re.search(rf"\boutput\b[^;]*\b{port}\s*;", netlist)]
         netlist = take_off_scan_outputs(netlist, scan_outputs)
-        if boxes:
-            netlist, count = hand_back_box_scan_inputs(netlist, set(boxes))
-            progress(f"{count} box scan inputs taken back to their scan input")
-    with open(os.path.join(inputs, "netlist.v"), "w") as handle:
-        handle.write(netlist)
 
     # Copy the synthesis stages, by hard links where the file system allows
     hints = []
@@ -189,6 +198,26 @@ def main():
             progress(f"finding: {kind} {place.strip()}")
     if any(kind == "stop" for kind, _ in findings):
         stop("the reference was refused")
+
+    # Tie the held box pins in the reference and in the copy of the netlist
+    holds = {}
+    for item in arguments.hold_box_pin:
+        pin, _, value = item.partition("=")
+        holds[pin] = int(value, 0)
+    if boxes and holds:
+        widths = box_pin_widths(os.path.join(inputs, "reference.v.boxes"))
+        reference_file = os.path.join(inputs, "reference.v")
+        with open(reference_file) as handle:
+            reference, golden_count = hold_box_pins(handle.read(), set(boxes), holds, widths)
+        with open(reference_file, "w") as handle:
+            handle.write(reference)
+        netlist, candidate_count = hold_box_pins(netlist, set(boxes), holds, widths)
+        progress(f"box pins held: {', '.join(arguments.hold_box_pin)}, "
+                 f"{golden_count} in the reference and {candidate_count} in the netlist")
+        if golden_count != candidate_count or golden_count == 0:
+            stop("the held box pins differ between the designs")
+    with open(os.path.join(inputs, "netlist.v"), "w") as handle:
+        handle.write(netlist)
 
     # Write the job
     def quoted(items):
