@@ -10,7 +10,7 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mte_top_tb",
-    "files": ["tb/mte_top_tb.sv"],
+    "files": ["tb/mte_top_tb.sv", "tb/models/mte_sync.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": [
@@ -23,7 +23,8 @@
       "+test=short",
       "+test=resets +seed=5",
       "+test=long +seed=6",
-      "+test=apb"
+      "+test=apb",
+      "+test=crossing +seed=7 +sync_window_ps=1666"
     ]
   },
   "spec": "doc/specification.rst",

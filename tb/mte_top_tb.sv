@@ -247,6 +247,7 @@ module mte_top_tb;
   bit           wmw_was_waiting = 1'b0;
   logic [63:0]  wmw_waiting_data = '0;
   int           drain_order [8] = '{4, 0, 5, 1, 6, 2, 7, 3};
+  realtime      block_left_at [MAX_RES_BEATS / 8];
 
   // Cycle counts and throughput window
   longint       core_cycle = 0;
@@ -571,8 +572,10 @@ module mte_top_tb;
         if (res_data !== res_expect[res_seen])
           report_res_mismatch(res_seen, res_data);
         res_seen++;
-        if (res_seen % 8 == 0)
+        if (res_seen % 8 == 0) begin
+          block_left_at[blocks_seen] = $realtime;
           blocks_seen++;
+        end
         if (res_seen == res_count) begin
           job_done = 1'b1;
           job_done_cycle = core_cycle;
@@ -588,8 +591,10 @@ module mte_top_tb;
           fail($sformatf("case %s wmw beat %0d (block %0d, gradient %0d): expected %h, seen %h",
                          case_name, wmw_seen, wmw_seen / 64, wmw_seen % 64, wmw_expect[wmw_seen], wmw_data));
         wmw_seen++;
-        if (wmw_seen % 64 == 0)
+        if (wmw_seen % 64 == 0) begin
+          block_left_at[blocks_seen] = $realtime;
           blocks_seen++;
+        end
         if (wmw_seen == wmw_count) begin
           job_done = 1'b1;
           job_done_cycle = core_cycle;
@@ -704,6 +709,8 @@ module mte_top_tb;
   bit          apb_last_error = 1'b0;
   bit          sample_job_done = 1'b0;
   int          sample_blocks_seen = 0;
+  realtime     apb_setup_end = 0.0;
+  realtime     apb_access_end = 0.0;
 
   bit          apb_request = 1'b0;
   bit          apb_request_now = 1'b0;
@@ -729,6 +736,7 @@ module mte_top_tb;
     apb_paddr = apb_request_address;
     apb_pwdata = apb_request_wdata;
     @(posedge apb_clk);
+    apb_setup_end = $realtime;
     #1;
     apb_penable = 1'b1;
     waits = 0;
@@ -741,6 +749,7 @@ module mte_top_tb;
       sample_job_done = job_done;
       sample_blocks_seen = blocks_seen;
       @(posedge apb_clk);
+      apb_access_end = $realtime;
       waits++;
       if (!ready_seen && waits > 200) begin
         fail($sformatf("APB access to %h got no pready", apb_request_address));
@@ -1410,7 +1419,139 @@ module mte_top_tb;
     start_job();
     finish_job("fwd_k8 started with registers written during the last job");
     streams_on = 1'b0;
+
+    // First accesses after a START
+    // Each START follows the last job's final checks, and the accesses after
+    // it come back to back, so the first read sees the status as it stands in
+    // the cycle after the START's write. The operands come only afterwards,
+    // which keeps the new job busy meanwhile.
+    $display("tb: first accesses after a START");
+    for (int round = 0; round < 4; round++) begin
+      apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1);
+      $display("tb: job %s started at %0.3f ns, back to back with the last job's checks", case_name, $realtime);
+      apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, 0, 1'b1, 32'd1, "STATUS in the first access after a START");
+      apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1, 1);
+      apb_transfer(1'b0, ADDR_BLOCKS_DONE, 32'd0, 1'b1, 0, 1'b1, 32'd0, "BLOCKS_DONE after a refused START");
+      apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, 0, 1'b1, 32'd1, "STATUS after a refused START");
+      arm_case();
+      streams_on = 1'b1;
+      finish_job($sformatf("fwd_k8 after back-to-back accesses, round %0d", round));
+      streams_on = 1'b0;
+    end
     apb_expect(ADDR_STATUS, 32'd0, "STATUS at the end");
+  endtask
+
+  // Test: BLOCKS_DONE and STATUS across the clock crossing
+  // Run it with +sync_window_ps, so that the synchronizer model takes bits
+  // late at random and a count that changes several bits at once shows torn.
+  // Before a START a read must return the last job's count. After it a read
+  // must return 0 or a count that the job held in the synchronizers' window
+  // before the read's setup phase ended, and never less than an earlier read.
+  localparam int CROSSING_ROUNDS = 40;
+
+  // A block's count reaches a read through two apb_clk stages at the
+  // earliest, and with a late first stage and the phase between the clocks
+  // at the latest.
+  localparam realtime SYNC_NEWEST_NS = 20.0;
+  localparam realtime SYNC_OLDEST_NS = 45.0;
+
+  realtime start_accepted_at = -1.0;
+  int      previous_total = 0;
+
+  function automatic int blocks_left_by(input realtime moment);
+    int count;
+    count = 0;
+    for (int i = 0; i < blocks_seen; i++)
+      if (block_left_at[i] <= moment)
+        count++;
+    return count;
+  endfunction
+
+  task automatic read_blocks_done(input int round, inout int highest, inout int reads);
+    logic [31:0] value;
+    realtime sampled;
+    int oldest;
+    int newest;
+    apb_transfer(1'b0, ADDR_BLOCKS_DONE, 32'd0, 1'b1);
+    value = apb_last_data;
+    sampled = apb_setup_end;
+    reads++;
+    if (start_accepted_at < 0.0 || sampled <= start_accepted_at) begin
+      if (value !== 32'(previous_total))
+        fail($sformatf("crossing round %0d: BLOCKS_DONE reads %0d before the START, the last job finished %0d blocks",
+                       round, value, previous_total));
+    end else begin
+      oldest = blocks_left_by(sampled - SYNC_OLDEST_NS);
+      newest = blocks_left_by(sampled - SYNC_NEWEST_NS);
+      if (value !== 32'd0 && (int'(value) < oldest || int'(value) > newest))
+        fail($sformatf("crossing round %0d: BLOCKS_DONE reads %0d (sampled at %0.3f ns), the job had finished %0d to %0d blocks",
+                       round, value, sampled, oldest, newest));
+      if (int'(value) < highest)
+        fail($sformatf("crossing round %0d: BLOCKS_DONE went back from %0d to %0d", round, highest, value));
+      if (int'(value) > highest)
+        highest = int'(value);
+    end
+  endtask
+
+  task automatic test_crossing();
+    int highest;
+    int reads;
+    int delay;
+    clear_traffic();
+    exact_mode = 32'h0;
+    exact_ksteps = 1;
+    stall_max = 4;
+    for (int round = 0; round < CROSSING_ROUNDS; round++) begin
+      exact_blocks = 12 + int'(draw(rng_main) % 12);
+      res_hold_pct = (round % 3) * 15;
+      stall_pct = (round % 4 == 3) ? 5 : 0;
+      load_case("@crossing");
+      if (round == 0)
+        program_case();
+      else
+        apb_write(ADDR_BLOCKS, 32'(exact_blocks));
+      arm_case();
+      sinks_on = 1'b1;
+
+      // Hold the operands back in odd rounds, so that blocks end after the START has crossed
+      streams_on = (round % 2 == 0);
+      delay = int'(draw(rng_main) % 120);
+      highest = 0;
+      reads = 0;
+      start_accepted_at = -1.0;
+
+      // Read before the START
+      for (int i = 0; i < 3; i++)
+        read_blocks_done(round, highest, reads);
+
+      // Start, check the status, then read through the job
+      // An idle cycle in every fourth round moves the reads by one cycle, so
+      // that over the run they sample every apb_clk cycle after the START.
+      apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1);
+      start_accepted_at = apb_access_end;
+      if (round % 4 == 1) begin
+        apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, 0, 1'b1, 32'd1, "STATUS in the first access after a START");
+        apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1, 1);
+      end else if (round % 4 == 3) begin
+        @(posedge apb_clk);
+        #1;
+      end
+      if (!streams_on) begin
+        fork
+          begin
+            repeat (delay) @(posedge core_clk);
+            streams_on = 1'b1;
+          end
+        join_none
+      end
+      while (!job_done && reads < 80 && !bench_done)
+        read_blocks_done(round, highest, reads);
+      finish_job($sformatf("crossing round %0d", round));
+      streams_on = 1'b0;
+      previous_total = exact_blocks;
+      $display("tb: crossing round %0d: %0d blocks, %0d BLOCKS_DONE reads during the job, up to %0d",
+               round, exact_blocks, reads, highest);
+    end
   endtask
 
   // Main sequence
@@ -1442,6 +1583,7 @@ module mte_top_tb;
       "long":         test_long();
       "resets":       test_resets();
       "apb":          test_apb();
+      "crossing":     test_crossing();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
