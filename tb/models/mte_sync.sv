@@ -16,7 +16,7 @@ module mte_sync #(
   // stands for a metastable first stage and for the skew between the bits of
   // one crossing, which zero-delay simulation does not have. The simulator
   // keeps the last definition of a module and so runs this model, while
-  // Verilator keeps the first, the RTL's.
+  // sign-off's Verilator build keeps the first, the RTL's.
   int          window_ps = 0;
   int          seed = 1;
   logic [63:0] random_state;
