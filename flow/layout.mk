@@ -28,6 +28,17 @@ route-tile: $(BUILD)/mte_tile/layout/5_route.def
 final-tile: $(addprefix $(BUILD)/mte_tile/layout/6_final.,def v spef sdc)
 gds-tile: $(call pnr_results,mte_tile)/6_final.gds
 
+# The tile as the top's GDS merge reads it, without the shapes of its standard cells
+TILE_MERGE_GDS ?= $(BUILD)/mte_tile/layout/mte_tile_macro.gds
+PLATFORM_CELL_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+
+# Strip the standard cells, which the merge takes from the platform. Left in, they would be
+# added to the platform's cells of the same name, so every shape would stand twice.
+$(TILE_MERGE_GDS): $(call pnr_results,mte_tile)/6_final.gds $(LAYOUT_ROOT)/scripts/strip_gds_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/strip_gds_cells.py --gds $< --top mte_tile \
+	  $(addprefix --library ,$(PLATFORM_CELL_GDS)) --output $@
+
 # Views of the routed tile for the top: LEF and a timing view for each corner
 views-tile: $(BUILD)/mte_tile/layout/mte_tile.lef $(LAYOUT_ROOT)/signoff/mte_tile.landing.toml
 
@@ -74,6 +85,7 @@ grt-top: $(BUILD)/mte_top/layout/5_1_grt.def
 route-top: $(BUILD)/mte_top/layout/5_route.def
 final-top: $(addprefix $(BUILD)/mte_top/layout/6_final.,def v spef sdc)
 gds-top: $(call pnr_results,mte_top)/6_final.gds
+$(call pnr_results,mte_top)/6_final.gds: $(TILE_MERGE_GDS)
 
 # Time a saved stage of the top at one corner (TIMING_CORNER, slow by default)
 timing-cts-top: cts-top

@@ -21,7 +21,8 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mte_tile_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mte_tile_fast.lib
 export ADDITIONAL_LEFS  = $(TILE_VIEWS)/mte_tile.lef
 export ADDITIONAL_LIBS  = $(TILE_VIEWS)/mte_tile_slow.lib
-export ADDITIONAL_GDS   = $(PROJECT_BUILD)/mte_tile/pnr/results/asap7/mte_tile/base/6_final.gds
+TILE_MERGE_GDS         ?= $(TILE_VIEWS)/mte_tile_macro.gds
+export ADDITIONAL_GDS   = $(TILE_MERGE_GDS)
 
 # M8 and M9 carry the grid, and the platform gives them no resistance
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/top/setRC.tcl
