@@ -61,7 +61,7 @@ $(addprefix $(HANDOFF)/$(1),.v _supply.v .lef .spef) &: $(call pnr_results,$(1))
 $(HANDOFF)/$(1).gds: $(call pnr_results,$(1))/6_final.gds $(if $(filter mte_top,$(1)),$(HANDOFF)/mte_tile.gds) \
     $(LAYOUT_ROOT)/scripts/check_gds_merge.py
 	mkdir -p $$(@D)
-	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_gds_merge.py --gds $$< --top $(1) \
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_gds_merge.py --gds $$< --top $(1) $(addprefix --library ,$(PLATFORM_CELL_GDS)) \
 	  $(if $(filter mte_top,$(1)),--block mte_tile=$(HANDOFF)/mte_tile.gds)
 	cp $$< $$@
 
@@ -100,8 +100,8 @@ handoff-commit-views: handoff
 	done
 
 # See the checks fail: an SDC that sources a file of the installed tools, a top GDS whose
-# tile cell is empty, a folder that lacks most views, and the SS model timed against the
-# flat tile at FF
+# tile cell is empty, a top GDS that holds the standard cells twice, a folder that lacks most
+# views, and the SS model timed against the flat tile at FF
 HANDOFF_BAD = HANDOFF_DIR=$(abspath $(HANDOFF_SCRATCH))/bad/handoff HANDOFF_SCRATCH=$(abspath $(HANDOFF_SCRATCH))/bad
 
 handoff-check-bad: $(HANDOFF)/mte_top.gds $(HANDOFF)/mte_tile_func_ss.lib $(HANDOFF)/mte_tile.lef
@@ -110,7 +110,13 @@ handoff-check-bad: $(HANDOFF)/mte_top.gds $(HANDOFF)/mte_tile_func_ss.lib $(HAND
 	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.cell("mte_tile").clear(); layout.write(sys.argv[2])' \
 	  $(HANDOFF)/mte_top.gds $(HANDOFF_SCRATCH)/bad/mte_top.gds
 	! $(PYTHON) $(LAYOUT_ROOT)/scripts/check_gds_merge.py --gds $(HANDOFF_SCRATCH)/bad/mte_top.gds --top mte_top \
-	  --block mte_tile=$(HANDOFF)/mte_tile.gds
+	  $(addprefix --library ,$(PLATFORM_CELL_GDS)) --block mte_tile=$(HANDOFF)/mte_tile.gds
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); [layout.read(path) for path in sys.argv[1:-1]]; layout.write(sys.argv[-1])' \
+	  $(HANDOFF)/mte_top.gds $(PLATFORM_CELL_GDS) $(HANDOFF_SCRATCH)/bad/mte_top_doubled.gds
+	! $(PYTHON) $(LAYOUT_ROOT)/scripts/check_gds_merge.py --gds $(HANDOFF_SCRATCH)/bad/mte_top_doubled.gds --top mte_top \
+	  $(addprefix --library ,$(PLATFORM_CELL_GDS)) --block mte_tile=$(HANDOFF)/mte_tile.gds \
+	  | tee $(HANDOFF_SCRATCH)/bad/gds_doubled.log
+	grep 'FAIL, .* holds shapes twice' $(HANDOFF_SCRATCH)/bad/gds_doubled.log
 	cp $(HANDOFF)/mte_tile.v $(HANDOFF)/mte_tile.lef $(HANDOFF)/mte_tile.spef $(HANDOFF_SCRATCH)/bad/handoff
 	! $(PYTHON) $(LAYOUT_ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_SCRATCH)/bad/handoff \
 	  --output $(HANDOFF_SCRATCH)/bad/manifest.csv
