@@ -23,3 +23,4 @@ top_scan_base,2026-12-21,mte_top,detailed route,10.9,0.0,8.3,0,0,9567,72625,comm
 top_scan_order,2026-12-21,mte_top,sign-off,6.9,0.0,8.9,0,0,8979,64217,chains ordered by clock gate group (85 steps between branches against 6170); sign-off slack clocks electrical crossings pass (func setup +10.6 ps SS; hold +5.1 ps FF); scan simulation pass; 6173 hold buffers; strip 75.2% (placed 68.5%); supply landing on tile row 3 fails with the resized tile
 top_landing,2026-12-21,mte_top,sign-off,10.4,0.0,3.7,22,0,9068,65092,M8 straps over each tile placed from its origin at the landing file's rows (all 640 points of 16 tiles on a strap); floorplan check passes on the placed DEF; sign-off grid and slack pass (func setup +15.9 ps SS; hold +6.4 ps FF); 6979 hold buffers; strip 76.0% on the final DEF; IR not run
 top_drc_m6,2026-12-21,mte_top,sign-off,12.9,0.0,6.5,33,0,9027,64731,M5 to M8 via stacks limited to six rows (M6 pads 624 nm against 1536); M6.W.2 gone in DRC windows over the strip (30 to 0) a tile (28 to 0) and a channel (19 to 0) with no new rule; sign-off grid routing and slack pass (func setup +18.8 ps SS; hold +7.2 ps FF); floorplan check passes with supply landing; 6639 hold buffers; full DRC LVS and IR not run
+top_gds_merge,2026-12-21,mte_top,GDS,12.9,0.0,6.5,33,0,9027,64731,GDS stage of top_drc_m6 again with the tile merged without its standard cells' shapes; merge check fails on the old GDS (199 cells 22315 shapes doubled) and passes on the new; XOR against the old GDS 0 differences on 42 layers; DRC and LVS not run
