@@ -124,8 +124,17 @@ scan-sim-routed: final-tile final-top
 	$(MAKE) scan-sim SCAN_STAGE=final
 
 # Whole sign-off from a clean build: every level to GDS and its hand-off views, the
-# sign-off command one level at a time, then the project's own target checks
+# sign-off command one level at a time, then the project's own target checks. Each step
+# runs even when an earlier one fails, so that one run shows every miss.
+SIGNOFF_THREADS ?= 6
+
 signoff: gds-tile views-tile final-tile gds-top final-top handoff
-	signoff run signoff/mte_tile.toml -j $(THREADS)
-	signoff run signoff/mte_top.toml -j $(THREADS)
-	$(MAKE) checks
+	status=0; \
+	echo "sign-off: mte_tile, whole run"; \
+	signoff run signoff/mte_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
+	echo "sign-off: mte_top, whole run"; \
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	echo "sign-off: own checks"; \
+	$(MAKE) -k checks latency floorplan-check || status=1; \
+	if [ $$status -ne 0 ]; then echo "sign-off: FAIL, see the lines above"; fi; \
+	exit $$status
