@@ -6,13 +6,17 @@ Before any design work the architecture was reviewed by engineers who had no
 part in it and had only the requirements and the architecture. They worked
 concrete cases through it, recomputed its budgets, and reported only faults
 that they could show with a failing case (R1 to R11). A second review of the
-architecture found two more (S1 and S2). Every fault has been fixed in the
-specification, and the table names the test or run that covers it.
+architecture found four more (S1 to S4). Every fault has been fixed in the
+specification or shown not to occur in the design, and the table names the
+test or run that covers it.
 
 Bench runs are the tests of ``tb/mte_top_tb.sv`` selected with
-``+test=NAME``. The latency simulation is in ``tests/latency/``. In the status
-column, "exists" means that the test is in the repository, not that it
-passes. Results are recorded in ``runs/``.
+``+test=NAME``, as sign-off runs them. The latency simulation is in
+``tests/latency/`` (``make latency``) and the unit benches in ``tests/unit/``
+(``make unit``). The status column gives the outcome of the runs that it
+names. The bench runs, ``make latency`` and ``make unit`` were run on the
+RTL of the commit that added S3 and S4, and the layout figures come from the
+run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +41,8 @@ passes. Results are recorded in ``runs/``.
        in one cycle, so every operand leaves them on a fixed schedule.
      - Bench run ``gaps`` (random gaps on ``opa_valid`` and ``opb_valid`` in
        both passes) and the latency simulation.
-     - exists
+     - passes (bench run ``gaps``; ``make latency``: operands at 4 and 5
+       cycles in all 16 tiles at both sizes)
    * - R2
      - Stall sampled at edge 100 and released at 120. Beats taken during the
        stall queue behind the port register, and every later beat reaches
@@ -47,7 +52,8 @@ passes. Results are recorded in ``runs/``.
        buffers ahead of them. Latency counts unfrozen cycles.
      - Bench run ``stalls`` (random stalls, bit-identical results) and the
        latency simulation, which measures after each stall.
-     - exists
+     - passes (bench run ``stalls``; ``make latency``: 33 and 46 stalls, hold
+       from edge 4 in all 16 tiles)
    * - R3
      - At ``LANES`` = 4, lanes 4 to 7 of a beat reach the multipliers two
        cycles after lanes 0 to 3, at cycle 6 or 7.
@@ -56,7 +62,8 @@ passes. Results are recorded in ``runs/``.
        the multiply stage selects the lane half of each pass.
      - Latency simulation at ``LANES`` 8 and 4, failing above 4 (stall) and 5
        (operands) cycles or on any difference between tiles.
-     - exists
+     - passes (``make latency`` at both sizes, and it rejects a copy with one
+       extra register)
    * - R4
      - ``scan_en`` held by case analysis in both modes. Sign-off rejects an
        enable that is constant in every mode, and the shift-to-capture
@@ -67,7 +74,9 @@ passes. Results are recorded in ``runs/``.
        input with a 5 ns budget and its own buffer tree.
      - Sign-off timing in ``shift`` at both levels, and the scan shift
        simulation through every chain with a capture cycle.
-     - passes (runs ``tile_route_2``, ``top_scan_order``)
+     - passes (sign-off ``slack`` in ``shift`` on runs ``tile_route_2`` and
+       the top's second whole run; scan shift simulation on the routed
+       netlists)
    * - R5
      - Core reset 20 ns into a status transfer whose data is held for the APB
        side. The core clears the word while the APB synchronizer holds the
@@ -80,7 +89,8 @@ passes. Results are recorded in ``runs/``.
      - Bench runs ``resets`` (each reset alone in mid-traffic and after a job
        ends, and an access in the first cycle after each reset ends) and
        ``apb``, and the sign-off crossing check.
-     - passes (bench and the sign-off crossing check, run ``top_scan_order``)
+     - passes (bench runs ``resets``, ``apb`` and ``crossing``; sign-off
+       ``crossings`` in the top's first whole run)
    * - R6
      - Tile skew never bounded alone. A tile tree with 72 gated branches
        showed 84 ps inside the tile and the top added 85 ps, 169 ps in all,
@@ -91,8 +101,8 @@ passes. Results are recorded in ``runs/``.
        and 120 ps on flat timing as the final check.
      - The project's skew script on the tile, on the top and on flat timing,
        at every corner.
-     - exists; tile 12.3 ps at SS (run ``tile_route_2``), top and flat in
-       ``runs/``
+     - passes (``make check-skew`` on the routed levels: tile 12.3 ps, top
+       27.0 ps, flat 36.7 ps at SS)
    * - R7
      - Tile IR drop computed with its M5 supply pins as ideal sources, and
        the top's computed only to its via stacks. The drop along the M5
@@ -103,7 +113,9 @@ passes. Results are recorded in ``runs/``.
        takes its sources at those landing points on its M5 straps.
      - Sign-off IR drop at the tile with the landing-point sources, and at
        the top.
-     - tile passes, 0.48% and 0.62% (run ``tile_route_2``); top in ``runs/``
+     - passes (tile 0.62%, run ``tile_route_2``; top 1.54%, the top's second
+       whole run; sum 2.16%). The capped via stacks of run ``top_drc_m6``
+       have not had an IR run yet.
    * - R8
      - K = 32, block n loads its shadows at cycle 0 and ``res_ready`` is low
        from cycle 5 to 9. About 3 beats are still in the drain chains at
@@ -117,7 +129,7 @@ passes. Results are recorded in ``runs/``.
      - Bench run ``backpressure`` (random ``res_ready`` and ``wmw_ready``
        and gaps on ``wmr_valid`` around block ends, at K = 32 and 64, with
        bit-exact results).
-     - exists
+     - passes (bench run ``backpressure``)
    * - R9
      - ``LANES`` of 5, 6 or 7 needs two passes for 8 indices and gives 128
        MACs a cycle, not ``32 x LANES``.
@@ -125,7 +137,9 @@ passes. Results are recorded in ``runs/``.
      - Only 4 and 8 are built.
      - Synthesis and bench runs at both sizes. The bench reads ``LANES``
        from the ``ID`` register.
-     - exists
+     - passes at ``LANES`` = 8 (every bench run). ``LANES`` = 4 is covered
+       by ``make unit`` (tile bench), ``make latency`` and the first
+       synthesis, not by the top-level bench.
    * - R10
      - K = 32 makes a block exactly 8 cycles, so with some drain orders the
        array holds one cycle a block (89%).
@@ -136,8 +150,8 @@ passes. Results are recorded in ``runs/``.
        latency L, pending the RTL).
      - Bench run ``workload`` at K = 64 with its utilization figure, and a
        run at the derived threshold.
-     - passes (workload 100%; ``short`` sweeps K and finds the threshold at
-       K = 56)
+     - passes (bench run ``workload`` 100%; ``short`` sweeps K and finds the
+       threshold at K = 56)
    * - R11
      - 68% taken over the whole tile outline. Sign-off and the router count
        cells and taps over the core, so a 1 um margin turns it into 73.5%,
@@ -146,7 +160,9 @@ passes. Results are recorded in ``runs/``.
      - Utilization is cells and taps over the core, and the outline adds
        the margin (tile about 58 x 56 um, die about 265 x 291 um).
      - The project's floorplan check of utilization at each level.
-     - exists
+     - tile passes (68.2% routed, run ``tile_route_2``). The top's strip
+       fails after routing (76.0% against the check's 70%) and is an open
+       item.
    * - S1
      - Blocks shorter than 8 cycles (K = 8) load the shadows while the
        previous block is still in the drain chains. The results-buffer
@@ -156,7 +172,7 @@ passes. Results are recorded in ``runs/``.
      - Spacing rule: a block's last k-step loads only when at least 8
        unfrozen cycles have passed since the previous last k-step.
      - Bench run ``short`` (case ``fwd_k8``).
-     - exists
+     - passes (bench run ``short``)
    * - S2
      - A two-entry operand A buffer. The port registers take two A beats in
        one cycle while ready is registered, so the stream delivers two beats
@@ -164,4 +180,37 @@ passes. Results are recorded in ``runs/``.
      - serious
      - A three-entry operand A buffer.
      - Bench run ``workload``, utilization figure of 95% or more.
-     - exists
+     - passes (bench run ``workload``, 100%)
+   * - S3
+     - ``START`` accepted at ``apb_clk`` edge E, after a job that has ended.
+       The request and the core's busy level each cross a two-flop
+       synchronizer, so ``BUSY`` taken from the busy synchronizer alone
+       rises 3 ``apb_clk`` cycles after E at the earliest. A ``STATUS`` read
+       whose setup phase ends at E + 1 then shows the new job as finished,
+       and a ``START`` in that access is accepted.
+     - serious
+     - None needed. ``BUSY`` also includes the request, which is set at E,
+       so the read at E + 1 shows the job busy and the ``START`` is refused
+       with ``apb_pslverr``.
+     - Bench run ``apb`` (four ``START`` writes, each followed back to back
+       by a ``STATUS`` read, a second ``START``, a ``BLOCKS_DONE`` read and
+       another ``STATUS`` read) and bench run ``crossing``.
+     - passes (bench runs ``apb`` and ``crossing``; both fail on a copy whose
+       ``BUSY`` leaves out the request)
+   * - S4
+     - A job leaves ``BLOCKS_DONE`` at 5 (Gray 0111). The next ``START``
+       clears the count in one ``core_clk`` cycle, which changes three bits.
+       A read whose synchronizers take one of them a cycle late returns 1,
+       2, 3, 4, 6 or 7, where only 5 or 0 is right.
+     - serious
+     - None needed. ``BLOCKS_DONE`` reads 0 from the ``START`` until the
+       acknowledge has crossed back low, long after the clear has crossed.
+       Each later change is one bit, at least 8 ``core_clk`` cycles after
+       the last, and the crossing's 833 ps bound keeps the bits of one
+       change together.
+     - Bench run ``crossing``: ``BLOCKS_DONE`` read in every access around
+       40 ``START`` commands and through their jobs, with a synchronizer
+       model that takes bits late at random.
+     - passes in the simulator with the model (window 1,666 ps). It fails on
+       copies with a binary count or without the read's hold at 0. Sign-off's
+       Verilator build runs the RTL synchronizer, without late bits.

@@ -575,6 +575,41 @@ blocks crosses as a 16-bit Gray code with a synchronizer on each bit. The core
 clears the count when a job starts and does not clear it on a core reset, so
 that a reset cannot tear it.
 
+``STATUS.BUSY`` is the request, the synchronized acknowledge or the
+synchronized busy level. The request is set at the edge that ends the access
+phase of an accepted ``START``, so the next access already reads ``BUSY`` = 1
+and a ``START`` in it is refused. The core raises the acknowledge and its busy
+level in the same cycle. The request drops once the acknowledge is seen, and
+the acknowledge stays high until the request's fall has crossed to the core,
+by which time the busy level has crossed as well.
+
+A read of ``BLOCKS_DONE`` cannot return a count that never existed:
+
+* The count grows by one block at a time, which changes one bit of its Gray
+  code. Two changes are at least 8 ``core_clk`` cycles (6.7 ns) apart, because
+  a block leaves as 8 result beats, one a cycle, or as 64 write-back beats.
+  The maximum delay of one ``core_clk`` period (833 ps) on the paths between
+  the clocks keeps the bits of one change within about a cycle of each other.
+  At an ``apb_clk`` edge at most one bit is therefore changing, and the
+  synchronizers take either the old count or the new one.
+* The clear at a job start changes several bits at once, and is hidden.
+  ``BLOCKS_DONE`` reads 0 from the edge that accepts the ``START`` until the
+  synchronized acknowledge is low again. The core clears the count in the
+  cycle in which it raises the acknowledge. The acknowledge falls only after
+  the request has dropped and crossed to the core, and its fall takes two more
+  ``apb_clk`` cycles to cross back, so the cleared count has passed the
+  synchronizers before the reads show it.
+
+The bench run ``crossing`` checks both. The simulator runs it with a model of
+``mte_sync`` that takes a bit's change one edge late at random when the change
+comes less than 1,666 ps (twice the bound) before the edge. Every
+``BLOCKS_DONE`` read before and after 40 ``START`` commands and through their
+jobs returned the last job's count, 0 or a count that the job had reached. In
+trial runs the count tore once the window was 7 ns or more, longer than the
+time between two changes, and it tore at 1,666 ps with a binary count in place
+of the Gray code. Verilator, which sign-off uses, keeps the RTL synchronizer,
+so there the run checks the same reads without late bits.
+
 Reset of one domain
 -------------------
 

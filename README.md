@@ -110,7 +110,7 @@ Give `build/` its own disk space: a full run writes several GB there.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level self-checking testbench and the clock gate model for own simulations |
+| `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator |
 | `tests/` | unit benches, latency, four-state and scan simulations, generated cases in `tests/cases/` |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
