@@ -15,7 +15,7 @@ SIM_LIST_FILES := $(SIM_PYTHON) -c 'import glob, json; d = json.load(open("desig
 # Bench runs as sign-off lists them, one a line
 SIM_LIST_RUNS := $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("designs/mte_top.json"))["bench"]["plusargs"]))'
 
-.PHONY: sim sim-netlist sim-top sim-top-all verilate-top verilate-top-runs latency unit unit-bad
+.PHONY: sim sim-netlist sim-top sim-top-all crossing-sim verilate-top verilate-top-runs latency unit unit-bad
 
 # Any testbench: make -f tools/sim.mk sim SIM_FILES=list.f SIM_TOP=name SIM_ARGS="+seed=1"
 # (SIM_TIMESCALE=1ns/1ps for a bench without its own timescale)
@@ -50,6 +50,23 @@ sim-top-all: $(SIM_BUILD)/files.f
 	  else echo "  FAIL"; grep -m 10 'ERROR\|watchdog' $(SIM_BUILD)/run.log || true; failed=$$((failed + 1)); fi; \
 	done < <($(SIM_LIST_RUNS)); \
 	echo "simulator: $$failed runs failed"; test $$failed -eq 0
+
+# The crossing run with the synchronizer model's late bits, which only this simulator
+# takes (sign-off's build keeps the RTL synchronizer), over several seeds
+CROSSING_SEEDS ?= 7 11 23
+CROSSING_WINDOW_PS ?= 1666
+
+crossing-sim: $(SIM_BUILD)/files.f
+	@failed=0; \
+	for seed in $(CROSSING_SEEDS); do \
+	  echo "simulator: mte_top_tb crossing, seed $$seed, late bits within $(CROSSING_WINDOW_PS) ps"; \
+	  poppy sim -f $< --top mte_top_tb --threads $(SIM_THREADS) --seed $$seed +test=crossing +seed=$$seed \
+	    +sync_window_ps=$(CROSSING_WINDOW_PS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/crossing_$$seed.log 2>&1 || true; \
+	  last=$$(grep -v '^\s*$$' $(SIM_BUILD)/crossing_$$seed.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/crossing_$$seed.log; then echo "  pass"; \
+	  else echo "  FAIL"; grep -m 10 'ERROR\|watchdog' $(SIM_BUILD)/crossing_$$seed.log || true; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "simulator: crossing, $$failed seeds failed"; test $$failed -eq 0
 
 # Verilator build with the options that sign-off uses
 verilate-top: $(SIM_BUILD)/files.f
