@@ -38,10 +38,10 @@ $(eval $(call content_stamp,$(BUILD)/mte_top/synth/inputs.sha,$(TOP_FILES) const
 -include scripts/checks.mk
 
 .PHONY: help synth-tile synth-top bench bench-tile bench-top early early-tile early-top model-test ci FORCE \
-	function-checks function-checks-tile function-checks-top scan-sim-routed flow-gate flow-gate-tile flow-gate-top equiv-final signoff
+	function-checks function-checks-tile function-checks-top scan-sim-routed flow-gate flow-gate-tile flow-gate-top signoff
 
 help:
-	@echo "targets: synth-tile synth-top bench function-checks early model-test flow-gate equiv-final ci signoff"
+	@echo "targets: synth-tile synth-top bench function-checks early model-test flow-gate equiv ci signoff handoff"
 
 # Synthesis
 synth-tile: $(TILE_NETLIST)
@@ -93,27 +93,26 @@ function-checks-top:
 	@echo "sign-off: mte_top lock, design, bench, coverage, mutants"
 	signoff run signoff/mte_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mte_top.function
 
-# Routed levels held to sign-off's layout and constraint checks and to slack;
-# a miss fails unless signoff/pending lists it
-FLOW_GATE_CHECKS := placement,macros,grid,routing,constrained,sdc,exceptions,slack
+# Routed levels held to sign-off's layout checks and to slack; a miss fails unless
+# signoff/pending lists it. Constraints (sdc, constrained, exceptions) are judged by the
+# early run on each placed level, since on the routed top with propagated clocks that
+# audit alone takes about 30 minutes, and the whole sign-off run judges them again.
+FLOW_GATE_CHECKS := placement,macros,grid,routing,slack
 
 flow-gate: flow-gate-tile flow-gate-top
 
-flow-gate-tile: final-tile gds-tile
+flow-gate-tile: final-tile
 	@echo "sign-off: mte_tile routed layout and slack"
 	signoff run signoff/mte_tile.toml -j $(THREADS) --only $(FLOW_GATE_CHECKS) --out $(BUILD)/signoff/mte_tile.flow
 
-flow-gate-top: final-top gds-top
+flow-gate-top: final-top
 	@echo "sign-off: mte_top routed layout and slack"
 	signoff run signoff/mte_top.toml -j $(THREADS) --only $(FLOW_GATE_CHECKS) --out $(BUILD)/signoff/mte_top.flow
 
-# Equivalence of each level's routed netlist with its RTL
-equiv-final:
-	$(MAKE) equiv-tile EQUIV_NETLIST_mte_tile=$(BUILD)/mte_tile/layout/6_final.v
-	$(MAKE) equiv-top EQUIV_NETLIST_mte_top=$(BUILD)/mte_top/layout/6_final.v
-
-# Continuous integration: full-size flow through routing at both levels
-CI_STEPS := model-test unit function-checks synth-tile synth-top $(LAYOUT_CI) flow-gate floorplan-check early latency fourstate scan-sim-routed check-vt
+# Continuous integration: full-size flow through routing and GDS at both levels, with the
+# layout chain listed first so that it starts first under make -j
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit crossing-sim latency \
+  fourstate floorplan-check scan-sim-routed check-vt
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
