@@ -38,7 +38,7 @@ $(eval $(call content_stamp,$(BUILD)/mte_top/synth/inputs.sha,$(TOP_FILES) const
 -include scripts/checks.mk
 
 .PHONY: help synth-tile synth-top bench bench-tile bench-top early early-tile early-top model-test ci FORCE \
-	function-checks function-checks-tile function-checks-top scan-sim-routed flow-gate flow-gate-tile flow-gate-top signoff
+	function-checks function-checks-tile function-checks-top scan-sim-routed check-vt-routed flow-gate flow-gate-tile flow-gate-top signoff
 
 help:
 	@echo "targets: synth-tile synth-top bench function-checks early model-test flow-gate equiv ci signoff handoff"
@@ -112,7 +112,7 @@ flow-gate-top: final-top
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
 CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit crossing-sim latency \
-  fourstate floorplan-check scan-sim-routed check-vt
+  fourstate floorplan-check scan-sim-routed check-vt-routed
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -121,6 +121,10 @@ ci: $(CI_STEPS)
 # sees the netlists that the flow has just written
 scan-sim-routed: final-tile final-top
 	$(MAKE) scan-sim SCAN_STAGE=final
+
+# SLVT share of the routed netlists, once the flow has written them
+check-vt-routed: final-tile final-top
+	$(MAKE) check-vt VT_STAGE=final
 
 # Whole sign-off from a clean build: every level to GDS and its hand-off views, the
 # sign-off command one level at a time, then the project's own target checks. Each step
