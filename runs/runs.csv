@@ -24,3 +24,4 @@ top_scan_order,2026-12-21,mte_top,sign-off,6.9,0.0,8.9,0,0,8979,64217,chains ord
 top_landing,2026-12-21,mte_top,sign-off,10.4,0.0,3.7,22,0,9068,65092,M8 straps over each tile placed from its origin at the landing file's rows (all 640 points of 16 tiles on a strap); floorplan check passes on the placed DEF; sign-off grid and slack pass (func setup +15.9 ps SS; hold +6.4 ps FF); 6979 hold buffers; strip 76.0% on the final DEF; IR not run
 top_drc_m6,2026-12-21,mte_top,sign-off,12.9,0.0,6.5,33,0,9027,64731,M5 to M8 via stacks limited to six rows (M6 pads 624 nm against 1536); M6.W.2 gone in DRC windows over the strip (30 to 0) a tile (28 to 0) and a channel (19 to 0) with no new rule; sign-off grid routing and slack pass (func setup +18.8 ps SS; hold +7.2 ps FF); floorplan check passes with supply landing; 6639 hold buffers; full DRC LVS and IR not run
 top_gds_merge,2026-12-21,mte_top,GDS,12.9,0.0,6.5,33,0,9027,64731,GDS stage of top_drc_m6 again with the tile merged without its standard cells' shapes; merge check fails on the old GDS (199 cells 22315 shapes doubled) and passes on the new; XOR against the old GDS 0 differences on 42 layers; DRC and LVS not run
+top_signoff_3,2026-12-21,mte_top,sign-off,15.2,0.0,5.9,,433,8781,55407,whole run on the main build's top of the second run (14-row M5 to M8 stacks still in its GDS); open on drc alone (M6.W.2 433 markers); every other check passes: structure equiv rtl gatesim crossings lvs ir (1.54%) slack clocks (skew 28.4 ps) goals (both outlines) levels record

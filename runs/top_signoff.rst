@@ -98,3 +98,31 @@ The flat timing script first read the top's constraints with the clocks
 still ideal, so port budgets counted from time zero and it reported setup
 -311.7 ps and hold -300.3 ps on port paths. Marking the tree built before
 the constraints are read, as sign-off does, gave the figures above.
+
+Third whole run
+---------------
+
+The third whole run (signoff 1.6d, 6 threads) ran on the top in the main
+build, after the tile's whole run had passed on the same tile GDS. That top
+was the one of the second run: its GDS and DEF still held the 14-row M5 to
+M8 stacks (1,966 ``VIA56_14_1_114_114`` in the DEF), because the six-row grid
+of run ``top_drc_m6`` had been built in a separate build folder. It ended
+open on ``drc`` alone:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4632 s
+           fail rule/M6.W.2: 433 of 'Max. vertical width of M6 : 640nm' at (108.65, 12.48) in mte_top, ...
+           note: the deck ran on 157 of the die's 783 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN mte_top (not signed off): 29 passed; open: drc
+
+The run confirms that the rest of the top passes with the stitch and
+equivalence fixes in place: structure, equiv, rtl, gatesim, crossings, LVS,
+IR drop (1.54%, limit 2.0%), slack in both modes (func setup +15.2 ps at SS,
+hold +5.9 ps at FF), clocks (skew 28.4 ps), both outline goals (tile
+2,750.8 um2, top 75,614.9 um2) and the record. It says nothing new on
+M6.W.2, which only a whole run on a top built with the six-row grid can
+close.
