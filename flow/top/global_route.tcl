@@ -13,8 +13,10 @@ unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks apb_clk]
 unset_path_exceptions -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_propagated_clock [all_clocks]
 
-# Leave the other inputs to the func repair. Padding them for shift hold took
-# scan_in[1] past its func budget on an earlier top.
+# Leave the other inputs, and the outputs, to the func repair, which checks
+# the same hold there and sees the func budgets. Padding them for shift hold
+# took scan_in[1] past its func budget on an earlier top, and scan_out[2] to
+# scan_out[7] 22 to 26 ps past theirs once the operand branch led the tree.
 set held_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni {scan_en core_clk apb_clk}} {
@@ -22,6 +24,7 @@ foreach port [all_inputs] {
   }
 }
 set_false_path -hold -from $held_inputs
+set_false_path -hold -to [all_outputs]
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 
@@ -67,6 +70,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 # Return to func for the stages that follow
 unset_path_exceptions -hold -from $held_inputs
+unset_path_exceptions -hold -to [all_outputs]
 unset ::env(SIGNOFF_MODE)
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
