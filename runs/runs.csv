@@ -25,3 +25,8 @@ top_landing,2026-12-21,mte_top,sign-off,10.4,0.0,3.7,22,0,9068,65092,M8 straps o
 top_drc_m6,2026-12-21,mte_top,sign-off,12.9,0.0,6.5,33,0,9027,64731,M5 to M8 via stacks limited to six rows (M6 pads 624 nm against 1536); M6.W.2 gone in DRC windows over the strip (30 to 0) a tile (28 to 0) and a channel (19 to 0) with no new rule; sign-off grid routing and slack pass (func setup +18.8 ps SS; hold +7.2 ps FF); floorplan check passes with supply landing; 6639 hold buffers; full DRC LVS and IR not run
 top_gds_merge,2026-12-21,mte_top,GDS,12.9,0.0,6.5,33,0,9027,64731,GDS stage of top_drc_m6 again with the tile merged without its standard cells' shapes; merge check fails on the old GDS (199 cells 22315 shapes doubled) and passes on the new; XOR against the old GDS 0 differences on 42 layers; DRC and LVS not run
 top_signoff_3,2026-12-21,mte_top,sign-off,15.2,0.0,5.9,,433,8781,55407,whole run on the main build's top of the second run (14-row M5 to M8 stacks still in its GDS); open on drc alone (M6.W.2 433 markers); every other check passes: structure equiv rtl gatesim crossings lvs ir (1.54%) slack clocks (skew 28.4 ps) goals (both outlines) levels record
+top_clock_gates_base,2026-12-21,mte_top,global route,9.2,0.0,6.9,22,,9069,,the working build's placement (second run) with the committed tree on 4 threads; the same 4054 and 346 hold buffers at the clock tree and 2456 and 302 at global route; gated branch means within 8 ps of the free branch at SS; flow figures at global route
+top_clock_gates_1,2026-12-21,mte_top,clock tree,0.5,0.0,10.0,,,,,four of the five operand entry gates moved up the tree three buffers alone; 4283 hold buffers in the shift repair against 4054 with 2227 of them moved to the entries' step into u_issue
+top_clock_gates_2,2026-12-21,mte_top,global route,-0.3,,10.0,,,,,each of the 18 gates on the operand path moved up on its own against the mean; 5785 hold buffers; gates one buffer step apart; flow figures at global route
+top_clock_gates_3,2026-12-21,mte_top,GDS,23.9,0.0,10.1,,0,8753,,operand branch below one buffer led by the operand port paths alone; 2992 hold buffers; strip 73.3%; top skew 74.7 ps at SS over 70; operand B registers 37.8 ps before the mean against 41.65; flow figures at global route; sign-off stopped unfinished
+top_clock_gates,2026-12-21,mte_top,sign-off,19.3,0.0,9.8,26,0,8870,62764,operand branch led within the skew budgets (2 buffers up and 3 delay steps); 3701 hold buffers against 7077 in the working build; strip 74.3% routed against 76.0% (placed 68.5%); top skew 57.5 ps SS and flat 55.9 ps SS; sign-off slack clocks electrical pass (func setup +20.7 ps SS; hold +9.5 ps FF; port registers 29.7 ps from the mean)
