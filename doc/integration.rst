@@ -273,9 +273,11 @@ your side of the port budget.
      - second whole run
 
 The specification shares the 120 ps across the hierarchy out between the
-levels. Sign-off also holds every register on a port path within 41.65 ps
-(5% of the period) of the mean arrival, and the tile's spread was 4.3 ps at
-SS in ``tile_route_2``.
+levels. Sign-off also holds every ``core_clk`` register on a port path within
+41.65 ps (5% of the period) of the mean arrival in ``func``. The largest
+distance from the mean was 4.3 ps at SS in the tile (``tile_route_2``), and
+10.6 ps at SS and 8.6 ps at FF over the top's 2,327 port registers (third
+whole run).
 
 Port budgets
 ============
@@ -602,9 +604,11 @@ Sign-off status
 SIGNOFF PASS with 27 checks in ``tile_route_2``. ``mte_top`` is not. Its
 first whole run, on the layout of ``top_landing``, failed ``structure``,
 ``equiv``, ``rtl`` and ``drc``. The first three were fixed in the scan
-stitch and the sign-off configuration, and passed in the second whole run
-together with every other check that reported there. That run's ``drc``,
-``mutants``, ``levels``, ``goals`` and ``record`` did not report.
+stitch and the sign-off configuration, and passed on the rebuilt top of the
+second whole run. A third whole run on that same database gave SIGNOFF OPEN,
+with 29 checks passed and only ``drc`` open, on rule M6.W.2 at the via stacks
+that the database still has at 14 rows. Sign-off's DRC deck ran on 157 of
+the die's 783 windows in that run.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +641,13 @@ together with every other check that reported there. That run's ``drc``,
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 432 (M6.W.2), then 0 in three windows
-     - first whole run, then ``top_drc_m6``
+     - 433 (M6.W.2), then 0 in three windows with 6-row stacks
+     - third whole run, then ``top_drc_m6``
    * - LVS, opens and shorts
      - 0
      - 0
      - 0
-     - first and second whole run
+     - third whole run
    * - Router violations
      - 0
      - 0
@@ -658,7 +662,7 @@ together with every other check that reported there. That run's ``drc``,
      -
      - 5.6 mW
      - 107.3 mW with the tiles
-     - first whole run
+     - third whole run
 
 These items are still open and stand in the project's list of open items:
 
@@ -701,6 +705,10 @@ them.
        stitch (run record *Top sign-off*, section *Second whole run*). It is
        the routed database on which the figures measured for these notes
        were taken.
+   * - third whole run
+     - ``mte_top``
+     - A whole sign-off run on the database of the second whole run, which
+       ended SIGNOFF OPEN with ``drc`` open.
    * - ``top_drc_m6``
      - ``mte_top``
      - The grid with the M5 to M8 stacks capped at 6 rows. Only its grid,
