@@ -276,8 +276,14 @@ The specification shares the 120 ps across the hierarchy out between the
 levels. Sign-off also holds every ``core_clk`` register on a port path within
 41.65 ps (5% of the period) of the mean arrival in ``func``. The largest
 distance from the mean was 4.3 ps at SS in the tile (``tile_route_2``), and
-10.6 ps at SS and 8.6 ps at FF over the top's 2,327 port registers (third
-whole run).
+10.6 ps at SS and 8.6 ps at FF over the top's 2,327 port registers
+(``top_signoff_3``).
+
+Run ``top_clock_gates`` gives the operand path its own branch of the tree,
+led ahead of the mean arrival, so that the operand B entries need fewer hold
+buffers. On that layout the top skew was 57.5 ps and the flat skew 55.9 ps at
+SS, and the port registers stood up to 29.7 ps from the mean. No whole run
+has judged that tree yet.
 
 Port budgets
 ============
@@ -605,10 +611,10 @@ SIGNOFF PASS with 27 checks in ``tile_route_2``. ``mte_top`` is not. Its
 first whole run, on the layout of ``top_landing``, failed ``structure``,
 ``equiv``, ``rtl`` and ``drc``. The first three were fixed in the scan
 stitch and the sign-off configuration, and passed on the rebuilt top of the
-second whole run. A third whole run on that same database gave SIGNOFF OPEN,
-with 29 checks passed and only ``drc`` open, on rule M6.W.2 at the via stacks
-that the database still has at 14 rows. Sign-off's DRC deck ran on 157 of
-the die's 783 windows in that run.
+second whole run. A third whole run on that same database,
+``top_signoff_3``, gave SIGNOFF OPEN, with 29 checks passed and only ``drc``
+open, on rule M6.W.2 at the via stacks that the database still has at 14
+rows. Sign-off's DRC deck ran on 157 of the die's 783 windows in that run.
 
 .. list-table::
    :header-rows: 1
@@ -642,12 +648,12 @@ the die's 783 windows in that run.
      - 0
      - 0
      - 433 (M6.W.2), then 0 in three windows with 6-row stacks
-     - third whole run, then ``top_drc_m6``
+     - ``top_signoff_3``, then ``top_drc_m6``
    * - LVS, opens and shorts
      - 0
      - 0
      - 0
-     - third whole run
+     - ``top_signoff_3``
    * - Router violations
      - 0
      - 0
@@ -662,7 +668,7 @@ the die's 783 windows in that run.
      -
      - 5.6 mW
      - 107.3 mW with the tiles
-     - third whole run
+     - ``top_signoff_3``
 
 These items are still open and stand in the project's list of open items:
 
@@ -670,9 +676,10 @@ These items are still open and stand in the project's list of open items:
   rows of cuts (0.624 um M6 pads), which cleared the rule in three DRC
   windows in ``top_drc_m6``. No whole DRC, LVS or IR run has judged the new
   grid yet, and each crossing now has 6 cuts a via level where it had 14.
-* The strip's utilization after routing, 76.0% against the 70% of the
-  floorplan check in ``top_landing``, most of it hold buffers on data inputs
-  of flops behind late clock branches.
+* The strip's utilization after routing, against the 70% of the floorplan
+  check: 76.0% in ``top_landing`` and 74.3% in ``top_clock_gates``, with
+  3,701 hold buffers, clock buffers and the long-wire buffers of global
+  route's repair.
 * Equivalence of the routed netlists in CI. CI proves the synthesized
   netlists equal to the RTL, and sign-off's ``equiv`` and ``rtl`` checks
   cover the routed ones.
@@ -705,10 +712,14 @@ them.
        stitch (run record *Top sign-off*, section *Second whole run*). It is
        the routed database on which the figures measured for these notes
        were taken.
-   * - third whole run
+   * - ``top_signoff_3``
      - ``mte_top``
-     - A whole sign-off run on the database of the second whole run, which
-       ended SIGNOFF OPEN with ``drc`` open.
+     - The third whole sign-off run, on the database of the second whole
+       run, which ended SIGNOFF OPEN with ``drc`` open.
+   * - ``top_clock_gates``
+     - ``mte_top``
+     - The reworked clock tree with the operand branch led ahead of the mean.
+       Only its slack, clocks and electrical checks were signed off.
    * - ``top_drc_m6``
      - ``mte_top``
      - The grid with the M5 to M8 stacks capped at 6 rows. Only its grid,
