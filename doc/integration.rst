@@ -556,11 +556,13 @@ second whole run.
 Hand-off views
 ==============
 
-``make handoff`` writes every view from the routed databases into
-``build/handoff/``, with a manifest of the views and the commit that they
+``make handoff`` writes the 31 views of both levels from the routed databases
+into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
-``views/``, so that you can read them without a build. In the file names,
-``LEVEL`` is ``mte_tile`` or ``mte_top``.
+``views/``, so that you can read them without a build. The views there were
+written from the tile of ``tile_route_2`` and the top of ``top_drc_m6`` (run
+``handoff_views``). In the file names, ``LEVEL`` is ``mte_tile`` or
+``mte_top``.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +579,8 @@ were built from. The LEF and Liberty views are also committed under
    * - Liberty
      - ``LEVEL_MODE_CORNER.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for the modes
-       ``func`` and ``shift``
+       ``func`` and ``shift``, each compared with flat timing of the routed
+       level at every port
    * - Netlist
      - ``LEVEL.v``, ``LEVEL_supply.v``
      - routed netlists, without and with supply pins
@@ -598,10 +601,19 @@ were built from. The LEF and Liberty views are also committed under
      - ``manifest.csv``
      - every view with its checksum and source commit
 
+In ``handoff_views`` the models differed from flat timing by at most 0.6 ps
+at any port of the top and 0.4 ps at any port of the tile. The two reset pins
+are the exception. Their bound of 833 ps can't be expressed in a Liberty
+arc, so the top's models give them 310 to 330 ps more slack at SS than the
+routed top has. The models also leave out the bounds between ``core_clk``
+and ``apb_clk``, on which no port path depends. The top's GDS of that run held each standard cell's shapes
+twice, lying exactly on each other. The GDS stage now merges the tile
+without its standard cells (run ``top_gds_merge``).
+
 To rebuild the views, run ``make handoff`` in a checkout. It first builds
 each level through routing and GDS where its database is missing or older
 than its inputs, so from a clean checkout it runs the whole layout flow of
-both levels.
+both levels. That has not yet been done from a clean checkout.
 
 Sign-off status
 ===============
