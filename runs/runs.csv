@@ -30,3 +30,4 @@ top_clock_gates_1,2026-12-21,mte_top,clock tree,0.5,0.0,10.0,,,,,four of the fiv
 top_clock_gates_2,2026-12-21,mte_top,global route,-0.3,,10.0,,,,,each of the 18 gates on the operand path moved up on its own against the mean; 5785 hold buffers; gates one buffer step apart; flow figures at global route
 top_clock_gates_3,2026-12-21,mte_top,GDS,23.9,0.0,10.1,,0,8753,,operand branch below one buffer led by the operand port paths alone; 2992 hold buffers; strip 73.3%; top skew 74.7 ps at SS over 70; operand B registers 37.8 ps before the mean against 41.65; flow figures at global route; sign-off stopped unfinished
 top_clock_gates,2026-12-21,mte_top,sign-off,19.3,0.0,9.8,26,0,8870,62764,operand branch led within the skew budgets (2 buffers up and 3 delay steps); 3701 hold buffers against 7077 in the working build; strip 74.3% routed against 76.0% (placed 68.5%); top skew 57.5 ps SS and flat 55.9 ps SS; sign-off slack clocks electrical pass (func setup +20.7 ps SS; hold +9.5 ps FF; port registers 29.7 ps from the mean)
+ci_clean_1,2026-12-21,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 7df7575 with an empty HOME: make ci in three lanes passed all 15 steps in 1164 s (19.4 min); routed netlists of both levels proved equal to the RTL (tile and top exit 0; top in 20 s); top mutants 834 s and the top's routed layout and slack checks 658 s are the two longest steps
