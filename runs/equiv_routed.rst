@@ -69,22 +69,26 @@ levels, because synthesis drops RTL register bits that nothing reads
 Results
 -------
 
-All runs below used the current builds and 2 threads, and give the checker's
-own time. The figures before are those that the tools guide listed for the
-synthesized netlists.
+All runs below used the current builds and give the checker's own time. The
+figures before are those that the tools guide listed for the synthesized
+netlists. The targets were run once with 2 threads and once with 4, as CI
+runs them.
 
-================= ================================== ===============================
-CI target         Before                             After
-================= ================================== ===============================
-``equiv-tile``    synthesized tile, equivalent, 10 s routed tile, equivalent, 11 s
-``equiv-top``     synthesized top, equivalent, 17 s  routed top, equivalent, 25 s
-``equiv-bad``     synthesized tile, exit 1, 22 s     routed tile, exit 1, 28 s
-``equiv-bad-top`` none                               routed top, exit 1, 106 s
-================= ================================== ===============================
+================= ================================== ====================================
+CI target         Before                             After, 2 and 4 threads
+================= ================================== ====================================
+``equiv-tile``    synthesized tile, equivalent, 10 s routed tile, equivalent, 11 s, 8 s
+``equiv-top``     synthesized top, equivalent, 17 s  routed top, equivalent, 25 s, 18 s
+``equiv-bad``     synthesized tile, exit 1, 22 s     routed tile, exit 1, 28 s, 23 s
+``equiv-bad-top`` none                               routed top, exit 1, 106 s, 86 s
+================= ================================== ====================================
+
+With 4 threads the two proofs took 10 s and 22 s as whole make targets, and
+the top's peaked at 1.0 GB of memory.
 
 The two bad netlists are copies with their first ``AND2x2`` turned into an
-``OR2x2``. The tile was rejected at ``drain_out[0]`` and the top at
-``opb_ready``. The other runs that decided the set-up:
+``OR2x2``. The tile was rejected at a ``drain_out`` bit and the top at
+``opb_ready``. The other runs that decided the set-up, all with 2 threads:
 
 ====================== ======================================= ====================
 Netlist                Set-up                                  Result
