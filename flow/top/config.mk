@@ -58,7 +58,10 @@ export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/mte_top.sdc
 export HOLD_SLACK_MARGIN      = 10
 
 # routing
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/global_route.tcl
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M7
+# The global route hook runs the func repair in place of the flow's own, so that hold repair can
+# take the platform's delay cells
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/top/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export MIN_ROUTING_LAYER       = M2
+export MIN_CLK_ROUTING_LAYER   = M4
+export MAX_ROUTING_LAYER       = M7

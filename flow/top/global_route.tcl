@@ -1,8 +1,24 @@
-# Top shift hold repair at global route
+# Top repair at global route
+
+# Repair design and timing in func on the global routes. The flow's own repair
+# is skipped, so that hold repair here can take the delay cells.
+source [file join [file dirname [info script]] hold_cells.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Repair hold in shift once more on the routed estimates, for what only shift
 # checks: scan_en into the scan enables and clock gates, and the paths between
-# apb_clk and core_clk. The flow's own repair at this stage runs in func. The
+# apb_clk and core_clk. The repair above runs in func. The
 # constraints are read with the tree built, so that port delays count from the
 # mean clock arrival.
 set ::clock_tree_built 1
@@ -63,7 +79,7 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-repair_timing_helper -hold
+repair_hold
 detailed_placement
 global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide

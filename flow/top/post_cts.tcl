@@ -204,6 +204,8 @@ while {$steps < 18} {
 }
 puts "Operand branch: $levels levels up and $steps delay steps"
 
+source [file join [file dirname [info script]] hold_cells.tcl]
+
 # Repair in shift first. The tester's clock drives both clock pins there, so
 # chain 0's step from apb_clk to core_clk flops is timed only in this mode, and
 # scan_en is a live input that needs its own tree.
@@ -252,7 +254,8 @@ puts [format "apb_clk delayed by %d buffers, %.1f ps short of the core_clk mean 
   $delays $gap $core_latency]
 
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+repair_hold
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -262,7 +265,8 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
-repair_timing_helper
+repair_timing_helper -setup
+repair_hold
 
 # Legalize the new and resized cells
 detailed_placement
