@@ -19,13 +19,16 @@ pnr_results = $(BUILD)/$(1)/pnr/results/asap7/$(1)/base
 # 40 ps of its 50 ps skew budget across its registers, the rest for routing.
 PNR_CTS_ARGS_mte_tile ?= -max_skew 40
 
+# The top's global route starts with the noise cures off
+PNR_PRE_GRT_mte_top ?= $(LAYOUT_ROOT)/tools/top_noise.tcl
+
 # Run stages of the stock flow. The -o options keep it from synthesizing: the netlist
 # is copied in as 1_2_yosys.v.
 pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(2)/config.mk WORK_HOME=$(BUILD)/$(1)/pnr \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PROJECT_BUILD=$(abspath $(BUILD)) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
-  DONT_USE_CELLS='$(PNR_DONT_USE)' PNR_CTS_ARGS='$(PNR_CTS_ARGS_$(1))' \
+  DONT_USE_CELLS='$(PNR_DONT_USE)' PNR_CTS_ARGS='$(PNR_CTS_ARGS_$(1))' PRE_GLOBAL_ROUTE_TCL=$(PNR_PRE_GRT_$(1)) \
   -o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
 
 # Save each stage's database as DEF for the open tools
@@ -68,11 +71,11 @@ $(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/2_floorplan.odb $
 	$$(call pnr_flow,$(1),$(2)) do-place
 
 $(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/3_place.odb \
-    $(wildcard $(LAYOUT_ROOT)/flow/$(2)/cts.tcl $(LAYOUT_ROOT)/flow/$(2)/post_cts.tcl)
+    $(wildcard $(LAYOUT_ROOT)/flow/$(2)/cts.tcl $(LAYOUT_ROOT)/flow/$(2)/post_cts.tcl $(LAYOUT_ROOT)/flow/$(2)/hold_cells.tcl)
 	$$(call pnr_flow,$(1),$(2)) do-cts
 
 $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb \
-    $(wildcard $(LAYOUT_ROOT)/flow/$(2)/global_route.tcl)
+    $(wildcard $(LAYOUT_ROOT)/flow/$(2)/global_route.tcl $(LAYOUT_ROOT)/flow/$(2)/hold_cells.tcl) $(PNR_PRE_GRT_$(1))
 	$$(call pnr_flow,$(1),$(2)) do-5_1_grt
 
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb \
