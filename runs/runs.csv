@@ -31,3 +31,7 @@ top_clock_gates_2,2026-12-21,mte_top,global route,-0.3,,10.0,,,,,each of the 18 
 top_clock_gates_3,2026-12-21,mte_top,GDS,23.9,0.0,10.1,,0,8753,,operand branch below one buffer led by the operand port paths alone; 2992 hold buffers; strip 73.3%; top skew 74.7 ps at SS over 70; operand B registers 37.8 ps before the mean against 41.65; flow figures at global route; sign-off stopped unfinished
 top_clock_gates,2026-12-21,mte_top,sign-off,19.3,0.0,9.8,26,0,8870,62764,operand branch led within the skew budgets (2 buffers up and 3 delay steps); 3701 hold buffers against 7077 in the working build; strip 74.3% routed against 76.0% (placed 68.5%); top skew 57.5 ps SS and flat 55.9 ps SS; sign-off slack clocks electrical pass (func setup +20.7 ps SS; hold +9.5 ps FF; port registers 29.7 ps from the mean)
 ci_clean_1,2026-12-21,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 7df7575 with an empty HOME: make ci in three lanes passed all 15 steps in 1164 s (19.4 min); routed netlists of both levels proved equal to the RTL (tile and top exit 0; top in 20 s); top mutants 834 s and the top's routed layout and slack checks 658 s are the two longest steps
+top_strip_3_base,2026-12-21,mte_top,global route,10.5,0.0,10.1,7,,8868,,committed flow from a fresh floorplan and placement on the six-row via grid; 4470 hold buffers (379.4 um2) of BUFx2 and BUFx4; 1381 long-wire buffers (131.0 um2) of which global route's noise cures put 1232; strip 68.5% placed and 74.3% at global route; flow figures at global route
+top_strip_3_hold,2026-12-21,mte_top,global route,17.0,0.0,9.6,24,,8867,,hold repair on the delay cells HB1xp67 to HB4xp67 alone; 4176 hold buffers (261.7 um2); the first routes 34 mm longer and the noise cures put 2787 buffers (long-wire buffers 286.8 um2); strip 74.3% at global route; flow figures at global route
+top_strip_3_noise,2026-12-21,mte_top,global route,8.9,0.0,10.1,22,,8804,,noise cures off at global route alone; its repair_design found no slew cap or length to mend and inserted no buffer; long-wire buffers 13.1 um2; placement's buffers keep 49.6 um2 that the cures had sized down; strip 73.8% at global route; flow figures at global route
+top_strip_3,2026-12-21,mte_top,sign-off,20.6,0.0,9.6,25,0,8768,60974,fresh floorplan and placement on the six-row via grid; hold repair on the delay cells HB1xp67 to HB4xp67 and the noise cures off at global route; 4236 hold buffers (265.0 um2) against 4470 (379.4 um2); long-wire buffers 15.4 um2 against 131.0; strip 68.5% placed and 73.5% routed against 74.3% on the committed flow; 540.6 mm of wire; sign-off slack clocks electrical pass (func setup +27.5 ps SS; hold +7.2 ps FF; port registers 21.8 ps from the mean; worst slew 229 ps of 320)

@@ -256,3 +256,193 @@ simulation, flat timing, the equivalence checker nor a build from the floorplan
 was run on this layout. The operand branch now clocks the registers that
 feed the tiles about 30 ps earlier, which the tile inputs took up from their
 56 ps of hold at FF with 41 hold buffers. The tiles' views were not rebuilt.
+
+top_strip_3: hold on delay cells, no noise cures at global route
+================================================================
+
+This run starts from a new floorplan and placement with the committed
+scripts, on the grid whose M5-to-M8 stacks are capped at six rows, so its
+figures are on the current grid. The placed strip stands at 68.5%, as before.
+Two changes were each measured on their own at global route, on that placement
+and the same clock tree (the operand branch 3 levels up with 4 delay steps,
+register skew 58.5 ps at SS and 42.5 ps at FF on placement estimates), on 3
+threads each. The pair was then routed to GDS on 6 threads.
+
+Hold repair on delay cells
+--------------------------
+
+Hold repair had built its buffers from ``BUFx2`` and ``BUFx4`` (4,470 of
+them, 379.4 um2, on this placement). The platform's delay cells
+``HB1xp67`` to ``HB4xp67`` give more delay for their area, but the flow bars
+every ``xp`` cell. ``flow/top/hold_cells.tcl`` now frees the RVT and LVT delay
+cells for each hold repair alone and bars them again after it. The clock tree
+hook and the global route hook split each repair into setup and then hold.
+The flow's own repair at global route, which set the barred list again just
+before it ran, is skipped (``SKIP_INCREMENTAL_REPAIR``), and the global route
+hook runs the same steps in func in its place. ``HOLD_SLACK_MARGIN`` stays at
+10 ps and the constraints are unchanged.
+
+In ``top_strip_3_hold`` this cut the hold area by 31% (379.4 to 261.7 um2)
+but the count by 7% (4,470 to 4,176), since most ends need the delay of a
+single cell. In ``top_strip_3`` hold repair placed 4,177 delay cells (3,505 of
+them ``HB1xp67``) and 59 plain buffers, the latter in the setup repairs, which
+also mend a few hold ends with the delay cells barred.
+
+Global route's long-wire buffers
+--------------------------------
+
+The buffers named ``load_slew`` and ``max_length`` were counted in each stage's
+database. Placement left 158 of them (11.6 um2), 141 stood after the clock
+tree stage (13.2 um2), and global route's ``repair_design`` added the rest.
+On this placement it counted 667 long wires and 1,255 nets into or over the
+tiles that it wanted to give sharper edges, and inserted 1,232 buffers in
+1,153 nets. With the delay cells the same step counted 1,329 long wires and
+2,176 nets, and inserted 2,787 buffers. The repaired nets are driven by the
+placement's buffer trees (693 of 1,240 buffers), scan flops (287) and
+inverters (154). Of the buffers, 241 drive tile pins, and 802 stand in the
+channels rather than in the strip's rows. These are the router's noise cures.
+Without a timing aim they give every net into a tile, or routed over one,
+sharper edges than its slew limit asks, and the long wires that the repair
+counted go with them. Placement, which cannot see which nets will cross the
+tiles, found only 67 long wires and 2 such nets. With the cures turned off
+(``tools/top_noise.tcl``) the same repair on the same routes changed no cell
+and inserted no buffer.
+
+No net breaks a slew, capacitance or length limit on the global routes, so
+the estimates at placement are not at fault, and no repair step runs twice.
+The count swings with the global route. The first routes took 607 mm with the
+plain hold buffers and 641 mm with the delay cells, and with 34 mm more wire
+the cures found twice as many nets. The cures also size down the
+placement's buffers that they relieve (161 um2 in the run with delay cells), so
+their net cost was about 100 um2. Sign-off checks slew, capacitance and fanout
+and times no crosstalk, and no limit of the project asks for the sharper
+edges. Coupling on the top's M6 and M7 wires over the tiles is therefore not
+checked by anything.
+
+Runs
+----
+
+Each figure is taken at global route from the flow's log and the floorplan
+check on that stage's DEF. Long-wire buffers are those named ``load_slew`` and
+``max_length``, with those left from placement and the clock tree included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers
+     - Long-wire buffers
+     - Placement's buffers
+     - Strip at global route
+     - WNS / hold WNS
+   * - top_strip_3_base, committed flow
+     - 4,470, 379.4 um2
+     - 1,381, 131.0 um2
+     - 1,286.9 um2
+     - 74.3%
+     - +10.5 / +10.1 ps
+   * - top_strip_3_hold, delay cells
+     - 4,176, 261.7 um2
+     - 2,992, 286.8 um2
+     - 1,238.4 um2
+     - 74.3%
+     - +17.0 / +9.6 ps
+   * - top_strip_3_noise, no noise cures
+     - 4,514, 383.1 um2
+     - 141, 13.1 um2
+     - 1,336.5 um2
+     - 73.8%
+     - +8.9 / +10.1 ps
+   * - top_strip_3, both
+     - 4,236, 265.0 um2
+     - 175, 15.4 um2
+     - 1,398.0 um2
+     - 73.5%
+     - +15.4 / +9.6 ps
+
+Neither change did much alone. The delay cells saved 117.7 um2 of hold
+buffers, but in that run the first routes were 34 mm longer and the cures'
+buffers grew by 155.8 um2. Without the cures the placement's buffers keep the
+49.6 um2 that the cures had sized off them, so that turning the cures off alone
+saved 63.8 um2. With both changes the setup repair at the
+clock tree stage also rebuffered 61.5 um2 more than with plain hold buffers,
+behind the shift repair that took the delay cells first (setup WNS there
++14.4 ps against +9.6 ps). The pair saves 99.9 um2 (8,867.9 to 8,768.0 um2).
+
+``top_strip_3`` was routed to the merged GDS (clock tree and global route in
+2 min 9 s, detailed route to the final database in 52 s, GDS in 21 s) with no
+router violation and 540.6 mm of wire. The final database holds the same
+cells as global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_strip_3_base
+     - top_strip_3
+   * - Hold buffers, global route
+     - 4,470, 379.4 um2
+     - 4,236, 265.0 um2
+   * - Long-wire buffers
+     - 131.0 um2
+     - 15.4 um2
+   * - Top cells, area of cells and taps
+     - 8,867.9 um2
+     - 60,974, 8,768.0 um2
+   * - Strip utilization, placed / global route / routed
+     - 68.5% / 74.3% / not routed
+     - 68.5% / 73.5% / 73.5%
+   * - WNS, flow's final report
+     - not routed
+     - +20.6 ps
+   * - Sign-off setup SS, hold FF
+     - not run
+     - +27.5 ps, +7.2 ps
+   * - Sign-off port registers from the mean, SS (limit 41.65 ps)
+     - not run
+     - 21.8 ps
+   * - Sign-off worst slew, SS (limit 320 ps)
+     - not run
+     - 229 ps, at ``rebuffer1803/A``
+
+The strip stays over 70%. After placement it gains 587.7 um2: the hold
+buffers take 265.0 um2, the clock tree 162.5 um2, the setup repair's growth of
+the placement's buffers 107.0 um2, and sizing of logic 47.8 um2. Without any
+hold buffer the routed strip would stand at 71.2%.
+
+Sign-off
+--------
+
+``signoff run build/cts2_h/signoff/mte_top.toml --only slack,clocks,electrical
+-j 4``, with a copy of the top's configuration that names this run's DEF,
+netlist and GDS::
+
+    PASS  electrical   13 of 13 items passed, 417 s
+    PASS  slack        36 of 36 items passed, 418 s
+    PASS  clocks       16 of 16 items passed, 1962 s
+    figures: period_ns=0.833 setup_slack_ns=0.02747 hold_slack_ns=0.007249
+
+The electrical check had no objection to the delay cells. Its worst slew and
+load are on the placement's buffers, and the clocks check put an operand A
+register furthest from the mean::
+
+    slew/func/SS 0 pins over; worst rebuffer1803/A 0.229 ns (at most 0.32)
+    capacitance/func/SS 0 pins over; worst rebuffer3501/Y 8.855 fF (at most 23.04)
+    port_skew/func/SS/core_clk | 0.021836 ns (at most 0.04165), u_opa_buffer.g_entry[1].value_q[75]$_DFF_P_/CLK at 0.2894, mean 0.3113
+
+Hold at FF came to +7.2 ps (+24.0 ps at SS), against +9.5 ps in
+``top_clock_gates``. Both lie below the 10 ps that the repair aims for on the
+flow's estimates. Sign-off gives a clock skew of 51.7 ps and a clock slew of
+25.9 ps at TT.
+
+Not checked
+-----------
+
+DRC, LVS, IR drop, crossings and the other sign-off groups were not run on
+this layout, nor were the scan simulation, flat timing and the equivalence
+checker. The floorplan check was run on the final DEF and fails on the strip
+alone. The base run and the two single changes were not routed. The main build was not rebuilt with the
+committed scripts, and the tiles' views were not rebuilt. Crosstalk on the
+top's wires over the tiles is not timed by sign-off and was not estimated
+here. The variants ran two at a time on 3 threads each, and the run that was
+routed ran on 6.
