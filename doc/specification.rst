@@ -839,16 +839,19 @@ the levels, because their drops add.
 
    * - Level
      - Share
-     - At 0.63 V
+     - At 0.7 V
    * - Tile, fed at the top's landing points on its M5 straps
      - 1.0%
-     - 6.3 mV
+     - 7.0 mV
    * - Top, to the landing points
      - 2.0%
-     - 12.6 mV
+     - 14.0 mV
    * - Total per rail
      - 3.0%
-     - 18.9 mV
+     - 21.0 mV
+
+The drop is measured at the typical corner's 0.7 V supply with the power of
+the workload run, as the sign-off command measures it.
 
 The tile's sign-off takes its supply sources at exactly those landing points,
 so the drop along the M5 straps between M8 crossings counts in the tile's
