@@ -11,7 +11,7 @@ include $(LAYOUT_ROOT)/tools/pnr.mk
 .PHONY: floorplan-top place-top timing-place-top cts-top grt-top route-top final-top gds-top pin-order
 .PHONY: timing-cts-top timing-grt-top timing-route-top image-top
 .PHONY: floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad floorplan-check-bad-top
-.PHONY: floorplan-check-swapped-top
+.PHONY: floorplan-check-swapped-top floorplan-check-final-top
 
 floorplan-tile: $(BUILD)/mte_tile/layout/2_floorplan.def
 place-tile: $(BUILD)/mte_tile/layout/3_place.def
@@ -109,6 +109,13 @@ floorplan-check-tile: $(BUILD)/mte_tile/layout/3_place.def
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_tile --def $<
 
 floorplan-check-top: $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_top/pin_order.txt
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_top --def $< \
+	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
+	  --landing $(BUILD)/mte_tile/layout/landing_points.toml
+
+# The same check on the routed top, where the strip's utilization counts the clock tree,
+# hold and repair buffers
+floorplan-check-final-top: $(BUILD)/mte_top/layout/6_final.def $(BUILD)/mte_top/pin_order.txt
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_top --def $< \
 	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
 	  --landing $(BUILD)/mte_tile/layout/landing_points.toml

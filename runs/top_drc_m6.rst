@@ -124,3 +124,27 @@ Not run: sign-off's full DRC and LVS on the new GDS, the front-end layers of
 the DRC windows, the static IR drop at either level (each crossing now has 6
 cuts a via level where it had 14), the other sign-off groups and the scan
 simulation.
+
+Whole-die run
+-------------
+
+The clean-clone CI run ``ci_clean_1`` built the top from commit ``7df7575``
+with the six-row stacks (2,009 ``VIA56_6_1_114_114`` and no 14-row stack in
+its DEF) and the operand clock branch of run ``top_clock_gates``. Sign-off's
+``drc``, ``lvs``, ``ir`` and ``grid`` then ran on that build
+(``signoff run signoff/mte_top.toml --only drc,lvs,ir,grid -j 6``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 150 s
+   PASS  lvs          7 of 7 items passed, 472 s
+   PASS  ir           2 of 2 items passed, 770 s
+   FAIL  drc          3 of 4 items passed, 2462 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row mte_top:drc:rule/M6.W.2: remove the row
+           note: the deck ran on 157 of the die's 783 windows; --seed draws others
+           note: 73549 markers lie in 15 rules that stock blocks break too, and are not judged
+
+No M6.W.2 marker is left and no rule beyond a stock block's fires, so the
+row is removed from ``signoff/pending``. With 6 cuts in each stack the top's
+IR drop is 1.56% (10.9 mV), against 1.54% with 14 cuts and the 2.0% share.
+The deck ran on sign-off's usual sample of windows, as in every whole run.
