@@ -10,20 +10,21 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-``mte_tile`` is signed off. ``mte_top`` is not signed off yet, and a final
-run of the top is still to come. Every figure below that comes from a layout
-names the run that gave it, and the last section says what each run is. The
-figures that a new run of the top can change stand in five tables, each with
-a column for its run: insertion delay, skew, IR drop, scan chains and
-sign-off status.
+``mte_tile`` is signed off. ``mte_top`` is not signed off yet. Most
+figures below come from ``release_build``, a build of commit ``775cd45``
+from a clean checkout, which holds both levels' routed databases and the
+hand-off views. Every figure that comes from a layout names the run that
+gave it, and the last section says what each run is. The figures that a new
+run of the top can change stand in five tables, each of which names its
+run: insertion delay, skew, IR drop, scan chains and sign-off status.
 
 Outline
 =======
 
 The outline of both levels is fixed. The die and core below are read from
-the routed DEF of ``tile_route_2`` and of the second whole run, and
-``top_drc_m6`` has the same outline and pins. The core is the die less a
-margin of 1.08 um on every side, in rows of 0.27 um on a site of 0.054 um.
+the routed DEFs of ``tile_route_2`` and ``release_build``. The core is the
+die less a margin of 1.08 um on every side, in rows of 0.27 um on a site of
+0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +85,7 @@ operand A, results, weight read, write-back, then ``stall``. Within each group
 the data bits ascend, and the valid and ready pins sit between the two halves
 of the data, because they enable every data bit's input register and the
 farthest bit is then half the group away. The table gives the centre of each
-pin from the die's west edge, read from the routed DEF of the second whole
-run.
+pin from the die's west edge, read from the routed DEF of ``release_build``.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ with its edge, layer and centre. The top's floorplan writes it from the
 memory partition's bus order into ``build/mte_top/pin_order.txt`` (``make
 pin-order``) and places the pins from it, and it is part of the hand-off.
 Written for this die, it gives the position of every pin in the routed DEF
-of the second whole run. The memory partition must use the same order and
+of ``release_build``. The memory partition must use the same order and
 pitch, so that every bus wire runs straight across the boundary.
 
 West edge
@@ -191,9 +191,10 @@ Insertion delay
 The table gives the clock arrival at the register clock pins, from a rising
 edge at the pin, as the latest arrival without the 5% derates. The top's
 registers, the tile clock pins and ``apb_clk`` were timed with OpenSTA on the
-routed netlist and parasitics of the second whole run, with the tiles as
-their timing views. The delay inside a tile comes from the routed tile of
-``tile_route_2`` alone. The flat row times every register of both levels
+routed netlist and parasitics of ``release_build``, with the tiles as their
+timing views, in one session for each corner. The delay inside a tile comes
+from the routed tile of ``tile_route_2`` alone, whose routed DEF, netlist and
+parasitics ``release_build`` rebuilt byte for byte. The flat row times every register of both levels
 together (``make check-skew`` on the same databases).
 
 .. list-table::
@@ -206,14 +207,14 @@ together (``make check-skew`` on the same databases).
      - Run
    * - ``core_clk``, the top's own
      - 12,096
-     - 330.1, 342.7, 357.3 ps
-     - 201.8, 210.6, 218.4 ps
-     - second whole run
+     - 293.6, 319.2, 345.8 ps
+     - 171.4, 190.3, 207.3 ps
+     - ``release_build``
    * - ``core_clk``, tile clock pins
      - 16
-     - 191.5, 203.9, 208.5 ps
-     - 121.6, 128.4, 131.1 ps
-     - second whole run
+     - 181.8, 192.9, 202.8 ps
+     - 108.0, 118.8, 128.7 ps
+     - ``release_build``
    * - ``core_clk``, tile pin to the tile's registers
      - 1,914
      - 139.4, 146.8, 151.7 ps
@@ -221,21 +222,25 @@ together (``make check-skew`` on the same databases).
      - ``tile_route_2``
    * - ``core_clk``, every register, flat
      - 42,720
-     - 320.5, 342.8, 357.2 ps
-     - 196.6, 210.4, 218.5 ps
-     - second whole run
+     - 293.6, 327.1, 346.9 ps
+     - 171.4, 197.3, 212.9 ps
+     - ``release_build``
    * - ``apb_clk``
      - 276
-     - 358.5, 361.9, 363.8 ps
-     - 209.0, 210.8, 213.1 ps
-     - second whole run
+     - 332.0, 335.1, 337.1 ps
+     - 191.7, 195.3, 198.1 ps
+     - ``release_build``
+
+The earliest of the top's registers are those of the operand branch of the
+tree, which is led ahead of the others (see Skew below).
 
 Sign-off counts the port budgets from the mean arrival at the top's own
 registers, taken midway between the early and late arrival with the derates.
-In the second whole run that mean was about 337.1 ps at SS and 209.3 ps at FF
-for ``core_clk``, and 359.4 ps and 209.7 ps for ``apb_clk``. Balance your
-clock at the registers on the other side of each stream, and at the APB
-master, against these means.
+On the layout of ``release_build`` that mean is 311.3 ps at SS and 187.2 ps
+at FF for ``core_clk``, and 330.1 ps and 193.0 ps for ``apb_clk``. Sign-off's
+clocks check gave these figures in ``top_strip_3``, whose routed DEF is the
+same. Balance your clock at the registers on the other side of each stream,
+and at the APB master, against these means.
 
 Skew
 ----
@@ -263,27 +268,32 @@ your side of the port budget.
    * - Top's registers against each tile's pin arrival plus its mean internal
        delay
      - 70 ps
-     - 27.0 ps
-     - 16.6 ps
-     - second whole run
+     - 56.0 ps
+     - 42.9 ps
+     - ``release_build``
    * - Every ``core_clk`` register, flat
      - 120 ps
-     - 36.7 ps
-     - 21.9 ps
-     - second whole run
+     - 53.3 ps
+     - 41.5 ps
+     - ``release_build``
 
 The specification shares the 120 ps across the hierarchy out between the
-levels. Sign-off also holds every ``core_clk`` register on a port path within
+levels. At TT the top's skew is 46.1 ps and the flat skew 43.4 ps.
+
+The tree gives the registers on the operand path, from the operand ports to
+the tile inputs, a branch of their own, led ahead of the other registers.
+The hold checks of the operand port paths pay the 5% derates on the whole
+insertion delay, and with the lead the top needed 3,701 hold buffers in place
+of 7,077 (run ``top_clock_gates``). The lead is why the top's skew is about
+twice that of earlier layouts, within its 70 ps.
+
+Sign-off also holds every ``core_clk`` register on a port path within
 41.65 ps (5% of the period) of the mean arrival in ``func``. The largest
 distance from the mean was 4.3 ps at SS in the tile (``tile_route_2``), and
-10.6 ps at SS and 8.6 ps at FF over the top's 2,327 port registers
-(``top_signoff_3``).
-
-Run ``top_clock_gates`` gives the operand path its own branch of the tree,
-led ahead of the mean arrival, so that the operand B entries need fewer hold
-buffers. On that layout the top skew was 57.5 ps and the flat skew 55.9 ps at
-SS, and the port registers stood up to 29.7 ps from the mean. No whole run
-has judged that tree yet.
+21.8 ps at SS and 19.0 ps at FF over the top's 2,327 port registers, at an
+operand A entry register. The top's figure comes from sign-off's clocks check
+in ``top_strip_3``, whose routed DEF is the same as that of
+``release_build``.
 
 Port budgets
 ============
@@ -343,8 +353,10 @@ reset synchronizer, the path from the pin to that stage is bounded to
 together in ``shift``.
 
 Sign-off's slack check, port paths included, passed in both modes at SS, TT
-and FF in the second whole run. Its worst setup slack was +15.2 ps (``func``
-at SS) and its worst hold slack +5.9 ps (FF).
+and FF in ``release_build``. Its worst setup slack was +27.5 ps (``func`` at
+SS, inside the weight-update pipe) and its worst hold slack +7.2 ps (FF, from
+``scan_in[4]``). Flat timing of both levels together gave +20.6 ps setup at
+SS and +7.2 ps hold at FF.
 
 Resets
 ======
@@ -440,8 +452,10 @@ nothing from you.
 
 The M8 straps over a tile are placed from that tile's own origin, so that
 each lands exactly on the points where the tile's sign-off takes its supply.
-The grid script caps the stacked via at each M5 to M8 crossing at 6 rows of
-cuts, as in ``top_drc_m6``. The second whole run still had 14.
+The stacked via at each M5 to M8 crossing has 6 rows of cuts, so that its M6
+pad (0.624 um) stays within rule M6.W.2, and ``release_build`` holds no
+taller stack. On a top with the same grid, sign-off's DRC found no M6.W.2
+marker and no rule beyond a stock block's (run ``top_decks_1``).
 
 IR drop
 -------
@@ -468,14 +482,19 @@ every rail.
      - ``tile_route_2``
    * - ``mte_top``
      - 2.0%
-     - 1.18% (8.26 mV)
-     - 1.54% (10.8 mV)
-     - second whole run
+     - 0.93% (6.52 mV)
+     - 1.56% (10.9 mV)
+     - ``top_decks_1``
    * - Sum
      - 3.0%
-     - 1.66%
-     - 2.16%
+     - 1.41%
+     - 2.18%
      -
+
+The top's figures come from the CI build of commit ``7df7575``, which has
+the same grid and six-row via stacks but an earlier placement and hold
+repair. The static IR drop has not been run on ``release_build`` itself. The
+tile is unchanged since ``tile_route_2``.
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -489,8 +508,9 @@ The partition is fully scanned, with 8 chains that shift at 100 MHz on
 is 1. Chain k runs from ``scan_in[k]`` through flops of the top, then both
 chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
 top, to ``scan_out[k]``. The lengths below were counted by tracing every scan
-input back to its driver in the routed netlists of the second whole run and
-of ``tile_route_2``. Each tile chain holds 957 flops.
+input back to its driver in the routed netlists of ``release_build`` (the
+scan simulation and the floorplan check on the routed DEF). Each tile chain
+holds 957 flops.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +570,8 @@ mode times shift and capture at 10 ns, including the change of ``scan_en``
 at every flop and clock gate.
 
 The project's scan simulation shifts a flush pattern through all 8 chains of
-the routed netlists, captures and unloads, and passed on the netlists of the
-second whole run.
+the routed netlists, captures and unloads, and passed on the netlists of
+``release_build``.
 
 Hand-off views
 ==============
@@ -559,9 +579,10 @@ Hand-off views
 ``make handoff`` writes the 31 views of both levels from the routed databases
 into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
-``views/``, so that you can read them without a build. The views there were
-written from the tile of ``tile_route_2`` and the top of ``top_drc_m6`` (run
-``handoff_views``). In the file names, ``LEVEL`` is ``mte_tile`` or
+``views/``, so that you can read them without a build. The views there are
+those that ``make handoff`` wrote in ``release_build``, byte for byte, and
+only the top's Liberty models differ from the earlier views of run
+``handoff_views``. In the file names, ``LEVEL`` is ``mte_tile`` or
 ``mte_top``.
 
 .. list-table::
@@ -601,32 +622,52 @@ written from the tile of ``tile_route_2`` and the top of ``top_drc_m6`` (run
      - ``manifest.csv``
      - every view with its checksum and source commit
 
-In ``handoff_views`` the models differed from flat timing by at most 0.6 ps
-at any port of the top and 0.4 ps at any port of the tile. The two reset pins
-are the exception. Their bound of 833 ps can't be expressed in a Liberty
-arc, so the top's models give them 310 to 330 ps more slack at SS than the
-routed top has. The models also leave out the bounds between ``core_clk``
-and ``apb_clk``, on which no port path depends. The top's GDS of that run held each standard cell's shapes
-twice, lying exactly on each other. The GDS stage now merges the tile
-without its standard cells (run ``top_gds_merge``).
+In ``release_build`` the models differed from flat timing by at most 0.9 ps
+at any port of the top and 0.4 ps at any port of the tile, against the 1 ps
+that the comparison allows. The two reset pins are the exception. Their bound
+of 833 ps can't be expressed in a Liberty arc, so the top's models gave them
+310 to 330 ps more slack at SS than the routed top has (run
+``handoff_views``). The models also leave out the bounds between
+``core_clk`` and ``apb_clk``, on which no port path depends.
+
+The top's GDS holds the tile without a second copy of its standard cells'
+shapes (run ``top_gds_merge``), and the merge check passed on both levels'
+GDS in ``release_build``.
 
 To rebuild the views, run ``make handoff`` in a checkout. It first builds
-each level through routing and GDS where its database is missing or older
-than its inputs, so from a clean checkout it runs the whole layout flow of
-both levels. That has not yet been done from a clean checkout.
+each level from synthesis through routing and GDS where its database is
+missing or older than its inputs, so from a clean checkout it runs the whole
+layout flow of both levels. From a clean checkout of ``775cd45`` that
+took 632 s with 8 threads for the layout flow (``release_build``), and 626 s
+in an earlier run of the same commit that also built both levels from
+synthesis.
 
 Sign-off status
 ===============
 
 ``mte_tile`` is signed off: ``signoff run signoff/mte_tile.toml`` gave
-SIGNOFF PASS with 27 checks in ``tile_route_2``. ``mte_top`` is not. Its
-first whole run, on the layout of ``top_landing``, failed ``structure``,
-``equiv``, ``rtl`` and ``drc``. The first three were fixed in the scan
-stitch and the sign-off configuration, and passed on the rebuilt top of the
-second whole run. A third whole run on that same database,
-``top_signoff_3``, gave SIGNOFF OPEN, with 29 checks passed and only ``drc``
-open, on rule M6.W.2 at the via stacks that the database still has at 14
-rows. Sign-off's DRC deck ran on 157 of the die's 783 windows in that run.
+SIGNOFF PASS with 27 checks in ``tile_route_2``, and ``release_build``
+rebuilt that tile's routed DEF, netlist and parasitics byte for byte.
+
+``mte_top`` is not signed off. Its first whole run, on the layout of
+``top_landing``, failed ``structure``, ``equiv``, ``rtl`` and ``drc``. The
+first three were fixed in the scan stitch and the sign-off configuration and
+passed on the rebuilt top. The third whole run, ``top_signoff_3``, ended
+SIGNOFF OPEN with 29 checks passed and only ``drc`` open, on rule M6.W.2 at
+via stacks of 14 rows. The grid now caps those stacks at 6 rows, and on a
+top built with them (``top_decks_1``) sign-off's ``drc``, ``lvs``, ``ir``
+and ``grid`` found no M6.W.2 marker and no rule beyond a stock block's. The
+DRC deck ran on sign-off's usual sample of 157 of the die's 783 windows.
+
+On the top of ``release_build`` sign-off passed ``bench``, ``size``,
+``placement``, ``routing``, ``power``, ``slack``, ``constrained``,
+``exceptions`` and ``sdc``, and on the same layout in ``top_strip_3`` it
+passed ``clocks`` and ``electrical``. DRC, LVS, IR drop and the other
+groups, among them ``equiv``, ``rtl``, ``gatesim`` and ``crossings``, have not
+been run on ``release_build``. The project's own checks passed on it: skew,
+flat timing, SLVT share, four-state, scan and latency simulation, and the
+floorplan check on the placed DEF. On the routed DEF the floorplan check
+fails on the strip's utilization alone.
 
 .. list-table::
    :header-rows: 1
@@ -639,70 +680,63 @@ rows. Sign-off's DRC deck ran on 157 of the die's 783 windows in that run.
    * - Setup slack, ``func``, SS
      - 0
      - +29.4 ps
-     - +15.2 ps, flat +8.1 ps
-     - second whole run
+     - +27.5 ps, flat +20.6 ps
+     - ``release_build``
    * - Hold slack, FF
      - 0
      - +7.3 ps
-     - +5.9 ps, flat +5.5 ps
-     - second whole run
-   * - Setup and hold slack after the grid change
-     - 0
-     -
-     - +18.8 ps, +7.2 ps
-     - ``top_drc_m6``
+     - +7.2 ps, flat +7.2 ps
+     - ``release_build``
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
      - 0.62%
-     - 1.54%
-     - second whole run
+     - 1.56%
+     - ``top_decks_1``
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 433 (M6.W.2), then 0 in three windows with 6-row stacks
-     - ``top_signoff_3``, then ``top_drc_m6``
+     - 0
+     - ``top_decks_1``
    * - LVS, opens and shorts
      - 0
      - 0
      - 0
-     - ``top_signoff_3``
+     - ``top_decks_1``
    * - Router violations
      - 0
      - 0
      - 0
-     - ``top_drc_m6``
+     - ``release_build``
    * - Utilization
      - 68% (tile), 70% (strip)
      - 68.2%
-     - strip 68.5% placed, 76.0% routed
-     - ``top_landing``
-   * - Power, workload
+     - strip 68.5% placed, 73.5% routed
+     - ``release_build``
+   * - Power, workload, TT
      -
      - 5.6 mW
-     - 107.3 mW with the tiles
-     - ``top_signoff_3``
+     - 17.3 mW of the top's own cells
+     - ``release_build``
 
-These items are still open and stand in the project's list of open items:
+Sign-off counted no power for the tiles in ``release_build``. Each tile
+takes 5.6 mW in the workload in its own sign-off.
 
-* Rule M6.W.2 at the M5 to M8 via stacks. The grid now caps the stacks at 6
-  rows of cuts (0.624 um M6 pads), which cleared the rule in three DRC
-  windows in ``top_drc_m6``. No whole DRC, LVS or IR run has judged the new
-  grid yet, and each crossing now has 6 cuts a via level where it had 14.
-* The strip's utilization after routing, against the 70% of the floorplan
-  check: 76.0% in ``top_landing`` and 74.3% in ``top_clock_gates``, with
-  3,701 hold buffers, clock buffers and the long-wire buffers of global
-  route's repair.
-* Equivalence of the routed netlists in CI. CI proves the synthesized
-  netlists equal to the RTL, and sign-off's ``equiv`` and ``rtl`` checks
-  cover the routed ones.
+One item is still open and stands in the project's list of open items. The
+south strip fills 73.5% of its rows after routing, against the 70% of the
+floorplan check. Of the 587.7 um2 that it gains after placement, the hold
+buffers take 265.0 um2, the clock tree 162.5 um2 and setup repair and sizing
+the rest, and without any hold buffer the strip would still stand at 71.2%
+(run ``top_strip_3``).
 
-``make signoff`` has not yet run as one command from an empty build.
+``make signoff`` from a clean checkout of ``775cd45`` had not run when these
+figures were taken. Its verdict, once it has run, is given in the status
+section of the README.
 
 Runs behind the figures
 =======================
 
-The run table of the project lists every run, and the run records describe
-them.
+The project's run table and run records describe every run below except
+``release_build``, which this table describes.
 
 .. list-table::
    :header-rows: 1
@@ -714,26 +748,36 @@ them.
      - ``mte_tile``
      - The frozen tile, with its core sized for 68% of the routed cells. Its
        GDS, LEF and timing views are the ones that every top run reads.
+   * - ``release_build``
+     - both
+     - Commit ``775cd45`` built from a clean checkout by ``make handoff``,
+       with both levels' routed databases, DEFs, netlists, SPEF and hand-off
+       views. The project's own checks ran on it, and sign-off on its top
+       with the groups named under Sign-off status. Most figures in these
+       notes were measured on it.
+   * - ``top_strip_3``
+     - ``mte_top``
+     - The committed flow from a fresh floorplan, with hold repair on delay
+       cells. Its routed DEF is the same as that of ``release_build``, and
+       its slack, clocks and electrical checks were signed off.
+   * - ``top_decks_1``
+     - ``mte_top``
+     - Sign-off's ``drc``, ``lvs``, ``ir`` and ``grid`` on the CI build of
+       commit ``7df7575``, with the six-row via stacks and the operand clock
+       branch, but without hold repair on delay cells.
+   * - ``top_clock_gates``
+     - ``mte_top``
+     - The clock tree with the operand branch led ahead of the mean, which
+       the release keeps.
    * - ``top_landing``
      - ``mte_top``
      - The top with its M8 straps on the tile's landing rows. The first whole
        sign-off run judged this layout.
-   * - second whole run
-     - ``mte_top``
-     - The floorplan and grid of ``top_landing``, rebuilt with the fixed scan
-       stitch (run record *Top sign-off*, section *Second whole run*). It is
-       the routed database on which the figures measured for these notes
-       were taken.
    * - ``top_signoff_3``
      - ``mte_top``
-     - The third whole sign-off run, on the database of the second whole
-       run, which ended SIGNOFF OPEN with ``drc`` open.
-   * - ``top_clock_gates``
-     - ``mte_top``
-     - The reworked clock tree with the operand branch led ahead of the mean.
-       Only its slack, clocks and electrical checks were signed off.
-   * - ``top_drc_m6``
-     - ``mte_top``
-     - The grid with the M5 to M8 stacks capped at 6 rows. Only its grid,
-       routing and slack were signed off, with the DRC deck run in three
-       windows.
+     - The third whole sign-off run, on a top with 14-row via stacks, which
+       ended SIGNOFF OPEN with ``drc`` open on rule M6.W.2.
+   * - ``handoff_views``, ``top_gds_merge``
+     - both
+     - The first hand-off views, and the GDS merge without doubled
+       standard-cell shapes.
