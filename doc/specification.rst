@@ -777,9 +777,10 @@ the 0.048 um track pitch.
    * - Core
      - 260.064 x 286.200 um, 74,430.3 um2
 
-These figures come from the floorplan of runs ``top_landing`` and
-``top_drc_m6`` (see the run table), which share it, on the synthesized top
-and the LEF of the tile of run ``tile_route_2``. The routed DEFs give the
+These figures come from the floorplan of runs ``release_build`` and
+``top_strip_3`` (see *Kayes-MTE integration notes*, section *Runs behind the
+figures*), which share it, on the synthesized top
+and the LEF of the tile of run ``tile_route_2``. The routed DEF gives the
 same die, core and tile origins. The placer puts the port registers along
 their pins, the APB registers in the western 100 um of the strip from their
 pins on the west edge, and the weight-update pipe in the east end under its
@@ -787,9 +788,13 @@ ports. The crossbar slices and launch registers are not fenced, and
 land between the operand pins and the west half of the array.
 
 The strip is sized for the placed design, which fills 68.5% of its rows in
-run ``top_landing``. The clock tree and hold repair add more, most of it the
-6,979 hold buffers of that run, so the routed top fills 76.0% of the strip's
-rows, and the rest spreads into the channels and margins.
+``release_build``. The clock tree, timing repair and hold repair add
+587.7 um2 after placement, so the routed top fills 73.5% of the strip's rows,
+and the rest spreads into the channels and margins. Hold repair builds its
+4,236 buffers (265.0 um2) mostly from the kit's delay cells (``HB1xp67`` to
+``HB4xp67``), which give more delay for their area than plain buffers. Run
+``top_strip_3``, whose routed DEF is the same as that of ``release_build``,
+gives the same figures.
 
 Pins
 ----
