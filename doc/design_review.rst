@@ -101,8 +101,8 @@ run records in ``runs/``.
        and 120 ps on flat timing as the final check.
      - The project's skew script on the tile, on the top and on flat timing,
        at every corner.
-     - passes (``make check-skew`` on the routed levels: tile 12.3 ps, top
-       27.0 ps, flat 36.7 ps at SS)
+     - passes (``make check-skew`` on the routed levels of run
+       ``release_build``: tile 12.3 ps, top 56.0 ps, flat 53.3 ps at SS)
    * - R7
      - Tile IR drop computed with its M5 supply pins as ideal sources, and
        the top's computed only to its via stacks. The drop along the M5
@@ -113,9 +113,8 @@ run records in ``runs/``.
        takes its sources at those landing points on its M5 straps.
      - Sign-off IR drop at the tile with the landing-point sources, and at
        the top.
-     - passes (tile 0.62%, run ``tile_route_2``; top 1.54%, the top's second
-       whole run; sum 2.16%). The capped via stacks of run ``top_drc_m6``
-       have not had an IR run yet.
+     - passes (tile 0.62%, run ``tile_route_2``; top 1.56% with the via
+       stacks capped at 6 rows, run ``top_decks_1``; sum 2.18%)
    * - R8
      - K = 32, block n loads its shadows at cycle 0 and ``res_ready`` is low
        from cycle 5 to 9. About 3 beats are still in the drain chains at
@@ -161,8 +160,8 @@ run records in ``runs/``.
        the margin (tile about 58 x 56 um, die about 265 x 291 um).
      - The project's floorplan check of utilization at each level.
      - tile passes (68.2% routed, run ``tile_route_2``). The top's strip
-       fails after routing (76.0% against the check's 70%) and is an open
-       item.
+       passes when placed (68.5%) and fails after routing (73.5% against the
+       check's 70%, run ``release_build``), an open item.
    * - S1
      - Blocks shorter than 8 cycles (K = 8) load the shadows while the
        previous block is still in the drain chains. The results-buffer
