@@ -15,58 +15,95 @@ above the top level's own strip (`mte_top`). The specification is
 
 ## Status
 
-The figures below come from the build of commit `b123466`: the tile of run
-`tile_route_2` and the top of [runs/top_signoff.rst](runs/top_signoff.rst),
-with every run named in [runs/runs.csv](runs/runs.csv). The layout is built
-at full size with `LANES` = 8: 16 tiles of 11,756 cells and a top of 55,407 cells of its own,
-243,503 cells in all as routed.
+The figures below come from commit `42c768d` (tag `v1.0`), whose clean `make signoff`
+(run `release_signoff`, [runs/release_signoff.rst](runs/release_signoff.rst))
+rebuilt both levels from an empty build and ran the whole sign-off of each.
+Every run is named in [runs/runs.csv](runs/runs.csv). The layout is built at
+full size with `LANES` = 8.
 
+- **Both levels are signed off.** In that run `signoff run` gave SIGNOFF PASS
+  for `mte_tile` (29 checks) and for `mte_top` (31 checks, the tile's run
+  among them through `levels`), with the committed views equal to the rebuilt
+  ones and the figures within 2% of [runs/signoff.csv](runs/signoff.csv).
+- **The project's own checks pass** but one: skew by scope and flat, flat
+  timing at SS and FF, SLVT share, IR split, scan shift simulation,
+  four-state simulation, latency simulation and the floorplan check on both
+  placed levels pass. The floorplan check on the routed top fails on the
+  south strip's utilization, which is listed in `signoff/pending` (below).
+  Because of it `make signoff` exits with a failure after running every step.
+- **The design as a whole is not signed off**, because one own check fails.
+  Both levels pass sign-off, and the miss is the floorplan margin below.
+- **Release 1.0** is tagged on `42c768d`. The release notes are in
+  [doc/release-1.0.rst](doc/release-1.0.rst).
 - **RTL freeze** is declared at commit `227fac3`. Later RTL changes need a
   reason from a report, a review or a failing test.
-- **`mte_tile` is signed off.** `signoff run signoff/mte_tile.toml` gives
-  SIGNOFF PASS (27 checks, run `tile_route_2`).
-- **`mte_top` is not signed off.** Its first whole run failed `structure`,
-  `equiv`, `rtl` and `drc`. The first three are fixed and passed on the
-  rebuilt top. `drc` failed rule M6.W.2 at the 432 via stacks under the M8
-  straps. The grid now caps those stacks at 6 rows of cuts, which cleared the
-  rule in three DRC windows and kept grid, routing and slack passing
-  ([runs/top_drc_m6.rst](runs/top_drc_m6.rst)), but no whole DRC, LVS or IR
-  run has judged it yet, so the row stays in `signoff/pending`
-  ([runs/top_signoff.rst](runs/top_signoff.rst)).
-- **The project's own checks pass** on the routed levels: skew by scope and
-  flat, flat timing at SS and FF, SLVT share, IR split, scan shift simulation,
-  four-state simulation, latency simulation, floorplan check on the placed
-  DEFs. The south strip's utilization after routing is over the floorplan
-  check's bound and is listed in `signoff/pending`.
-- **CI proves the synthesized netlists** of both levels equal to the RTL. The
-  routed netlists are not yet proved in CI (a trial on the top gave no answer
-  within 14 minutes), and sign-off's `equiv` and `rtl` checks cover them.
-- `make signoff` has not yet been run as one command from an empty build.
-  The whole runs above were made on the working build, and a clean clone
-  was taken through `make ci` up to the floorplan check.
-- **Not signed off as a whole** until the top's whole run gives SIGNOFF PASS
-  and every row of `signoff/pending` is closed.
+- **Open items** stand in [signoff/pending](signoff/pending) with their best
+  figure and cause. The one left is the south strip's utilization after
+  routing: 73.5% of its rows against the 70% that the floorplan check allows
+  (68.5% placed). Three attempts on the top's clock tree and hold repair took
+  it down from 76.0% ([runs/top_clock_gates.rst](runs/top_clock_gates.rst)).
+  It routes with no violation and meets timing, so it is a floorplan margin,
+  not a fault.
+- **CI** (`bash .ci/run`) took 1,164 s (19.4 min) on a clean clone with an
+  empty HOME, flow at full size through detailed routing and GDS at both
+  levels (run `ci_clean_1`).
 
 ## Targets and results
 
+Figures are from run `release_signoff` unless another run is named.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +29.4 ps; top setup +15.9 ps; flat +8.1 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 0 ps | tile +7.3 ps (FF); top +6.4 ps (FF); flat +5.5 ps (FF) | sign-off `slack`; `make flat-timing` |
+| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +29.4 ps; top setup +27.5 ps; flat +20.6 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 0 ps | tile +7.3 ps; top +7.2 ps; flat +7.2 ps (all at FF) | sign-off `slack`; `make flat-timing` |
 | setup and hold uncertainty | 25 ps, 10 ps | in both levels' SDC | sign-off `sdc` |
 | port budgets: streams, stall, APB, scan in shift | 330 ps, 380 ps, 5 ns, 5 ns | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` at the top |
-| tile utilization at freeze | 68% | 68.2% | sign-off `placement`, run `tile_route_2` |
+| outline, tile | at most 2,751 um2 | 2,750.8 um2 (53.622 x 51.300 um) | sign-off `goals` |
+| outline, top | at most 75,615 um2 | 75,614.9 um2 (262.224 x 288.360 um) | sign-off `goals` |
+| tile utilization at freeze | 68% | 68.2% | sign-off `placement` |
 | channels between tiles | 10 um | 8.0 um | `make floorplan-check` |
-| clock skew: tile, top, flat | 50, 70, 120 ps | 12.3, 27.0, 36.7 ps (SS) | `make check-skew`, every corner |
-| SLVT share of cells | 25% | 12.2% (tile 14.8%, top 3.4%) | `make check-vt VT_STAGE=final` |
-| static IR drop per rail: tile, top | 1.0% + 2.0% (3%) | tile 0.62%; top 1.54%; sum 2.16% | sign-off `ir`; `make check-ir` |
+| clock skew: tile, top, flat | 50, 70, 120 ps | 12.3, 56.0, 53.3 ps (SS) | `make check-skew`, every corner |
+| SLVT share of cells | 25% | 12.2% of 239,212 routed cells (tile 14.8%, top 3.0%, run `release_build`); 15.4% of 198,071 synthesized | `make check-vt VT_STAGE=final`; `make checks` |
+| static IR drop per rail: tile, top | 1.0% + 2.0% (3%) | tile 0.62%; top 1.80%; sum 2.42% (VSS) | sign-off `ir`; `make check-ir` |
 | stall freeze, same cycle in every tile | 4 cycles | 4 cycles in all 16 tiles, at 8 and 4 lanes | `make latency` |
 | operand broadcast, same cycle in every tile | 5 cycles | 4 (column, `acc0` row), 5 (`acc1` row) in all 16 tiles | `make latency` |
-| sustained MAC utilization, K of 64 or more | 95% | 100% | bench run `workload` (`FIGURE mac_utilization_pct`) |
+| sustained MAC utilization, K of 64 or more | 95% | 100% | bench run `workload`, sign-off `goals` |
 | results with random stalls | bit-identical | bit-identical | bench run `stalls` |
 | routing layers: tile, top, supply | M5, M7, M9 | M2 to M5, M2 to M7, M8 and M9 for supply | sign-off `routing` |
 | bench coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 93.3%, 85% | sign-off `mutants` |
+| size, cells as placed | about 300,000 (estimate) | 239,212 as routed at `LANES` = 8: 16 tiles of 11,756 (10,369 synthesized) and the top's own 51,116 (32,167 synthesized) | sign-off `placement`, `size` |
+
+The planned cell counts (17,000 a tile, 30,000 for the top of its own) were
+estimates made before the RTL. The first synthesis gave the tile 10,369 cells
+at `LANES` = 8 and 7,615 at `LANES` = 4 (run record
+[runs/synthesis.rst](runs/synthesis.rst)), so the engine is built at
+`LANES` = 8, the top of the accepted range, with every function of the
+specification and nothing added to reach a size. The specification's first
+section gives the counts by level. Sign-off's `size` check, which holds each
+level's synthesized netlist to 1.5 times its locked cell count, passes at
+both levels.
+
+## Hand-off views
+
+`make handoff` builds every view of both levels into `build/handoff/`, with
+`manifest.csv` naming each file, its level, corner and mode, checksum and
+commit. From a clean checkout, layout flow included, it took 632 s
+(run `release_build`). The LEF and Liberty views that integration reads are
+also committed under [views/](views/), and the whole sign-off run checks
+them against the rebuilt ones (`[[rebuilt]]`). The integration notes
+describe each view.
+
+| view | tile | top |
+|---|---|---|
+| GDS | `mte_tile.gds` | `mte_top.gds`, tiles merged |
+| LEF abstract | `mte_tile.lef` (M1 to M5) | `mte_top.lef` (M1 to M9, supply on M9) |
+| Liberty, SS 0.63 V 100 C and FF, `func` and `shift` | `mte_tile_{func,shift}_{ss,ff}.lib` | `mte_top_{func,shift}_{ss,ff}.lib` |
+| routed netlist, without and with supply pins | `mte_tile.v`, `mte_tile_supply.v` | `mte_top.v`, `mte_top_supply.v` |
+| SPEF (the kit's one RC set serves maximum and minimum) | `mte_tile.spef` | `mte_top.spef` |
+| SDC per mode, written from the routed database | `mte_tile_{func,shift}.sdc` | `mte_top_{func,shift}.sdc` |
+| timing reports per mode and corner | `reports/mte_tile_*.rpt` | `reports/mte_top_*.rpt` |
+| pin order | | `mte_top_pin_order.txt` |
 
 ## Building and testing
 
@@ -81,25 +118,35 @@ The test command is:
 
     bash .ci/run
 
-It runs `make ci`: the reference model's unit tests, the unit benches, the
-top-level bench with coverage and mutants at both levels (sign-off's
-`lock,design,bench,coverage,mutants`), synthesis, the layout flow of both
-levels at full size through detailed routing and GDS, sign-off's placement,
-grid, routing, constraint and slack checks on the routed levels, equivalence
-of the synthesized netlists, `signoff run --early` on each placed DEF, the
-floorplan check, the latency simulation, the four-state simulation, the scan
-shift simulation and the SLVT share. A miss fails unless `signoff/pending`
-lists it.
+It runs `make -j 3 ci` in three lanes: the layout chain, the top's mutants,
+and the rest. CI covers the reference model's unit tests, the unit benches,
+the top-level bench with coverage and mutants at both levels (sign-off's
+`lock,design,bench,coverage,mutants`), the crossing run with late
+synchronizer bits in the simulator, synthesis, the layout flow of both levels
+at full size through detailed routing and GDS, sign-off's placement, macros,
+grid, routing and slack checks on the routed levels, `signoff run --early`
+(constraints and taps) on each placed level, equivalence of each level's
+routed netlist with its RTL, the floorplan check, the latency simulation, the
+four-state simulation, the scan shift simulation and the SLVT share. A miss
+fails unless `signoff/pending` lists it. The routed netlists are proved
+directly against the RTL, with the tiles compared at their pins at the top
+and scan held in its functional state
+([runs/equiv_routed.rst](runs/equiv_routed.rst), [tools/README.rst](tools/README.rst)).
 
 Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | every level from a clean build to GDS and its hand-off views, the whole sign-off of each level, then the project's own checks |
+| `make handoff` | the hand-off views of both levels into `build/handoff/`; `make handoff-commit-views` copies the LEF and Liberty views into `views/` |
 | `make synth-tile`, `make synth-top` | synthesis of one level |
-| `make gds-tile`, `make gds-top` | layout flow to GDS; `make views-tile` writes the tile's LEF and Liberty views |
-| `make signoff` | every level from a clean build to GDS, the whole sign-off at each level, then the project's own checks |
+| `make gds-tile`, `make gds-top` | layout flow to GDS |
+| `make equiv-tile`, `make equiv-top` | equivalence of a level's routed netlist with its RTL |
 | `make checks` | own checks: SLVT share, skew by scope, flat timing, IR split, four-state and scan simulation |
+| `make floorplan-check`, `make floorplan-check-final-top` | floorplan and scan targets on the placed levels, and on the routed top |
 | `make latency` | stall and broadcast latency in all 16 tiles at 8 and 4 lanes |
+| `make crossing-sim` | the crossing bench run with late synchronizer bits, three seeds |
+| `make clock-branches` | insertion delay of each `core_clk` branch of the routed top at SS and FF |
 | `make unit` | unit benches of the tile, accumulator, FMA, update pipe and APB handshake |
 | `make model-test` | reference model unit tests |
 
@@ -118,5 +165,6 @@ Give `build/` its own disk space: a full run writes several GB there.
 | `signoff/` | sign-off configuration of each level, locked limits, `signoff/pending` |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `runs/` | table of runs, run records and excerpts of the sign-off reports |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
+| `views/` | LEF and Liberty hand-off views, generated by `make handoff` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
