@@ -81,14 +81,13 @@ All figures are from run ``release_signoff`` unless another run is named.
      - 95%
      - 100%
      - 100%
-   * - Stall freeze and operand broadcast
+   * - Stall freeze and operand broadcast, by the latency simulation
      - 4 and 5 cycles
-     - 4 cycles; 4 and 5 cycles, equal in all 16 tiles
      -
-   * - CI wall time on a clean clone
-     - about 30 min
-     - 1,164 s (run ``ci_clean_1``)
-     -
+     - stall 4 cycles, operands 4 and 5 cycles, equal in all 16 tiles
+
+CI took 1,164 s on a clean clone (run ``ci_clean_1``), with the layout flow
+of both levels at full size through detailed routing and GDS.
 
 Hand-off views
 ==============
