@@ -10,10 +10,11 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-``mte_tile`` is signed off. ``mte_top`` is not signed off yet. Most
-figures below come from ``release_build``, a build of commit ``775cd45``
-from a clean checkout, which holds both levels' routed databases and the
-hand-off views. Every figure that comes from a layout names the run that
+Both levels are signed off in the clean ``make signoff`` of release commit
+``42c768d`` (run ``release_signoff``). Most figures below come from
+``release_build``, a build of commit ``775cd45`` from a clean checkout with
+the same flow and the same layout, which holds both levels' routed databases
+and the hand-off views. Every figure that comes from a layout names the run that
 gave it, and the last section says what each run is. The figures that a new
 run of the top can change stand in five tables, each of which names its
 run: insertion delay, skew, IR drop, scan chains and sign-off status.
@@ -455,7 +456,8 @@ each lands exactly on the points where the tile's sign-off takes its supply.
 The stacked via at each M5 to M8 crossing has 6 rows of cuts, so that its M6
 pad (0.624 um) stays within rule M6.W.2, and ``release_build`` holds no
 taller stack. On a top with the same grid, sign-off's DRC found no M6.W.2
-marker and no rule beyond a stock block's (run ``top_decks_1``).
+marker and no rule beyond a stock block's (run ``top_decks_1``), and the
+whole run of the release found none either (run ``release_signoff``).
 
 IR drop
 -------
@@ -482,19 +484,17 @@ every rail.
      - ``tile_route_2``
    * - ``mte_top``
      - 2.0%
-     - 0.93% (6.52 mV)
-     - 1.56% (10.9 mV)
-     - ``top_decks_1``
+     - 1.45% (10.2 mV)
+     - 1.80% (12.6 mV)
+     - ``release_signoff``
    * - Sum
      - 3.0%
-     - 1.41%
-     - 2.18%
+     - 1.93%
+     - 2.42%
      -
 
-The top's figures come from the CI build of commit ``7df7575``, which has
-the same grid and six-row via stacks but an earlier placement and hold
-repair. The static IR drop has not been run on ``release_build`` itself. The
-tile is unchanged since ``tile_route_2``.
+The tile is unchanged since ``tile_route_2``, and ``release_signoff``
+measured it again at 0.48% and 0.62%.
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -645,29 +645,20 @@ synthesis.
 Sign-off status
 ===============
 
-``mte_tile`` is signed off: ``signoff run signoff/mte_tile.toml`` gave
-SIGNOFF PASS with 27 checks in ``tile_route_2``, and ``release_build``
-rebuilt that tile's routed DEF, netlist and parasitics byte for byte.
+Both levels are signed off. The clean ``make signoff`` of release commit
+``42c768d`` (run ``release_signoff``) rebuilt both levels from an empty build
+and gave SIGNOFF PASS for ``mte_tile`` (29 checks) and for ``mte_top`` (31
+checks), among them DRC, LVS, IR drop, equivalence with the RTL, gate-level
+simulation, crossings, timing in both modes at SS and FF, and the committed
+views against the rebuilt ones. The layout of that run is the layout of
+``release_build``, which was built from the same flow, so the figures of
+``release_build`` below are those of the release.
 
-``mte_top`` is not signed off. Its first whole run, on the layout of
-``top_landing``, failed ``structure``, ``equiv``, ``rtl`` and ``drc``. The
-first three were fixed in the scan stitch and the sign-off configuration and
-passed on the rebuilt top. The third whole run, ``top_signoff_3``, ended
-SIGNOFF OPEN with 29 checks passed and only ``drc`` open, on rule M6.W.2 at
-via stacks of 14 rows. The grid now caps those stacks at 6 rows, and on a
-top built with them (``top_decks_1``) sign-off's ``drc``, ``lvs``, ``ir``
-and ``grid`` found no M6.W.2 marker and no rule beyond a stock block's. The
-DRC deck ran on sign-off's usual sample of 157 of the die's 783 windows.
-
-On the top of ``release_build`` sign-off passed ``bench``, ``size``,
-``placement``, ``routing``, ``power``, ``slack``, ``constrained``,
-``exceptions`` and ``sdc``, and on the same layout in ``top_strip_3`` it
-passed ``clocks`` and ``electrical``. DRC, LVS, IR drop and the other
-groups, among them ``equiv``, ``rtl``, ``gatesim`` and ``crossings``, have not
-been run on ``release_build``. The project's own checks passed on it: skew,
-flat timing, SLVT share, four-state, scan and latency simulation, and the
-floorplan check on the placed DEF. On the routed DEF the floorplan check
-fails on the strip's utilization alone.
+The project's own checks passed in ``release_signoff`` but one. The floorplan
+check on the routed top fails on the strip's utilization, 73.5% against 70%,
+which ``signoff/pending`` lists with its cause. Sign-off itself gave the top
+an IR drop of 1.80% on its worst rail in ``release_signoff``, against 1.56%
+in ``top_decks_1`` before the hold repair moved to delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -690,18 +681,18 @@ fails on the strip's utilization alone.
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
      - 0.62%
-     - 1.56%
-     - ``top_decks_1``
+     - 1.80%
+     - ``release_signoff``
    * - DRC markers beyond a stock block's
      - 0
      - 0
      - 0
-     - ``top_decks_1``
+     - ``release_signoff``
    * - LVS, opens and shorts
      - 0
      - 0
      - 0
-     - ``top_decks_1``
+     - ``release_signoff``
    * - Router violations
      - 0
      - 0
