@@ -44,9 +44,9 @@ full size with `LANES` = 8.
   it down from 76.0% ([runs/top_clock_gates.rst](runs/top_clock_gates.rst)).
   It routes with no violation and meets timing, so it is a floorplan margin,
   not a fault.
-- **CI** (`bash .ci/run`) took 1,164 s (19.4 min) on a clean clone with an
-  empty HOME, flow at full size through detailed routing and GDS at both
-  levels (run `ci_clean_1`).
+- **CI** (`bash .ci/run`) took 1,168 s (19.5 min) on a clean clone of
+  `c2d270c` with an empty HOME, flow at full size through detailed routing
+  and GDS at both levels (run `ci_clean_2`).
 
 ## Targets and results
 
