@@ -2,10 +2,10 @@
 Design review
 ====================
 
-Before any design work the architecture was reviewed by engineers who had no
-part in it and had only the requirements and the architecture. They worked
-concrete cases through it, recomputed its budgets, and reported only faults
-that they could show with a failing case (R1 to R11). A second review of the
+Before any design work the architecture was reviewed by reviewers who had no
+part in it and had only the requirements and the architecture. The reviewers
+worked concrete cases through it, recomputed its budgets, and reported only
+faults that they could show with a failing case (R1 to R11). A second review of the
 architecture found four more (S1 to S4). Every fault has been fixed in the
 specification or shown not to occur in the design, and the table names the
 test or run that covers it.
