@@ -37,6 +37,7 @@ $(eval $(call content_stamp,$(BUILD)/mte_top/synth/inputs.sha,$(TOP_FILES) const
 # Own target checks
 -include scripts/checks.mk
 -include scripts/branches.mk
+-include scripts/power.mk
 -include scripts/growth.mk
 
 .PHONY: help synth-tile synth-top bench bench-tile bench-top early early-tile early-top model-test ci FORCE \
