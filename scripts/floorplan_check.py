@@ -188,6 +188,7 @@ def check_top(check, design, sizes, settings, pin_file, landing):
     check.result("macro orientation", orientations == {"N"}, f"orientations {sorted(orientations)}")
     width, height = sizes.get("mte_tile", (0, 0))
     channels = []
+    row_channels = []
     for name, component in tiles.items():
         row, column = int(name[8]), int(name[11])
         x, y = (value / units for value in component["location"])
@@ -196,7 +197,8 @@ def check_top(check, design, sizes, settings, pin_file, landing):
         if east:
             channels.append(east["location"][0] / units - x - width)
         if north:
-            channels.append(north["location"][1] / units - y - height)
+            row_channels.append(north["location"][1] / units - y - height)
+    channels += row_channels
     limit = float(settings["CHANNEL_MAX"])
     passed = bool(channels) and max(channels) <= limit and min(channels) > 0
     check.result("channels", passed, f"{min(channels, default=0):.2f} to {max(channels, default=0):.2f} um, limit {limit} um")
@@ -214,7 +216,8 @@ def check_top(check, design, sizes, settings, pin_file, landing):
                  f"{west:.3f} um west and {east:.3f} um east of the array, at least {edge} um and equal")
 
     # Utilization of the south strip by the top's own cells and taps
-    strip_top = min(component["location"][1] / units for component in tiles.values()) - max(channels, default=0)
+    # The strip ends one row channel below the array
+    strip_top = min(component["location"][1] / units for component in tiles.values()) - max(row_channels, default=0)
     strip_rows = 0.0
     for row in design["rows"]:
         row_y = int(row[4]) / units
@@ -299,7 +302,7 @@ def buffer_tree(design, net, drivers, loads):
     for current in nets:
         for component, pin in loads.get(current, []):
             master = design["components"][component]["master"]
-            if master.startswith(("BUF", "HB")) and pin == "A" and drivers.get((component, "Y")) not in nets:
+            if master.startswith(("BUF", "HB", "INV")) and pin == "A" and drivers.get((component, "Y")) not in nets:
                 nets.append(drivers.get((component, "Y")))
     return nets
 

@@ -68,6 +68,13 @@ puts [format "Tile outline: die %.3f x %.3f um, core %.3f x %.3f um (%d rows), u
   [expr {100.0 * ($cell_area + $taps * $tap_area) / ($core_width * $core_height)}] \
   [expr {100.0 * ($routed_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
+# Stop if the netlist no longer fits the outline frozen with the top's floorplan
+lassign $::env(TILE_OUTLINE) frozen_width frozen_height
+if {abs($die_width - $frozen_width) > 1e-3 || abs($die_height - $frozen_height) > 1e-3} {
+  error [format "tile outline %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \

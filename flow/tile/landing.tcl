@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. landing.tcl]
 # Find the rows where the top's M8 straps will cross, with the tile row pitch of the top's floorplan
 set block [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
-set row_pitch [expr {ceil(($height + $::env(TILE_CHANNEL)) / 0.048 - 1e-9) * 0.048}]
+set row_pitch [expr {ceil(($height + $::env(ROW_CHANNEL)) / 0.048 - 1e-9) * 0.048}]
 lassign [landing_rows $height $row_pitch] pitch first
 
 # Write a point wherever such a row crosses an M5 strap of its net

@@ -36,9 +36,9 @@ export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
-# The first placed top held 7,632 um2 of its own cells against 6,336 um2 in the netlist with
-# scan flops, mostly repair buffers on the wide buses; the strip is sized for that growth
-export TOP_PLACE_GROWTH   = 1.20
+# The routed top of run release_build held 8,768.0 um2 of its own cells and taps against
+# 6,446.5 um2 in the netlist with scan flops; the strip is sized for that growth
+export TOP_ROUTED_GROWTH  = 1.36
 export PDN_TCL            = $(PROJECT_DIR)/flow/top/pdn.tcl
 export TILE_LANDING_FILE  = $(TILE_VIEWS)/landing_points.toml
 

@@ -5,6 +5,7 @@ set tile [[ord::get_db] findMaster mte_tile]
 set tile_width [ord::dbu_to_microns [$tile getWidth]]
 set tile_height [ord::dbu_to_microns [$tile getHeight]]
 set channel $::env(TILE_CHANNEL)
+set row_channel $::env(ROW_CHANNEL)
 set edge $::env(DIE_EDGE)
 set ratio $::env(DIE_ASPECT)
 set margin 1.08
@@ -26,9 +27,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   incr cell_count
 }
-set placed_area [expr {$cell_area * $::env(TOP_PLACE_GROWTH)}]
-puts [format "Top outline: %d cells of the top, %.1f um2 with scan flops, %.1f um2 expected once placed (x %.2f)" \
-  $cell_count $cell_area $placed_area $::env(TOP_PLACE_GROWTH)]
+set routed_area [expr {$cell_area * $::env(TOP_ROUTED_GROWTH)}]
+puts [format "Top outline: %d cells of the top, %.1f um2 with scan flops, %.1f um2 with taps expected once routed (x %.3f)" \
+  $cell_count $cell_area $routed_area $::env(TOP_ROUTED_GROWTH)]
 
 # Step the tiles on the M4 and M5 track pitch, so every tile's pins meet the top's tracks alike
 set grid 0.048
@@ -36,32 +37,34 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 set pitch_x [snap_up [expr {$tile_width + $channel}] $grid]
-set pitch_y [snap_up [expr {$tile_height + $channel}] $grid]
+set pitch_y [snap_up [expr {$tile_height + $row_channel}] $grid]
 set array_width [expr {3 * $pitch_x + $tile_width}]
 set array_height [expr {3 * $pitch_y + $tile_height}]
 
-# Size the south strip for the top's placed cells at the target utilization, and widen the die
-# past the array until it meets the die ratio. The strip's rows span the core's width, so the
-# strip and the width depend on each other; a few passes settle them.
-set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
+# Size the south strip for the top's routed cells and taps at the target utilization, and widen
+# the die past the array until it meets the die ratio. The strip's rows span the core's width,
+# so the strip and the width depend on each other; a few passes settle them.
 set utilization $::env(TOP_UTILIZATION)
 set die_width [expr {$array_width + 2 * $edge}]
 for {set pass 0} {$pass < 8} {incr pass} {
   set core_width [expr {$die_width - 2 * $margin}]
-  # Count two end caps a row and a tap every 50 um, as in the tile
-  set strip_rows [expr {$placed_area / $utilization / $core_width / $row_height}]
-  set taps [expr {$strip_rows * (2 + $core_width / 50.0)}]
-  set strip_core [expr {($placed_area + $taps * $tap_area) / $utilization / $core_width}]
-  set strip [expr {$strip_core + $margin}]
-  set die_height [expr {$strip + $channel + $array_height + $edge}]
+  set strip [expr {$routed_area / $utilization / $core_width + $margin}]
+  set die_height [expr {$strip + $pitch_y - $tile_height + $array_height + $edge}]
   set die_width [expr {max($die_height / $ratio, $array_width + 2 * $edge)}]
 }
 
-# Snap the die to whole sites and an even number of rows, with the array centred across it
-set die_width [expr {[snap_up [expr {$die_width - 2 * $margin}] [expr {2 * $site_width}]] + 2 * $margin}]
+# Snap the die to whole sites and an even number of rows. Where snapping takes it past the
+# locked die area, the strip gives up two rows at a time and the width follows the ratio.
 set rows [expr {2 * int(ceil(($die_height - 2 * $margin) / $row_height / 2.0))}]
-set die_height [expr {$rows * $row_height + 2 * $margin}]
+while 1 {
+  set die_height [expr {$rows * $row_height + 2 * $margin}]
+  set die_width [expr {max($die_height / $ratio, $array_width + 2 * $edge)}]
+  set die_width [expr {[snap_up [expr {$die_width - 2 * $margin}] [expr {2 * $site_width}]] + 2 * $margin}]
+  if {$die_width * $die_height <= $::env(DIE_AREA_MAX)} {
+    break
+  }
+  incr rows -2
+}
 set array_x [expr {floor(($die_width - $array_width) / 2 / $grid) * $grid}]
 set side [expr {$array_x}]
 
@@ -76,7 +79,7 @@ puts [format "Top outline: channels %.3f um across and %.3f um up, margins %.3f 
   [expr {$pitch_x - $tile_width}] [expr {$pitch_y - $tile_height}] $side \
   [expr {$die_width - $side - $array_width}]]
 puts [format "Top outline: south strip %.3f um high, %.1f um2 of rows, %.1f%% utilization by the expected cells" \
-  $strip $strip_area [expr {100.0 * ($placed_area + $taps * $tap_area) / $strip_area}]]
+  $strip $strip_area [expr {100.0 * $routed_area / $strip_area}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

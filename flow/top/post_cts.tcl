@@ -87,7 +87,7 @@ while {$median < $operand_margin && $levels < 5} {
 
 # Lengthen the branch's delay by one step: the newest delay buffer takes the
 # next slower threshold voltage, or a new fast one goes in front of the roots
-set delay_cells {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set delay_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
 proc lengthen {roots delay_cells} {
   set driver [clock_driver [[sta::sta_to_db_pin [lindex $roots 0]] getNet]]
   set master [[$driver getMaster] getName]

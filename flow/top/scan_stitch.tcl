@@ -237,17 +237,17 @@ foreach entry $scan_inputs {
   lassign $entry index scan_in
   lassign [pieces [lindex [dict get $parts west] $index] $branch_of] west_lower west_upper
   lassign [pieces [lindex [dict get $parts east] $index] $branch_of] east_lower east_upper
+  # Lead with the west run whose sweep starts nearest the scan input
   set pin [$scan_in getBBox]
   set nearest 0
   set best {}
-  foreach run $west_lower {
-    foreach inst $run {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-      if {$best eq {} || $distance < $best} {
-        set best $distance
-        set nearest [lsearch -exact $west_lower $run]
-      }
+  for {set candidate 0} {$candidate < [llength $west_lower]} {incr candidate} {
+    set runs [linsert [lreplace $west_lower $candidate $candidate] 0 [lindex $west_lower $candidate]]
+    lassign [[lindex [visit [concat $runs $east_lower] west east] 0] getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest $candidate
     }
   }
   foreach name {west_lower west_upper} {
