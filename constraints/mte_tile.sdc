@@ -36,6 +36,10 @@ if {![info exists ::env(BLOCK_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# Limit fanout, which Liberty leaves open. At 44 loads a BUFx4 at SS stays
+# within its slew limit with room for the wire to the farthest load.
+set_max_fanout 44 [current_design]
+
 # Measure port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

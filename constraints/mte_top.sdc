@@ -34,6 +34,10 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Limit fanout, which Liberty leaves open. At 44 loads a BUFx4 at SS stays
+# within its slew limit with room for the wire to the farthest load.
+set_max_fanout 44 [current_design]
+
 # Measure port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -891,6 +891,67 @@ a timed input with a 5 ns budget and its own buffer tree, so the
 shift-to-capture transition at every scan enable and clock-gate test enable is
 timed and repaired.
 
+Slew, load and fanout limits
+----------------------------
+
+The kit's SS libraries (the platform's SS NLDM Liberty, at 0.63 V and 100 C)
+limit every pin to a transition of 320 ps (``default_max_transition``) and
+every output to its own ``max_capacitance`` (23.04 fF on the smallest
+cells, 184.32 fF on ``BUFx4``). Sign-off holds the design to these at every
+corner. The libraries set no fanout limit, so the constraints of both levels
+set one of 44 loads on the design (``set_max_fanout 44 [current_design]``).
+Synthesis buffers against it, the layout's repair splits every net over it,
+and sign-off's electrical check lists every driver over it in each mode and
+at each corner. The check judges the propagated clock nets too, but not
+nets that case analysis holds constant, so the ``scan_en`` tree is judged in
+``shift`` only. The repair leaves the clock nets to the clock tree builder,
+whose leaves in ``release_build`` drive at most 41 sinks at the top and 31 in
+the tile. Note that the top's leaves come within 3 sinks of the limit, so a
+tree built from larger sink clusters will fail the check.
+
+The limit is the number of loads that one ``BUFx4`` can drive at SS while its
+output transition stays within 80% of the slew limit. The other 20% is left
+for the resistance of the wire to the farthest load, which a lumped load
+leaves out. The buffer is the RVT one, the weakest of the three threshold
+voltages in the layout, and its input transition is taken at the limit. Each
+load is the heaviest common input, the scan enable of ``SDFHx1``, with the
+wire that it adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Slew limit
+     - 320 ps
+     - ``default_max_transition``, SS libraries
+   * - Output transition allowed at the driver
+     - 256 ps
+     - 80% of the slew limit
+   * - ``BUFx4_ASAP7_75t_R`` output transition at 320 ps input
+     - 176.3 ps at 46.08 fF, 338.6 ps at 92.16 fF (rising, the slower edge)
+     - RVT INVBUF SS library
+   * - Load at 256 ps
+     - 68.7 fF
+     - linear between the two table points
+   * - Input capacitance of one load
+     - 1.05 fF (``SDFHx1`` ``SE``, 1.02 to 1.08 fF across the threshold
+       voltages), against 0.55 fF for a flip-flop's ``D`` and 0.96 fF for
+       ``NAND2x1``
+     - LVT SEQ and SIMPLE SS libraries
+   * - Wire per load
+     - 0.5 fF, about 2.9 um at the platform's 0.173 fF/um
+     - nets of 9 to 32 loads in ``release_build`` carry 0.12 to 0.25 fF a
+       load on average, and nine in ten of the top's less than 0.47 fF
+   * - Fanout limit
+     - 68.7 / (1.05 + 0.5) = 44.3, taken as 44
+     -
+
+A ``BUFx8_ASAP7_75t_R`` reaches 256 ps at 133.2 fF, so a net at the limit
+loads it to about half of that, and the LVT and SLVT buffers drive more
+still.
+
 Tile interface
 ==============
 
