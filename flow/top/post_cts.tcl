@@ -183,8 +183,9 @@ set port_registers [get_pins [lsort -unique $port_registers]]
 # which came up to 5 ps after the registers, and for routing.
 set port_bound [expr {0.75 * 0.05 * [get_property [get_clocks core_clk] period]}]
 set skew_bound [expr {70 - 10}]
-while {$steps < 18} {
+proc lead_excess {registers port_registers port_bound skew_bound} {
   set excess 0
+  set leads {}
   foreach scene {slow fast} {
     set all [midway_arrivals $registers $scene]
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
@@ -195,12 +196,42 @@ while {$steps < 18} {
     if {$lead > $port_bound || $skew > $skew_bound} {
       set excess 1
     }
+    lappend leads $lead
   }
+  return [list $excess [lindex $leads 0]]
+}
+
+set step {}
+while {$steps < 18} {
+  lassign [lead_excess $registers $port_registers $port_bound $skew_bound] excess lead
   if {!$excess} {
     break
   }
-  lengthen $roots $delay_cells
+  set step [lengthen $roots $delay_cells]
   incr steps
+}
+
+# Give back part of an inserted step that overshot the bound by over 3 ps. The branch's roots
+# on the faster threshold voltage lead by 2 to 3 ps more, and every ps of lead is hold margin
+# on the port paths.
+if {[lindex $step 0] eq "insert" && $lead < $port_bound - 3} {
+  set faster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set swapped {}
+  foreach pin $roots {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lappend swapped $inst [[$inst getMaster] getName]
+    $inst swapMaster $faster
+  }
+  estimate_parasitics -placement
+  if {[lindex [lead_excess $registers $port_registers $port_bound $skew_bound] 0]} {
+    foreach {inst master} $swapped {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    puts "Operand branch: the roots stay on their threshold voltage"
+  } else {
+    puts "Operand branch: the roots take the faster threshold voltage"
+  }
 }
 puts "Operand branch: $levels levels up and $steps delay steps"
 
