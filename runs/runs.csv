@@ -39,3 +39,4 @@ top_decks_1,2026-12-21,mte_top,sign-off,,,,,0,,,drc lvs ir grid on the top of ci
 release_build,2026-12-21,both,sign-off,27.5,0.0,7.2,,0,8480.6,,clean build of 775cd45 (make gds-tile views-tile final-tile gds-top final-top handoff; 632 s on 8 threads): top identical to top_strip_3 (strip 73.5% routed); views equal the committed ones; own checks pass (skew tile 12.3 top 56.0 flat 53.3 ps SS; flat timing SS +20.6/+22.9 ps FF +118.3/+7.2 ps; SLVT four-state scan latency floorplan on placed DEFs); sign-off --only bench size placement routing power slack constrained exceptions sdc passes and its figures are recorded
 release_signoff,2026-12-21,both,sign-off,27.5,0.0,7.2,,0,8480.6,51116,clean make signoff of 42c768d from an empty build (5184 s): mte_tile SIGNOFF PASS (29 checks) and mte_top SIGNOFF PASS (31 checks; IR 1.80%; skew 51.7 ps; power 107.3 mW); own checks pass but for the routed strip at 73.5% listed in signoff/pending; no ECO needed
 ci_clean_2,2026-12-21,both,detailed route,,,,,,,,bash .ci/run on a clean clone of c2d270c (the release flow with the release notes) with an empty HOME: all 15 steps passed in 1168 s (19.5 min); routed netlists of both levels proved equal to the RTL
+mutants_heldout,2026-12-21,both,sign-off,,,,,,,,second mutant draw with --seed 17 (signoff --only mutants) at both levels: mte_tile all 30/30 (100%) and control 16/20 (80%) in 168 s; mte_top all 30/30 (100%) and control 19/20 (95%) in 493 s; survivors of this draw and of release_signoff in runs/mutants_survivors.rst and signoff/pending
