@@ -10,22 +10,25 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-Both levels are signed off in the clean ``make signoff`` of release commit
-``42c768d`` (run ``release_signoff``). Most figures below come from
-``release_build``, a build of commit ``775cd45`` from a clean checkout with
-the same flow and the same layout, which holds both levels' routed databases
-and the hand-off views. Every figure that comes from a layout names the run that
-gave it, and the last section says what each run is. The figures that a new
-run of the top can change stand in five tables, each of which names its
-run: insertion delay, skew, IR drop, scan chains and sign-off status.
+These notes describe release 1.1. Both levels are signed off in the clean
+``make signoff`` of commit ``86fa9e8`` (run ``release_1_1``), which built
+both levels from an empty build and holds their routed databases and the
+hand-off views. Most figures below come from that run. Every figure that
+comes from a layout names the run that gave it, and the last section says
+what each run is.
+
+Release 1.1 changed the layout of both levels but not the RTL. If you
+integrated release 1.0, note that the tile origins, the west pins and the
+lower ends of some M9 straps have moved, and that the top's LEF and every
+Liberty view have changed. The die, the south pins and the tile's LEF are as
+before.
 
 Outline
 =======
 
 The outline of both levels is fixed. The die and core below are read from
-the routed DEFs of ``tile_route_2`` and ``release_build``. The core is the
-die less a margin of 1.08 um on every side, in rows of 0.27 um on a site of
-0.054 um.
+the routed DEFs of ``release_1_1``. The core is the die less a margin of
+1.08 um on every side, in rows of 0.27 um on a site of 0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +50,11 @@ die less a margin of 1.08 um on every side, in rows of 0.27 um on a site of
      - 51.462 x 49.140 um (182 rows), 2,528.8 um2
 
 The tiles are placed unmirrored (R0). Tile ``u_tile_r{R}_c{C}`` has its
-origin at x = 11.808 + 61.632 C um and y = 55.056 + 59.328 R um, with row
+origin at x = 11.808 + 61.632 C um and y = 59.520 + 57.840 R um, with row
 R = 0 in the south and column C = 0 in the west. The channels between tiles
-are 8.010 um across and 8.028 um up, and the array leaves 11.808 um in the
+are 8.010 um across and 6.540 um up, and the array leaves 11.808 um in the
 west, 11.898 um in the east and 4.020 um in the north. The strip holds the
-top's own rows from the core's south edge up to y = 47.028 um.
+top's own rows from the core's south edge up to y = 52.980 um.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +89,7 @@ operand A, results, weight read, write-back, then ``stall``. Within each group
 the data bits ascend, and the valid and ready pins sit between the two halves
 of the data, because they enable every data bit's input register and the
 farthest bit is then half the group away. The table gives the centre of each
-pin from the die's west edge, read from the routed DEF of ``release_build``.
+pin from the die's west edge, read from the routed DEF of ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -132,15 +135,16 @@ with its edge, layer and centre. The top's floorplan writes it from the
 memory partition's bus order into ``build/mte_top/pin_order.txt`` (``make
 pin-order``) and places the pins from it, and it is part of the hand-off.
 Written for this die, it gives the position of every pin in the routed DEF
-of ``release_build``. The memory partition must use the same order and
+of ``release_1_1``. The memory partition must use the same order and
 pitch, so that every bus wire runs straight across the boundary.
 
 West edge
 ---------
 
-The 102 west pins are on M4, at a pitch of 0.432 um, each 0.192 um long from
-the die edge and 0.024 um wide. They sit beside the strip, from y = 2.268 um
-to 45.900 um, south to north in this order.
+The 102 west pins are on M4, at a pitch of 0.480 um, each 0.192 um long from
+the die edge and 0.024 um wide. They sit beside the strip, from y = 2.796 um
+to 51.276 um, south to north in this order. The positions are those of the
+routed DEF of ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +152,17 @@ to 45.900 um, south to north in this order.
    * - Pins
      - Centre (y)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - 2.268, 2.700, 3.132 um
+     - 2.796, 3.276, 3.756 um
    * - ``apb_paddr[11:0]``, ascending
-     - 3.564 to 9.180 um
+     - 4.236 to 10.476 um
    * - ``apb_pwdata[31:0]``, ascending
-     - 9.612 to 25.596 um
+     - 10.956 to 28.716 um
    * - ``apb_prdata[31:0]``, ascending
-     - 26.028 to 42.012 um
+     - 29.196 to 46.956 um
    * - ``apb_pready``, ``apb_pslverr``
-     - 42.444, 43.740 um
+     - 47.436, 48.876 um
    * - ``apb_rst_n``, ``apb_clk``, ``core_clk``, ``core_rst_n``, ``scan_en``
-     - 44.172, 44.604, 45.036, 45.468, 45.900 um
+     - 49.356, 49.836, 50.316, 50.796, 51.276 um
 
 Each scan chain's ``scan_in[k]`` and ``scan_out[k]`` are inserted next to each
 other among the APB pins, at the height of the band of the strip that the
@@ -190,13 +194,12 @@ Insertion delay
 ---------------
 
 The table gives the clock arrival at the register clock pins, from a rising
-edge at the pin, as the latest arrival without the 5% derates. The top's
-registers, the tile clock pins and ``apb_clk`` were timed with OpenSTA on the
-routed netlist and parasitics of ``release_build``, with the tiles as their
-timing views, in one session for each corner. The delay inside a tile comes
-from the routed tile of ``tile_route_2`` alone, whose routed DEF, netlist and
-parasitics ``release_build`` rebuilt byte for byte. The flat row times every register of both levels
-together (``make check-skew`` on the same databases).
+edge at the pin, as the latest arrival without the 5% derates. The project's
+skew check (``make check-skew``) timed the routed netlists and parasitics of
+``release_1_1`` in one session for each corner: the top with the tiles as
+their timing views, the tile alone, and both levels flat. The row of the tile
+clock pins comes from the growth report of ``top_recovery_5``, whose routed
+DEF equals that of ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -208,40 +211,35 @@ together (``make check-skew`` on the same databases).
      - Run
    * - ``core_clk``, the top's own
      - 12,096
-     - 293.6, 319.2, 345.8 ps
-     - 171.4, 190.3, 207.3 ps
-     - ``release_build``
+     - 296.7, 322.1, 347.2 ps
+     - 173.1, 191.8, 207.0 ps
+     - ``release_1_1``
    * - ``core_clk``, tile clock pins
      - 16
-     - 181.8, 192.9, 202.8 ps
-     - 108.0, 118.8, 128.7 ps
-     - ``release_build``
+     - 190.6, 198.9, 206.0 ps
+     - 115.3, 122.1, 126.5 ps
+     - ``top_recovery_5``
    * - ``core_clk``, tile pin to the tile's registers
      - 1,914
-     - 139.4, 146.8, 151.7 ps
-     - 79.8, 85.6, 88.6 ps
-     - ``tile_route_2``
+     - 141.3, 146.0, 150.9 ps
+     - 82.2, 85.4, 88.7 ps
+     - ``release_1_1``
    * - ``core_clk``, every register, flat
      - 42,720
-     - 293.6, 327.1, 346.9 ps
-     - 171.4, 197.3, 212.9 ps
-     - ``release_build``
-   * - ``apb_clk``
-     - 276
-     - 332.0, 335.1, 337.1 ps
-     - 191.7, 195.3, 198.1 ps
-     - ``release_build``
+     - 296.7, 332.6, 348.9 ps
+     - 173.1, 200.2, 211.0 ps
+     - ``release_1_1``
 
 The earliest of the top's registers are those of the operand branch of the
 tree, which is led ahead of the others (see Skew below).
 
 Sign-off counts the port budgets from the mean arrival at the top's own
 registers, taken midway between the early and late arrival with the derates.
-On the layout of ``release_build`` that mean is 311.3 ps at SS and 187.2 ps
-at FF for ``core_clk``, and 330.1 ps and 193.0 ps for ``apb_clk``. Sign-off's
-clocks check gave these figures in ``top_strip_3``, whose routed DEF is the
-same. Balance your clock at the registers on the other side of each stream,
-and at the APB master, against these means.
+In ``release_1_1`` sign-off's clocks check put that mean at 314.8 ps at SS
+and 188.9 ps at FF for ``core_clk``, and at 335.0 ps and 195.2 ps for
+``apb_clk``. The 276 ``apb_clk`` registers lie within 3.6 ps of their mean
+at SS and 3.0 ps at FF. Balance your clock at the registers on the other side
+of each stream, and at the APB master, against these means.
 
 Skew
 ----
@@ -263,38 +261,38 @@ your side of the port budget.
      - Run
    * - Across one tile's registers
      - 50 ps
-     - 12.3 ps
-     - 8.8 ps
-     - ``tile_route_2``
+     - 9.6 ps
+     - 6.6 ps
+     - ``release_1_1``
    * - Top's registers against each tile's pin arrival plus its mean internal
        delay
      - 70 ps
-     - 56.0 ps
-     - 42.9 ps
-     - ``release_build``
+     - 55.3 ps
+     - 38.8 ps
+     - ``release_1_1``
    * - Every ``core_clk`` register, flat
      - 120 ps
-     - 53.3 ps
-     - 41.5 ps
-     - ``release_build``
+     - 52.2 ps
+     - 37.9 ps
+     - ``release_1_1``
 
 The specification shares the 120 ps across the hierarchy out between the
-levels. At TT the top's skew is 46.1 ps and the flat skew 43.4 ps.
+levels. At TT the top's skew is 44.0 ps and the flat skew 42.5 ps.
 
 The tree gives the registers on the operand path, from the operand ports to
 the tile inputs, a branch of their own, led ahead of the other registers.
 The hold checks of the operand port paths pay the 5% derates on the whole
 insertion delay, and with the lead the top needed 3,701 hold buffers in place
-of 7,077 (run ``top_clock_gates``). The lead is why the top's skew is about
-twice that of earlier layouts, within its 70 ps.
+of 7,077 (run ``top_clock_gates``). Release 1.1 builds the lead from finer
+delay steps, and its top holds 3,935 hold buffers (run ``top_recovery_5``).
+The lead is why the top's skew is about twice that of earlier layouts, within
+its 70 ps.
 
 Sign-off also holds every ``core_clk`` register on a port path within
-41.65 ps (5% of the period) of the mean arrival in ``func``. The largest
-distance from the mean was 4.3 ps at SS in the tile (``tile_route_2``), and
-21.8 ps at SS and 19.0 ps at FF over the top's 2,327 port registers, at an
-operand A entry register. The top's figure comes from sign-off's clocks check
-in ``top_strip_3``, whose routed DEF is the same as that of
-``release_build``.
+41.65 ps (5% of the period) of the mean arrival in ``func``. In
+``release_1_1`` the largest distance from the mean was 5.6 ps at SS over the
+tile's 371 port registers, and 24.4 ps at SS and 19.1 ps at FF over the top's
+2,327 port registers, at an operand B entry register.
 
 Port budgets
 ============
@@ -354,10 +352,11 @@ reset synchronizer, the path from the pin to that stage is bounded to
 together in ``shift``.
 
 Sign-off's slack check, port paths included, passed in both modes at SS, TT
-and FF in ``release_build``. Its worst setup slack was +27.5 ps (``func`` at
-SS, inside the weight-update pipe) and its worst hold slack +7.2 ps (FF, from
-``scan_in[4]``). Flat timing of both levels together gave +20.6 ps setup at
-SS and +7.2 ps hold at FF.
+and FF in ``release_1_1``. Its worst setup slack was +19.9 ps (``func`` at
+SS, from ``scan_in[7]`` to the scan input of a crossbar register) and its
+worst hold slack +8.5 ps (FF, from ``apb_pwdata[24]``). Flat timing of both
+levels together gave +6.2 ps setup at SS, on the same path from
+``scan_in[7]``, and +5.3 ps hold at FF, to ``scan_out[3]``.
 
 Resets
 ======
@@ -405,8 +404,9 @@ Power
 =====
 
 The partition has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and
-0.63 V at the slow corner. Its supply pins are vertical M9 straps, 1.6 um
-wide, over its whole height. Land your grid on every one of them.
+0.63 V at the slow corner. Its supply pins are vertical M9 straps over its
+height, as in the routed DEF of ``release_1_1``. Land your grid on every one
+of them.
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +416,14 @@ wide, over its whole height. Land your grid on every one of them.
      - Extent (y)
    * - ``VSS``
      - 9 straps of 1.6 um at 8.784 + 30.816 n um, n = 0 to 8
-     - 1.071 to 287.289 um
+     - 0.502 to 287.289 um
    * - ``VDD``
      - 8 straps of 1.6 um at 24.192 + 30.816 n um, n = 0 to 7
      - 1.071 to 287.289 um
    * - ``VDD``
      - 1 strap of 1.6 um at 3.476 um, and 4 of 0.8 um at 67.156, 128.836,
        190.436 and 252.516 um
-     - 47.274 to 287.289 um, beside the tile array
+     - 52.558 to 287.289 um, beside the tile array
 
 The M9 pitch of 30.816 um is half the tile column pitch. Below M9 the
 partition's own grid runs as follows. It is given for reference and needs
@@ -436,13 +436,13 @@ nothing from you.
      - Straps
      - Where
    * - M8, horizontal
-     - 1.6 um wide, ``VSS`` at 6.543 + 11.866 n um and ``VDD`` 5.933 um above
+     - 1.6 um wide, ``VSS`` at 1.302 + 11.568 n um and ``VDD`` 5.784 um above
        each
      - strip, channels and margins
    * - M8, horizontal
-     - 1.6 um wide, one at each of the tile's landing rows: ``VDD`` 4.884,
-       16.750, 28.616 and 40.483 um and ``VSS`` 10.817, 22.683, 34.549 and
-       46.415 um above the tile's origin
+     - 1.6 um wide, one at each of the tile's landing rows: ``VDD`` 5.406,
+       16.974, 28.542 and 40.110 um and ``VSS`` 11.190, 22.758, 34.326 and
+       45.894 um above the tile's origin
      - over every tile
    * - M5, vertical
      - 0.12 um wide, in pairs every 5.184 um
@@ -454,10 +454,11 @@ nothing from you.
 The M8 straps over a tile are placed from that tile's own origin, so that
 each lands exactly on the points where the tile's sign-off takes its supply.
 The stacked via at each M5 to M8 crossing has 6 rows of cuts, so that its M6
-pad (0.624 um) stays within rule M6.W.2, and ``release_build`` holds no
-taller stack. On a top with the same grid, sign-off's DRC found no M6.W.2
-marker and no rule beyond a stock block's (run ``top_decks_1``), and the
-whole run of the release found none either (run ``release_signoff``).
+pad (0.624 um) stays within rule M6.W.2, and ``release_1_1`` holds no
+taller stack. Sign-off's DRC in ``release_1_1`` found no M6.W.2 marker and no
+rule beyond a stock block's. Note that in that run the deck covered
+sign-off's sample of 157 of the top's 783 windows, so the rest of the top was
+not judged. The tile's DRC covered the whole tile.
 
 IR drop
 -------
@@ -479,22 +480,19 @@ every rail.
      - Run
    * - ``mte_tile``
      - 1.0%
-     - 0.48% (3.34 mV)
-     - 0.62% (4.31 mV)
-     - ``tile_route_2``
+     - 0.53% (3.73 mV)
+     - 0.65% (4.58 mV)
+     - ``release_1_1``
    * - ``mte_top``
      - 2.0%
-     - 1.45% (10.2 mV)
-     - 1.80% (12.6 mV)
-     - ``release_signoff``
+     - 1.44% (10.1 mV)
+     - 1.79% (12.6 mV)
+     - ``release_1_1``
    * - Sum
      - 3.0%
-     - 1.93%
-     - 2.42%
-     -
-
-The tile is unchanged since ``tile_route_2``, and ``release_signoff``
-measured it again at 0.48% and 0.62%.
+     - 1.97%
+     - 2.45%
+     - ``release_1_1``
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -507,10 +505,10 @@ The partition is fully scanned, with 8 chains that shift at 100 MHz on
 ``core_clk`` while ``scan_en`` is 1. Every clock gate opens while ``scan_en``
 is 1. Chain k runs from ``scan_in[k]`` through flops of the top, then both
 chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
-top, to ``scan_out[k]``. The lengths below were counted by tracing every scan
-input back to its driver in the routed netlists of ``release_build`` (the
-scan simulation and the floorplan check on the routed DEF). Each tile chain
-holds 957 flops.
+top, to ``scan_out[k]``. The lengths and inversions below were counted by
+tracing every scan input back to its driver in the routed netlists of
+``release_1_1`` (the scan simulation and the floorplan check on the routed
+DEF). Each tile chain holds 957 flops.
 
 .. list-table::
    :header-rows: 1
@@ -520,58 +518,68 @@ holds 957 flops.
      - Tiles
      - Top's flops before, after the tiles
      - Length
+     - Inversions
    * - 0
-     - 4.428, 4.860 um
+     - 5.196, 5.676 um
      - ``u_tile_r0_c0``, ``u_tile_r0_c1``
-     - 1,354, 191
+     - 1,381, 164
      - 5,373
+     - 1
    * - 1
-     - 10.044, 10.476 um
+     - 11.436, 11.916 um
      - ``u_tile_r0_c2``, ``u_tile_r0_c3``
-     - 772, 775
-     - 5,375
-   * - 2
-     - 15.228, 15.660 um
-     - ``u_tile_r1_c0``, ``u_tile_r1_c1``
-     - 1,217, 330
-     - 5,375
-   * - 3
-     - 20.844, 21.276 um
-     - ``u_tile_r1_c2``, ``u_tile_r1_c3``
      - 773, 774
      - 5,375
-   * - 4
-     - 26.460, 26.892 um
-     - ``u_tile_r2_c0``, ``u_tile_r2_c1``
-     - 1,216, 329
-     - 5,373
-   * - 5
-     - 32.076, 32.508 um
-     - ``u_tile_r2_c2``, ``u_tile_r2_c3``
+     - 1
+   * - 2
+     - 17.196, 17.676 um
+     - ``u_tile_r1_c0``, ``u_tile_r1_c1``
+     - 1,242, 304
+     - 5,374
+     - 0
+   * - 3
+     - 23.436, 23.916 um
+     - ``u_tile_r1_c2``, ``u_tile_r1_c3``
      - 772, 775
      - 5,375
-   * - 6
-     - 37.260, 37.692 um
-     - ``u_tile_r3_c0``, ``u_tile_r3_c1``
-     - 1,217, 330
+     - 1
+   * - 4
+     - 29.676, 30.156 um
+     - ``u_tile_r2_c0``, ``u_tile_r2_c1``
+     - 1,244, 303
      - 5,375
+     - 1
+   * - 5
+     - 35.916, 36.396 um
+     - ``u_tile_r2_c2``, ``u_tile_r2_c3``
+     - 772, 774
+     - 5,374
+     - 0
+   * - 6
+     - 41.676, 42.156 um
+     - ``u_tile_r3_c0``, ``u_tile_r3_c1``
+     - 1,244, 303
+     - 5,375
+     - 1
    * - 7
-     - 42.876, 43.308 um
+     - 47.916, 48.396 um
      - ``u_tile_r3_c2``, ``u_tile_r3_c3``
      - 770, 777
      - 5,375
+     - 1
 
 The chains hold 42,996 flops in all, every flop of the partition, so a load
-takes 5,375 shift cycles (53.75 us at 100 MHz). Every chain inverts an odd
-number of times, so the bit that you shift in at ``scan_in[k]`` leaves
-``scan_out[k]`` complemented. Chain 0 also holds the ``apb_clk`` registers,
-which is why both clock pins take the scan clock in ``shift``. The ``shift``
-mode times shift and capture at 10 ns, including the change of ``scan_en``
-at every flop and clock gate.
+takes 5,375 shift cycles (53.75 us at 100 MHz). A bit that you shift in at
+``scan_in[k]`` leaves ``scan_out[k]`` complemented on the chains with one
+inversion and unchanged on chains 2 and 5. Note that this differs from
+release 1.0, in which every chain inverted once (run ``release_build``).
+Chain 0 also holds the ``apb_clk`` registers, which is why both clock pins
+take the scan clock in ``shift``. The ``shift`` mode times shift and capture
+at 10 ns, including the change of ``scan_en`` at every flop and clock gate.
 
 The project's scan simulation shifts a flush pattern through all 8 chains of
 the routed netlists, captures and unloads, and passed on the netlists of
-``release_build``.
+``release_1_1``.
 
 Hand-off views
 ==============
@@ -580,10 +588,10 @@ Hand-off views
 into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
 ``views/``, so that you can read them without a build. The views there are
-those that ``make handoff`` wrote in ``release_build``, byte for byte, and
-only the top's Liberty models differ from the earlier views of run
-``handoff_views``. In the file names, ``LEVEL`` is ``mte_tile`` or
-``mte_top``.
+those that ``make handoff`` wrote in ``release_1_1``, byte for byte. Against
+release 1.0 the tile's LEF is unchanged, while the top's LEF and every
+Liberty view of both levels differ. In the file names, ``LEVEL`` is
+``mte_tile`` or ``mte_top``.
 
 .. list-table::
    :header-rows: 1
@@ -622,112 +630,90 @@ only the top's Liberty models differ from the earlier views of run
      - ``manifest.csv``
      - every view with its checksum and source commit
 
-In ``release_build`` the models differed from flat timing by at most 0.9 ps
+In ``release_1_1`` the models differed from flat timing by at most 0.9 ps
 at any port of the top and 0.4 ps at any port of the tile, against the 1 ps
 that the comparison allows. The two reset pins are the exception. Their bound
 of 833 ps can't be expressed in a Liberty arc, so the top's models gave them
-310 to 330 ps more slack at SS than the routed top has (run
-``handoff_views``). The models also leave out the bounds between
-``core_clk`` and ``apb_clk``, on which no port path depends.
+279.5 ps (``core_rst_n``) and 309.1 ps (``apb_rst_n``) more slack at SS than
+the routed top has. The models also leave out the bounds between ``core_clk``
+and ``apb_clk``, on which no port path depends.
 
 The top's GDS holds the tile without a second copy of its standard cells'
 shapes (run ``top_gds_merge``), and the merge check passed on both levels'
-GDS in ``release_build``.
+GDS in ``release_1_1``.
 
 To rebuild the views, run ``make handoff`` in a checkout. It first builds
 each level from synthesis through routing and GDS where its database is
 missing or older than its inputs, so from a clean checkout it runs the whole
-layout flow of both levels. From a clean checkout of ``775cd45`` that
-took 632 s with 8 threads for the layout flow (``release_build``), and 626 s
-in an earlier run of the same commit that also built both levels from
-synthesis.
+layout flow of both levels. From a clean checkout of release 1.0 (commit
+``775cd45``) the layout flow took 632 s with 8 threads (run
+``release_build``). The time of the release 1.1 layout flow alone was not
+measured.
 
 Sign-off status
 ===============
 
-Both levels are signed off. The clean ``make signoff`` of release commit
-``42c768d`` (run ``release_signoff``) rebuilt both levels from an empty build
-and gave SIGNOFF PASS for ``mte_tile`` (29 checks) and for ``mte_top`` (31
-checks), among them DRC, LVS, IR drop, equivalence with the RTL, gate-level
+Both levels are signed off. The clean ``make signoff`` of commit ``86fa9e8``
+(run ``release_1_1``) rebuilt both levels from an empty build and gave
+SIGNOFF PASS for ``mte_tile`` (29 checks) and for ``mte_top`` (31 checks),
+among them DRC, LVS, IR drop, equivalence with the RTL, gate-level
 simulation, crossings, timing in both modes at SS and FF, and the committed
-views against the rebuilt ones. The layout of that run is the layout of
-``release_build``, which was built from the same flow, so the figures of
-``release_build`` below are those of the release.
-
-The project's own checks passed in ``release_signoff`` but one. The floorplan
-check on the routed top fails on the strip's utilization, 73.5% against 70%,
-which ``signoff/pending`` lists with its cause. Sign-off itself gave the top
-an IR drop of 1.80% on its worst rail in ``release_signoff``, against 1.56%
-in ``top_decks_1`` before the hold repair moved to delay cells.
+views against the rebuilt ones. The project's own checks passed in the same
+run, the floorplan check on the routed top included. Every figure in the
+table comes from ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - ``mte_tile`` (``tile_route_2``)
+     - ``mte_tile``
      - ``mte_top``
-     - Run of the top's figure
    * - Setup slack, ``func``, SS
      - 0
-     - +29.4 ps
-     - +27.5 ps, flat +20.6 ps
-     - ``release_build``
+     - +28.6 ps
+     - +19.9 ps, flat +6.2 ps
    * - Hold slack, FF
      - 0
-     - +7.3 ps
-     - +7.2 ps, flat +7.2 ps
-     - ``release_build``
+     - +6.8 ps
+     - +8.5 ps, flat +5.3 ps
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
-     - 0.62%
-     - 1.80%
-     - ``release_signoff``
+     - 0.65%
+     - 1.79%
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0
-     - ``release_signoff``
+     - 0, on 157 of 783 windows
    * - LVS, opens and shorts
      - 0
      - 0
      - 0
-     - ``release_signoff``
    * - Router violations
      - 0
      - 0
      - 0
-     - ``release_build``
    * - Utilization
-     - 68% (tile), 70% (strip)
-     - 68.2%
-     - strip 68.5% placed, 73.5% routed
-     - ``release_build``
+     - 68% (tile), 60 to 70% (strip)
+     - 68.0%
+     - strip 60.6% placed, 64.6% routed
    * - Power, workload, TT
      -
-     - 5.6 mW
-     - 17.3 mW of the top's own cells
-     - ``release_build``
+     - 5.7 mW
+     - 107.9 mW, of which 16.9 mW in the top's own cells
 
-Sign-off counted no power for the tiles in ``release_build``. Each tile
-takes 5.6 mW in the workload in its own sign-off.
-
-One item is still open and stands in the project's list of open items. The
-south strip fills 73.5% of its rows after routing, against the 70% of the
-floorplan check. Of the 587.7 um2 that it gains after placement, the hold
-buffers take 265.0 um2, the clock tree 162.5 um2 and setup repair and sizing
-the rest, and without any hold buffer the strip would still stand at 71.2%
-(run ``top_strip_3``).
-
-``make signoff`` from a clean checkout of ``775cd45`` had not run when these
-figures were taken. Its verdict, once it has run, is given in the status
-section of the README.
+Sign-off counts each tile at the 5.688 mW of its own run, so 91.0 mW of the
+top's power is in the tiles. The strip's utilization counts every cell and
+tap of the top against the strip's rows, and in release 1.0 it had reached
+73.5% after routing (run ``release_build``). No item of the layout is open.
+The project's list of open items holds only mutants that survive the
+testbench, each with its reason.
 
 Runs behind the figures
 =======================
 
-The project's run table and run records describe every run below except
-``release_build``, which this table describes.
+The project's run table and run records describe each run below in more
+detail.
 
 .. list-table::
    :header-rows: 1
@@ -735,40 +721,28 @@ The project's run table and run records describe every run below except
    * - Run
      - Level
      - What it is
-   * - ``tile_route_2``
-     - ``mte_tile``
-     - The frozen tile, with its core sized for 68% of the routed cells. Its
-       GDS, LEF and timing views are the ones that every top run reads.
+   * - ``release_1_1``
+     - both
+     - The clean ``make signoff`` of commit ``86fa9e8`` from an empty build.
+       Both levels gave SIGNOFF PASS and the project's own checks passed.
+       Its build holds both levels' routed databases, DEFs, netlists, SPEF
+       and hand-off views, and most figures in these notes were measured on
+       it.
+   * - ``top_recovery_5``
+     - ``mte_top``
+     - The top of release 1.1, with the strip sized for the routed design
+       and the operand clock branch led in finer steps. Its routed DEF equals
+       that of ``release_1_1``, and its growth report gives the tile clock
+       pins' arrival and the hold buffer count.
    * - ``release_build``
      - both
-     - Commit ``775cd45`` built from a clean checkout by ``make handoff``,
-       with both levels' routed databases, DEFs, netlists, SPEF and hand-off
-       views. The project's own checks ran on it, and sign-off on its top
-       with the groups named under Sign-off status. Most figures in these
-       notes were measured on it.
-   * - ``top_strip_3``
-     - ``mte_top``
-     - The committed flow from a fresh floorplan, with hold repair on delay
-       cells. Its routed DEF is the same as that of ``release_build``, and
-       its slack, clocks and electrical checks were signed off.
-   * - ``top_decks_1``
-     - ``mte_top``
-     - Sign-off's ``drc``, ``lvs``, ``ir`` and ``grid`` on the CI build of
-       commit ``7df7575``, with the six-row via stacks and the operand clock
-       branch, but without hold repair on delay cells.
+     - Release 1.0 (commit ``775cd45``) built from a clean checkout by
+       ``make handoff``. These notes take from it only comparisons with
+       release 1.0 and the time of the layout flow.
    * - ``top_clock_gates``
      - ``mte_top``
      - The clock tree with the operand branch led ahead of the mean, which
        the release keeps.
-   * - ``top_landing``
+   * - ``top_gds_merge``
      - ``mte_top``
-     - The top with its M8 straps on the tile's landing rows. The first whole
-       sign-off run judged this layout.
-   * - ``top_signoff_3``
-     - ``mte_top``
-     - The third whole sign-off run, on a top with 14-row via stacks, which
-       ended SIGNOFF OPEN with ``drc`` open on rule M6.W.2.
-   * - ``handoff_views``, ``top_gds_merge``
-     - both
-     - The first hand-off views, and the GDS merge without doubled
-       standard-cell shapes.
+     - The GDS merge without doubled standard-cell shapes.
