@@ -29,23 +29,25 @@ Levels and names
      - ``mte_tile``
      - 16, ``u_tile_r{R}_c{C}`` with R = 0 (south) to 3 and C = 0 (west) to 3
      - 11,800
-     - 10,369
+     - 10,398
    * - Top
      - ``mte_top``
      - 1
      - 32,000 of its own
-     - 32,167 of its own
+     - 32,104 of its own
 
 The first synthesis (run record ``runs/synthesis.rst``) gave 10,369 cells for
 the tile at ``LANES`` = 8 and 7,615 at ``LANES`` = 4, against the early
 estimate of 17,000. ``LANES`` = 8 comes nearest to the planned size, so it is
 the size that is built. The engine is therefore smaller than the first
 estimate of 300,000 cells. It has about 200,000 synthesized cells. Once
-routed, the 16 tiles hold 188,100 cells (11,756 each, run ``tile_route_2``)
-and the top's own cells, hold buffers included, are given in the top's run
-records. The planned cells above are the routed tile and the synthesized top. The locked
-``cells`` limits (34,000 and 60,000) were set from the early estimate and are
-not changed.
+routed, the 16 tiles hold 187,376 cells (11,711 each, run ``release_1_1``) and
+the top's own cells, hold buffers included, are given in the top's run
+records. The synthesized counts are those of release 1.1, which synthesizes
+against the fanout limit (release 1.0 had 10,369 and 32,167). The planned
+cells above are the routed tile and the synthesized top. The locked ``cells``
+limits (34,000 and 60,000) were set from the early estimate and are not
+changed.
 
 The tile is hardened once and placed 16 times. The top holds the stream ports,
 the swap crossbar, the broadcast and stall pipelines, the drain collector and
@@ -710,9 +712,9 @@ site grid and an even number of rows.
    * - Item
      - Value
    * - Synthesized cells
-     - 10,369 cells, 1,583.7 um2 with scan flip-flops
+     - 10,398 cells, 1,586.1 um2 with scan flip-flops
    * - Expected once routed
-     - 1,699.3 um2
+     - 1,701.9 um2
    * - Taps
      - 551 estimated, 548 placed
    * - Core
@@ -720,10 +722,11 @@ site grid and an even number of rows.
    * - Tile
      - 53.622 x 51.300 um, 2,750.8 um2 (locked at 2,751 um2 or less)
    * - Utilization
-     - 63.3% at the floorplan, 65.2% placed, 68.2% routed
+     - 63.4% at the floorplan, 65.3% placed, 68.0% routed
 
-These figures come from run ``tile_route_2`` (see the run table), in which
-the routed tile holds 11,756 cells.
+These figures come from run ``release_1_1`` (see the run table), in which
+the routed tile holds 11,711 cells. The outline is frozen with the top's
+floorplan, so the floorplan script stops if a netlist no longer fits it.
 
 Tile pins are placed by data flow. The column bus, control, ``stall_in``,
 ``drain_out``, clock, reset and scan pins are on the south edge,
@@ -734,25 +737,38 @@ Die
 ---
 
 The 4 x 4 array stands above a strip on the south edge that holds the top's
-cells. The channels between tiles, and between tile row 0 and the strip, are
-8 um (the limit is 10 um) and hold repeaters and the drain links. The
-floorplan script derives every size from the synthesized netlist and the
-tile's LEF, and prints it:
+cells. The channels between tile columns are 8 um and those between tile
+rows, and between tile row 0 and the strip, 6.5 um (the limit is 10 um).
+They hold repeaters and the drain links. The floorplan script derives every
+size from the synthesized netlist and the tile's LEF, and prints it:
 
 1. The top's cell area is that of its own cells with every flip-flop counted
-   at the size of its scan twin, times 1.20, the growth from that netlist to
-   the placed design (7,632 um2 placed against 6,336 um2 on the first placed
-   top, mostly repair buffers on the wide buses).
+   at the size of its scan twin, times 1.36, the growth from that netlist to
+   the routed design with its taps. The routed top of run ``release_build``
+   held 8,768.0 um2 of its own cells and taps against 6,446.5 um2 in its
+   netlist.
 2. The strip is as high as rows across the core's width need to hold those
-   cells and their taps at 65% utilization.
-3. The die height is the strip, one channel, the array and a 4 um margin at
-   the north edge. The die width is the height divided by 1.1, so the die is
-   wider than the array, and the array is centred with equal margins west and
-   east, which hold repeaters and cells like the channels.
+   cells at 65% utilization.
+3. The die height is the strip, one row channel, the array and a 4 um margin
+   at the north edge. The die width is the height divided by 1.1, so the die
+   is wider than the array, and the array is centred with equal margins west
+   and east, which hold repeaters and cells like the channels.
 
 The strip and the width depend on each other, so the script iterates, then
 snaps the die to whole sites and an even number of rows and steps the tiles on
-the 0.048 um track pitch.
+the 0.048 um track pitch. Where snapping would take the die past its locked
+area of 75,615 um2, the strip gives up two rows at a time.
+
+The row channels set the height left for the strip. The die's area is locked
+and its ratio is 1:1.1, so its height is at most 288.4 um, of which the tiles
+take 205.2 um and the north margin 4.0 um. With 8 um row channels the strip
+would be 47.0 um high, and the routed top would fill 73.5% of its rows. With
+6.5 um it is 53.0 um high. The row channels in ``release_build`` held only
+9.1% of their rows in cells, and the channel above the strip 63.4%, so routing
+rather than cells sets their width. Global and detailed routing of the 6.5 um
+channels found no overflow and no violation (runs ``top_recovery_5`` and
+``release_1_1``). The column channels keep 8 um, since a narrower array would
+only widen the side margins.
 
 .. list-table::
    :header-rows: 1
@@ -762,13 +778,13 @@ the 0.048 um track pitch.
    * - Tile (LEF)
      - 53.622 x 51.300 um
    * - Tile pitch
-     - 61.632 x 59.328 um (channels 8.010 and 8.028 um)
+     - 61.632 x 57.840 um (channels 8.010 and 6.540 um)
    * - Top's cells in the netlist
-     - 32,167 cells, 6,446.5 um2 with scan flip-flops
-   * - Top's cells expected once placed
-     - 7,735.8 um2
+     - 32,104 cells, 6,452.1 um2 with scan flip-flops
+   * - Top's cells and taps expected once routed
+     - 8,774.9 um2
    * - South strip
-     - 47.028 um high, 11,949.4 um2 of rows, 65.0% utilization
+     - 52.980 um high, 13,497.3 um2 of rows, 65.0% utilization
    * - Margins beside the array
      - 11.808 um west, 11.898 um east, 4.020 um north
    * - Die
@@ -777,24 +793,21 @@ the 0.048 um track pitch.
    * - Core
      - 260.064 x 286.200 um, 74,430.3 um2
 
-These figures come from the floorplan of runs ``release_build`` and
-``top_strip_3`` (see *Kayes-MTE integration notes*, section *Runs behind the
-figures*), which share it, on the synthesized top
-and the LEF of the tile of run ``tile_route_2``. The routed DEF gives the
-same die, core and tile origins. The placer puts the port registers along
-their pins, the APB registers in the western 100 um of the strip from their
-pins on the west edge, and the weight-update pipe in the east end under its
-ports. The crossbar slices and launch registers are not fenced, and
-land between the operand pins and the west half of the array.
+These figures come from the floorplan of run ``release_1_1`` (see
+*Kayes-MTE integration notes*, section *Runs behind the figures*), on the
+synthesized top and the LEF of its tile. The routed DEF gives the same die,
+core and tile origins. The placer puts the port registers along their pins,
+the APB registers in the western 100 um of the strip from their pins on the
+west edge, and the weight-update pipe in the east end under its ports. The
+crossbar slices and launch registers are not fenced, and land between the
+operand pins and the west half of the array.
 
-The strip is sized for the placed design, which fills 68.5% of its rows in
-``release_build``. The clock tree, timing repair and hold repair add
-587.7 um2 after placement, so the routed top fills 73.5% of the strip's rows,
-and the rest spreads into the channels and margins. Hold repair builds its
-4,236 buffers (265.0 um2) mostly from the kit's delay cells (``HB1xp67`` to
-``HB4xp67``), which give more delay for their area than plain buffers. Run
-``top_strip_3``, whose routed DEF is the same as that of ``release_build``,
-gives the same figures.
+The floorplan check divides all of the top's cells and taps, wherever they
+stand, by the strip's rows, and holds the result within 5 points of 65% both
+placed and routed. In ``release_1_1`` the top fills 60.6% of the strip's rows
+placed and 64.6% routed. Hold repair builds its buffers mostly from the kit's
+delay cells (``HB1xp67`` to ``HB4xp67``), which give more delay for their area
+than plain buffers.
 
 Pins
 ----
