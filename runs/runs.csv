@@ -40,3 +40,12 @@ release_build,2026-12-21,both,sign-off,27.5,0.0,7.2,,0,8480.6,,clean build of 77
 release_signoff,2026-12-21,both,sign-off,27.5,0.0,7.2,,0,8480.6,51116,clean make signoff of 42c768d from an empty build (5184 s): mte_tile SIGNOFF PASS (29 checks) and mte_top SIGNOFF PASS (31 checks; IR 1.80%; skew 51.7 ps; power 107.3 mW); own checks pass but for the routed strip at 73.5% listed in signoff/pending; no ECO needed
 ci_clean_2,2026-12-21,both,detailed route,,,,,,,,bash .ci/run on a clean clone of c2d270c (the release flow with the release notes) with an empty HOME: all 15 steps passed in 1168 s (19.5 min); routed netlists of both levels proved equal to the RTL
 mutants_heldout,2026-12-21,both,sign-off,,,,,,,,second mutant draw with --seed 17 (signoff --only mutants) at both levels: mte_tile all 30/30 (100%) and control 16/20 (80%) in 168 s; mte_top all 30/30 (100%) and control 19/20 (95%) in 493 s; survivors of this draw and of release_signoff in runs/mutants_survivors.rst and signoff/pending
+top_recovery_1,2026-12-22,mte_top,global route,-0.1,,6.3,0,,8504.9,,strip sized for 1.36 times the netlist (the routed growth of release_build) at 65% with 6.54 um row channels within the locked die; tile of release_build; strip 65.2% at global route; 5202 hold buffers because one BUFx4 delay step moved the operand branch's lead from 39.4 to 6.5 ps; flow figures
+top_recovery_2,2026-12-22,mte_top,global route,2.9,,7.7,0,,8335.9,,as top_recovery_1 with BUFx12f delay steps of 2 to 7 ps on the operand branch: lead 30.1 ps at SS; 3628 hold buffers; 719 clock buffers; strip 64.0% at global route; flow figures
+top_recovery_3,2026-12-22,mte_top,global route,6.5,,5.5,0,,8369.0,,as top_recovery_2 with a BUFx16f root and 100 um between tree buffers: latency 216 to 376 ps as before; 583 clock buffers; 4417 hold buffers; strip 64.2%; not kept
+tile_tree_slew,2026-12-22,mte_tile,detailed route,21.7,,,,,,,tile tree aimed at 50 ps slew with leaves of up to 44 sinks: latency 148.8 to 164.4 ps (151.1 to 160.4 without); 91 clock buffers against 102; 557 hold buffers against 505; tree skew 15.6 ps against 9.3; not kept
+top_recovery_4,2026-12-22,mte_top,detailed route,12.6,0.0,,0,0,,,as top_recovery_2 on the new tile with the fanout limit and scan heads nearest their pins: strip 60.6% placed and 65.1% routed; the last inserted delay step left the lead at 25.2 ps; 4702 hold buffers; not kept
+top_recovery_5,2026-12-22,mte_top,detailed route,14.8,0.0,,0,0,8422.3,,as top_recovery_4 with the operand branch roots on SLVT where the last step overshot: lead 28.3 ps; 4002 hold buffers at global route and 3935 routed (243.7 um2); 620 tree cells (145.9 um2); strip 60.6% placed and 64.6% routed; floorplan check passes placed and routed; sign-off size placement routing slack electrical clocks power grid macros pass (setup +19.9 ps SS; hold +8.5 ps FF) and their figures are recorded
+release_1_1,2026-12-22,both,sign-off,19.9,0.0,8.5,,0,8422.3,50719,clean make signoff of 86fa9e8 from an empty build (5004 s): mte_tile SIGNOFF PASS (29 checks; setup +28.6 ps; hold +6.8 ps; IR 0.65%; 11711 cells) and mte_top SIGNOFF PASS (31 checks; IR 1.79%; skew 52.6 ps; port registers 28.2 ps from the mean; power 107.9 mW); own checks all pass (strip 60.6% placed and 64.6% routed; skew tile 9.6 top 55.3 flat 52.2 ps SS; flat timing SS +6.2/+23.3 ps FF +110.4/+5.3 ps; IR split 2.45% VSS); routed DEFs equal those of top_recovery_5
+top_drc_seed_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 on the layout of release_1_1 (3106 s): 157 windows of 783 of which 48 not in the whole run's draw; no judged marker; 75956 stock markers in 15 rules not judged
+top_drc_seed_3,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 on the layout of release_1_1 (3145 s): 157 windows of which 46 in no earlier draw; no judged marker; 74826 stock markers in 15 rules not judged; the three draws judged 251 of the 783 windows
