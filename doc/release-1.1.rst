@@ -12,7 +12,7 @@ tagged ``v1.1``. A clean ``make signoff`` of commit ``86fa9e8`` (run
 views, ran the whole sign-off of each level and then the project's own
 checks. The tag's commit holds these notes and the run records, and its
 design files equal those of ``86fa9e8``: ``git diff --stat 86fa9e8
-v1.1`` lists only documents, run records and ``signoff/pending``.
+v1.1`` lists only documents and run records.
 
 Verdict
 =======

@@ -49,3 +49,4 @@ top_recovery_5,2026-12-22,mte_top,detailed route,14.8,0.0,,0,0,8422.3,,as top_re
 release_1_1,2026-12-22,both,sign-off,19.9,0.0,8.5,,0,8422.3,50719,clean make signoff of 86fa9e8 from an empty build (5004 s): mte_tile SIGNOFF PASS (29 checks; setup +28.6 ps; hold +6.8 ps; IR 0.65%; 11711 cells) and mte_top SIGNOFF PASS (31 checks; IR 1.79%; skew 52.6 ps; port registers 28.2 ps from the mean; power 107.9 mW); own checks all pass (strip 60.6% placed and 64.6% routed; skew tile 9.6 top 55.3 flat 52.2 ps SS; flat timing SS +6.2/+23.3 ps FF +110.4/+5.3 ps; IR split 2.45% VSS); routed DEFs equal those of top_recovery_5
 top_drc_seed_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 on the layout of release_1_1 (3106 s): 157 windows of 783 of which 48 not in the whole run's draw; no judged marker; 75956 stock markers in 15 rules not judged
 top_drc_seed_3,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 on the layout of release_1_1 (3145 s): 157 windows of which 46 in no earlier draw; no judged marker; 74826 stock markers in 15 rules not judged; the three draws judged 251 of the 783 windows
+ci_clean_3,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 52a9e71 (the release 1.1 design with the integration notes) with an empty HOME: all 15 steps passed in 1178 s (19.6 min); routed netlists of both levels proved equal to the RTL; the routed levels pass placement macros grid routing and slack

@@ -15,64 +15,73 @@ above the top level's own strip (`mte_top`). The specification is
 
 ## Status
 
-The figures below come from commit `42c768d` (tag `v1.0`), whose clean `make signoff`
-(run `release_signoff`, [runs/release_signoff.rst](runs/release_signoff.rst))
-rebuilt both levels from an empty build and ran the whole sign-off of each.
-Every run is named in [runs/runs.csv](runs/runs.csv). The layout is built at
-full size with `LANES` = 8.
+The figures below come from commit `86fa9e8`, whose clean `make signoff`
+(run `release_1_1`, [runs/release_1_1.rst](runs/release_1_1.rst)) rebuilt
+both levels from an empty build and ran the whole sign-off of each. Release
+1.1 is tagged `v1.1` on the commit that holds its notes, whose design files
+equal those of `86fa9e8`. Every run is named in [runs/runs.csv](runs/runs.csv).
+The layout is built at full size with `LANES` = 8.
 
 - **Both levels are signed off.** In that run `signoff run` gave SIGNOFF PASS
   for `mte_tile` (29 checks) and for `mte_top` (31 checks, the tile's run
   among them through `levels`), with the committed views equal to the rebuilt
   ones and the figures within 2% of [runs/signoff.csv](runs/signoff.csv).
-- **The project's own checks pass** but one: skew by scope and flat, flat
-  timing at SS and FF, SLVT share, IR split, scan shift simulation,
-  four-state simulation, latency simulation and the floorplan check on both
-  placed levels pass. The floorplan check on the routed top fails on the
-  south strip's utilization, which is listed in `signoff/pending` (below).
-  Because of it `make signoff` exits with a failure after running every step.
-- **The design as a whole is not signed off**, because one own check fails.
-  Both levels pass sign-off, and the miss is the floorplan margin below.
-- **Release 1.0** is tagged on `42c768d`. The release notes are in
-  [doc/release-1.0.rst](doc/release-1.0.rst).
+- **The project's own checks all pass**: skew by scope and flat, flat timing
+  at SS and FF, SLVT share, IR split, scan shift simulation, four-state
+  simulation, latency simulation, and the floorplan check on both placed
+  levels and on the routed top, whose south strip fills 64.6% of its rows
+  (73.5% in release 1.0). `make signoff` ended with exit status 0.
+- **The design as a whole is signed off** at release 1.1.
+- **Release 1.1** is the first area and clock recovery: the strip is sized for
+  the routed design, the rows of tiles stand 6.54 um apart, the operand branch
+  of the clock tree leads in finer steps, and both levels limit fanout to 44
+  ([runs/top_recovery.rst](runs/top_recovery.rst)). The release notes are in
+  [doc/release-1.1.rst](doc/release-1.1.rst), and those of release 1.0
+  (`v1.0`, `42c768d`) in [doc/release-1.0.rst](doc/release-1.0.rst).
 - **RTL freeze** is declared at commit `227fac3`. Later RTL changes need a
-  reason from a report, a review or a failing test.
-- **Open items** stand in [signoff/pending](signoff/pending) with their best
-  figure and cause. The one left is the south strip's utilization after
-  routing: 73.5% of its rows against the 70% that the floorplan check allows
-  (68.5% placed). Three attempts on the top's clock tree and hold repair took
-  it down from 76.0% ([runs/top_clock_gates.rst](runs/top_clock_gates.rst)).
-  It routes with no violation and meets timing, so it is a floorplan margin,
-  not a fault.
-- **CI** (`bash .ci/run`) took 1,168 s (19.5 min) on a clean clone of
-  `c2d270c` with an empty HOME, flow at full size through detailed routing
-  and GDS at both levels (run `ci_clean_2`).
+  reason from a report, a review or a failing test. The top-level testbench
+  (`tb/` and the bench's cases in `tests/cases/`) is locked with the limits.
+- **Open items** stand in [signoff/pending](signoff/pending). Each is a
+  mutant that survives the locked bench, with why the bench misses it
+  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). Both levels
+  pass sign-off's mutant bars.
+- **Known weaknesses.** Sign-off's DRC judges a sample of windows, and the
+  whole run and two more draws together judged 251 of the top's 783.
+  Crosstalk is not timed. The crossing run with late synchronizer bits runs
+  in the project's simulator only. Flat timing at SS keeps +6.2 ps of setup,
+  less than release 1.0's +20.6 ps.
+- **CI** (`bash .ci/run`) took 1,178 s (19.6 min) on a clean clone of
+  `52a9e71`, whose design files equal those of the release, with an empty
+  HOME, flow at full size through detailed routing and GDS at both levels
+  (run `ci_clean_3`).
 
 ## Targets and results
 
-Figures are from run `release_signoff` unless another run is named.
+Figures are from run `release_1_1` unless another run is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +29.4 ps; top setup +27.5 ps; flat +20.6 ps | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 0 ps | tile +7.3 ps; top +7.2 ps; flat +7.2 ps (all at FF) | sign-off `slack`; `make flat-timing` |
+| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +28.6 ps; top setup +19.9 ps; flat +6.2 ps | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 0 ps | tile +6.8 ps; top +8.5 ps; flat +5.3 ps (all at FF) | sign-off `slack`; `make flat-timing` |
 | setup and hold uncertainty | 25 ps, 10 ps | in both levels' SDC | sign-off `sdc` |
 | port budgets: streams, stall, APB, scan in shift | 330 ps, 380 ps, 5 ns, 5 ns | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` at the top |
 | outline, tile | at most 2,751 um2 | 2,750.8 um2 (53.622 x 51.300 um) | sign-off `goals` |
 | outline, top | at most 75,615 um2 | 75,614.9 um2 (262.224 x 288.360 um) | sign-off `goals` |
-| tile utilization at freeze | 68% | 68.2% | sign-off `placement` |
-| channels between tiles | 10 um | 8.0 um | `make floorplan-check` |
-| clock skew: tile, top, flat | 50, 70, 120 ps | 12.3, 56.0, 53.3 ps (SS) | `make check-skew`, every corner |
-| SLVT share of cells | 25% | 12.2% of 239,212 routed cells (tile 14.8%, top 3.0%, run `release_build`); 15.4% of 198,071 synthesized | `make check-vt VT_STAGE=final`; `make checks` |
-| static IR drop per rail: tile, top | 1.0% + 2.0% (3%) | tile 0.62%; top 1.80%; sum 2.42% (VSS) | sign-off `ir`; `make check-ir` |
+| tile utilization at freeze | 68% | 68.0% | sign-off `placement` |
+| top's cells in the south strip, placed and routed | 65% +- 5 | 60.6%, 64.6% | `make floorplan-check`, `make floorplan-check-final-top` |
+| channels between tiles | 10 um | 8.0 um between columns, 6.5 um between rows | `make floorplan-check` |
+| clock skew: tile, top, flat | 50, 70, 120 ps | 9.6, 55.3, 52.2 ps (SS) | `make check-skew`, every corner |
+| SLVT share of cells | 25% | 13.9% of 238,095 routed cells (tile 16.6%, top 3.8%); 15.4% of 198,472 synthesized | `make check-vt VT_STAGE=final`; `make checks` |
+| static IR drop per rail: tile, top | 1.0% + 2.0% (3%) | tile 0.65%; top 1.79%; sum 2.45% (VSS) | sign-off `ir`; `make check-ir` |
 | stall freeze, same cycle in every tile | 4 cycles | 4 cycles in all 16 tiles, at 8 and 4 lanes | `make latency` |
 | operand broadcast, same cycle in every tile | 5 cycles | 4 (column, `acc0` row), 5 (`acc1` row) in all 16 tiles | `make latency` |
 | sustained MAC utilization, K of 64 or more | 95% | 100% | bench run `workload`, sign-off `goals` |
 | results with random stalls | bit-identical | bit-identical | bench run `stalls` |
 | routing layers: tile, top, supply | M5, M7, M9 | M2 to M5, M2 to M7, M8 and M9 for supply | sign-off `routing` |
 | bench coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
-| mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 93.3%, 85% | sign-off `mutants` |
-| size, cells as placed | about 300,000 (estimate) | 239,212 as routed at `LANES` = 8: 16 tiles of 11,756 (10,369 synthesized) and the top's own 51,116 (32,167 synthesized) | sign-off `placement`, `size` |
+| mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 93.3%, 85%; second draw (seed 17, run `mutants_heldout`) tile 100%, 80%, top 100%, 95% | sign-off `mutants` |
+| fanout | 44 loads, from the SS slew limit | tile 44, top 41 (a clock leaf) | sign-off `electrical` |
+| size, cells as placed | about 300,000 (estimate) | 238,095 as routed at `LANES` = 8: 16 tiles of 11,711 (10,398 synthesized) and the top's own 50,719 (32,104 synthesized) | sign-off `placement`, `size` |
 
 The planned cell counts (17,000 a tile, 30,000 for the top of its own) were
 estimates made before the RTL. The first synthesis gave the tile 10,369 cells
@@ -147,6 +156,8 @@ Other targets:
 | `make latency` | stall and broadcast latency in all 16 tiles at 8 and 4 lanes |
 | `make crossing-sim` | the crossing bench run with late synchronizer bits, three seeds |
 | `make clock-branches` | insertion delay of each `core_clk` branch of the routed top at SS and FF |
+| `make growth-report GROWTH_BUILD=DIR` | the top's cells added after placement by class and region, clock insertion delay by level at both levels, and the hold requirement of the top's port paths split into its parts |
+| `make power-classes POWER_BUILD=DIR` | workload power at TT by cell class at both levels, from a build that sign-off has run on |
 | `make unit` | unit benches of the tile, accumulator, FMA, update pipe and APB handshake |
 | `make model-test` | reference model unit tests |
 
@@ -157,7 +168,7 @@ Give `build/` its own disk space: a full run writes several GB there.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator |
+| `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator; locked with the limits |
 | `tests/` | unit benches, latency, four-state and scan simulations, generated cases in `tests/cases/` |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
