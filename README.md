@@ -18,8 +18,9 @@ above the top level's own strip (`mte_top`). The specification is
 The figures below come from commit `86fa9e8`, whose clean `make signoff`
 (run `release_1_1`, [runs/release_1_1.rst](runs/release_1_1.rst)) rebuilt
 both levels from an empty build and ran the whole sign-off of each. Release
-1.1 is tagged `v1.1` on the commit that holds its notes, whose design files
-equal those of `86fa9e8`. Every run is named in [runs/runs.csv](runs/runs.csv).
+1.1 is tagged `v1.1` on commit `07a971e`, which holds its notes and whose
+design files equal those of `86fa9e8`. Release 1.0 is tagged `v1.0` on
+`42c768d`. Every run is named in [runs/runs.csv](runs/runs.csv).
 The layout is built at full size with `LANES` = 8.
 
 - **Both levels are signed off.** In that run `signoff run` gave SIGNOFF PASS
