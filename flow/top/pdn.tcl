@@ -64,8 +64,8 @@ if {![info exists landing(VDD)] || ![info exists landing(VSS)]} {
 }
 
 # Put one M8 strap over every tile at each landing row, measured from the tile's own origin.
-# The straps of the core grid keep their pitch in the strip and channels only, because five
-# of their 11.866 um pitches miss the 59.328 um tile row pitch by 2 nm a row.
+# The straps of the core grid keep their pitch in the strip and channels only, because their
+# pitch is rounded to the nanometre and need not divide the tile row pitch exactly.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mte_tile -halo {0 0 0 0}
 foreach net {VDD VSS} {
   foreach row $landing($net) {
