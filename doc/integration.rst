@@ -608,8 +608,11 @@ Liberty view of both levels differ. In the file names, ``LEVEL`` is
    * - Liberty
      - ``LEVEL_MODE_CORNER.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) for the modes
-       ``func`` and ``shift``, each compared with flat timing of the routed
-       level at every port
+       ``func`` and ``shift``, each written in a session of its own with only
+       that corner's libraries loaded (with both corners loaded, a fast model
+       would take the slow clock-to-output and hide hold misses at the top),
+       from the constraints without driving cells, and each compared with
+       flat timing of the routed level at every port
    * - Netlist
      - ``LEVEL.v``, ``LEVEL_supply.v``
      - routed netlists, without and with supply pins
@@ -632,7 +635,10 @@ Liberty view of both levels differ. In the file names, ``LEVEL`` is
 
 In ``release_1_1`` the models differed from flat timing by at most 0.9 ps
 at any port of the top and 0.4 ps at any port of the tile, against the 1 ps
-that the comparison allows. The two reset pins are the exception. Their bound
+that the comparison allows. Each model keeps its own corner's delays: the
+tile's ``drain_out_valid``, for one, follows the clock pin by 128.4 ps in
+the FF model and 226.2 ps in the SS model, at the smallest input slew and
+load of the committed views' tables. The two reset pins are the exception. Their bound
 of 833 ps can't be expressed in a Liberty arc, so the top's models gave them
 279.5 ps (``core_rst_n``) and 309.1 ps (``apb_rst_n``) more slack at SS than
 the routed top has. The models also leave out the bounds between ``core_clk``
