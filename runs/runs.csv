@@ -50,3 +50,4 @@ release_1_1,2026-12-22,both,sign-off,19.9,0.0,8.5,,0,8422.3,50719,clean make sig
 top_drc_seed_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 on the layout of release_1_1 (3106 s): 157 windows of 783 of which 48 not in the whole run's draw; no judged marker; 75956 stock markers in 15 rules not judged
 top_drc_seed_3,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 on the layout of release_1_1 (3145 s): 157 windows of which 46 in no earlier draw; no judged marker; 74826 stock markers in 15 rules not judged; the three draws judged 251 of the 783 windows
 ci_clean_3,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 52a9e71 (the release 1.1 design with the integration notes) with an empty HOME: all 15 steps passed in 1178 s (19.6 min); routed netlists of both levels proved equal to the RTL; the routed levels pass placement macros grid routing and slack
+ci_clean_4,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4fa34d6 (release 1.1 design with the integration notes on the timing models) with an empty HOME: all 15 steps passed in 1244 s (20.7 min)
