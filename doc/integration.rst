@@ -457,8 +457,10 @@ The stacked via at each M5 to M8 crossing has 6 rows of cuts, so that its M6
 pad (0.624 um) stays within rule M6.W.2, and ``release_1_1`` holds no
 taller stack. Sign-off's DRC in ``release_1_1`` found no M6.W.2 marker and no
 rule beyond a stock block's. Note that in that run the deck covered
-sign-off's sample of 157 of the top's 783 windows, so the rest of the top was
-not judged. The tile's DRC covered the whole tile.
+sign-off's sample of 157 of the top's 783 windows. Fifteen further draws on
+the same layout (``runs/top_drc_draws.rst``) brought the count to 466 windows,
+with no marker. The other 317 windows, 192 of them wholly inside a tile, were
+not judged at the top. The tile's DRC covered the whole tile.
 
 IR drop
 -------
@@ -690,7 +692,7 @@ table comes from ``release_1_1``.
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0, on 157 of 783 windows
+     - 0, on 157 of 783 windows (466 with the further draws)
    * - LVS, opens and shorts
      - 0
      - 0

@@ -120,8 +120,9 @@ in the whole run's draw. Together the three judged 251 of the die's 783
 windows, about a third of it, and found nothing. The windows were told apart
 by the position of each clip on a 27 by 29 grid over the die, read from the
 window files that sign-off kept (a KLayout script in a scratch folder, not
-part of the project). The other two thirds of the die have not been judged
-by the deck.
+part of the project). The other two thirds of the die were not judged by
+the deck in these three draws. Thirteen later draws on the same layout
+(``runs/top_drc_draws.rst``) bring the count to 466 of the 783 windows.
 
 ECO
 ---

@@ -1,0 +1,87 @@
+top_drc_draws: further DRC draws on the release 1.1 layout
+==========================================================
+
+Sign-off's ``drc`` check runs the deck on a sample of 157 of the top's 783
+windows. The whole run of ``release_1_1`` and the draws ``--seed 2`` and
+``--seed 3`` (``runs/release_1_1.rst``) judged 251 windows together. This
+record adds thirteen more draws, ``--seed 4`` to ``--seed 16``. They ran on
+the layout of ``release_1_1``: the working build's top GDS has the same
+shapes as the clean run's, and the same byte size, and differs only in the
+header's date. Each draw ran on its own, outside the clean run, with its own
+output folder and 6 cores, two draws side by side:
+
+.. code-block:: text
+
+   signoff run signoff/mte_top.toml --only drc --seed N -j 6 --out build/signoff/drc_seedN
+
+Every draw passed: ``gds/wires`` and ``gds/cells`` found nothing missing or
+different, and the deck found no marker in a judged rule. The markers in
+rules that stock blocks break too are counted by sign-off and not judged.
+
+Windows judged
+--------------
+
+``scripts/drc_windows.py`` placed each window that a draw kept
+(``windowN.gds`` in its output folder) on the 27 by 29 grid over the die.
+It uses the median centre of the clip's layers, and it counts which windows
+no earlier draw had judged:
+
+.. code-block:: text
+
+   python3 scripts/drc_windows.py --def build/mte_top/layout/6_final.def \
+       WHOLE_RUN/drc build/signoff/drc_seed{2,...,16}/drc
+
+The script stops with status 1 when a folder holds no clip. It was seen to do
+so on an empty folder.
+
+=============  ========  ===========================  =================  =====================
+draw           time, s   windows no earlier draw ran  judged in all      stock markers, rules
+=============  ========  ===========================  =================  =====================
+whole run      3,357     157                          157                74,110 in 16
+``--seed 2``   3,106     48                           205                75,956 in 15
+``--seed 3``   3,145     46                           251                74,826 in 15
+``--seed 4``   2,304     28                           279                74,381 in 16
+``--seed 5``   2,378     26                           305                74,022 in 16
+``--seed 6``   2,155     17                           322                75,714 in 16
+``--seed 7``   2,103     17                           339                76,178 in 16
+``--seed 8``   1,696     10                           349                74,803 in 15
+``--seed 9``   2,435     23                           372                75,871 in 16
+``--seed 10``  2,203     11                           383                76,341 in 15
+``--seed 11``  2,046     14                           397                74,221 in 15
+``--seed 12``  1,725     14                           411                75,130 in 16
+``--seed 13``  1,969     8                            419                75,268 in 16
+``--seed 14``  1,893     19                           438                76,158 in 16
+``--seed 15``  2,006     16                           454                76,665 in 16
+``--seed 16``  1,887     12                           466                75,362 in 16
+=============  ========  ===========================  =================  =====================
+
+The times of ``--seed 2`` and ``--seed 3`` are for one draw at a time; the
+later draws ran two at a time. The sixteen draws together judged 466 of the
+783 windows, 60% of the die, and found no marker in a judged rule. The
+draws are not uniform: they favour the strip and the channels, and later
+draws add fewer new windows.
+
+============================  ======  ======  =====
+region of the window          judged  of      share
+============================  ======  ======  =====
+wholly inside a tile          114     306     37%
+across a tile's edge          202     294     69%
+outside every tile            150     183     82%
+die                           466     783     60%
+============================  ======  ======  =====
+
+Windows outside every tile hold the strip, the channels and the side and
+north margins. No draw judged 33 of these windows. 26 lie in the columns at
+the die's west and east edges (0 to 9.7 um and 252.5 to 262.2 um), which hold
+the 11.8 um side margins and the ends of the strip. 6 lie in the strip's
+west part, below 58 um in x, and 1 lies near its east end.
+
+Not judged
+----------
+
+317 of the top's 783 windows have not been judged by the deck at the top.
+Of these, 192 lie wholly inside a tile. In ``release_1_1`` the tile's
+whole run ran the deck on 36 windows, 6 by 6 over its 53.6 by 51.3 um die,
+and gave no note of a sample. It found no marker in a judged rule. Above these windows the top adds its own layers: the tile's
+abstract blocks M1 to M5, the top routes up to M7, and its grid has M8 and
+M9 straps. The deck has not judged those layers there.

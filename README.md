@@ -46,8 +46,10 @@ The layout is built at full size with `LANES` = 8.
   mutant that survives the locked bench, with why the bench misses it
   ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). Both levels
   pass sign-off's mutant bars.
-- **Known weaknesses.** Sign-off's DRC judges a sample of windows, and the
-  whole run and two more draws together judged 251 of the top's 783.
+- **Known weaknesses.** Sign-off's DRC judges a sample of windows. The
+  whole run and fifteen more draws on the release layout together judged 466
+  of the top's 783, with no marker
+  ([runs/top_drc_draws.rst](runs/top_drc_draws.rst)).
   Crosstalk is not timed. The crossing run with late synchronizer bits runs
   in the project's simulator only. Flat timing at SS keeps +6.2 ps of setup,
   less than release 1.0's +20.6 ps.
