@@ -52,3 +52,4 @@ top_drc_seed_3,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 o
 ci_clean_3,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 52a9e71 (the release 1.1 design with the integration notes) with an empty HOME: all 15 steps passed in 1178 s (19.6 min); routed netlists of both levels proved equal to the RTL; the routed levels pass placement macros grid routing and slack
 ci_clean_4,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4fa34d6 (release 1.1 design with the integration notes on the timing models) with an empty HOME: all 15 steps passed in 1244 s (20.7 min)
 top_drc_draws,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 4 to --seed 16 on the layout of release_1_1 (1696 to 2435 s each; two at a time): each 157 windows and no judged marker; with the whole run and seeds 2 and 3 the sixteen draws judged 466 of the 783 windows (scripts/drc_windows.py): 114 of 306 inside a tile; 202 of 294 across a tile edge; 150 of 183 outside the tiles
+ci_clean_5,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 3058839 (release 1.1 design with the DRC draws record) with an empty HOME: all 15 steps passed in 1028 s (17.1 min)
