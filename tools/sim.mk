@@ -96,6 +96,6 @@ latency:
 unit:
 	$(SIM_PYTHON) tests/unit/run_unit.py
 
-# See it fail on a wrong expected word
+# See the unit benches fail on a wrong expected word and on the tile's reset mutants
 unit-bad:
-	! $(SIM_PYTHON) tests/unit/run_unit.py --bad
+	$(SIM_PYTHON) tests/unit/run_unit.py --bad
