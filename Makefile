@@ -114,7 +114,7 @@ flow-gate-top: final-top
 
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
-CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit crossing-sim latency \
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad crossing-sim latency \
   fourstate floorplan-check scan-sim-routed check-vt-routed
 
 ci: $(CI_STEPS)
