@@ -117,6 +117,9 @@ flow-gate-top: final-top
 CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad crossing-sim latency \
   fourstate floorplan-check scan-sim-routed check-vt-routed
 
+# The unit benches and their bad inputs share build/unit, so they run one after the other
+unit-bad: unit
+
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
