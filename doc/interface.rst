@@ -134,6 +134,8 @@ A transfer happens on a ``core_clk`` edge at which valid and ready are both 1.
 * The engine holds ``res_valid``, ``res_data``, ``wmw_valid`` and
   ``wmw_data`` until the transfer, and ``res_ready`` and ``wmw_ready`` may do
   anything.
+* ``res_data`` is undefined while ``res_valid`` is 0, and ``wmw_data`` while
+  ``wmw_valid`` is 0.
 * No stream accepts or offers a transfer while the core is in reset, and
   ready stays 0 for the first 10 ``core_clk`` edges after ``core_rst_n``
   rises.
@@ -144,8 +146,10 @@ beats are used in arrival order, and a beat that a job does not use stays for
 the next one. You must therefore send exactly the beats that each job
 consumes (see Jobs in the specification).
 
-``stall`` is sampled on every ``core_clk`` edge. Four cycles later it freezes
-the array and the top's compute pipeline for as many cycles as it was 1.
+``stall`` is sampled on every ``core_clk`` edge out of core reset, from the
+first edge after the internal reset ends, and a stall during a core reset
+does not count. Four cycles later it freezes the array and the top's compute
+pipeline for as many cycles as it was 1.
 The streams keep handshaking during a stall.
 
 Beat layouts
@@ -418,7 +422,10 @@ resource, and says where the order is free.
        ``BLOCKS_DONE`` keeps the count as it stood.
    * - APB reset during a job or a configuration transfer
      - A ``START`` already accepted runs its job to the end with its copied
-       configuration. ``BUSY`` shows the job after the reset.
+       configuration, and ``BUSY`` shows the job after the reset. With
+       ``core_clk`` at 15 ns or slower, an APB reset within three ``apb_clk``
+       cycles of the ``START`` can clear the request before the core has
+       sampled it. The job is then lost, and ``BUSY`` reads 0 after the reset.
    * - Stream transfer in the first cycle after the core reset ends
      - Not accepted. Ready stays 0 for the first 10 ``core_clk`` edges after
        ``core_rst_n`` rises, and a sender holds its beat until then.

@@ -382,6 +382,21 @@ the results buffer, the update pipe and the APB block keep running, and the
 input buffers drop ready when full. No operand in flight is lost, and results
 are bit-identical with any pattern of stalls.
 
+``stall_q`` is held at 0 while the core is in reset, so a stall sampled during
+a core reset does not count. The pin is first sampled at edge 1 after the
+reset (the edges are numbered in Reset of one domain), and a stall held high
+across the release freezes the registers from edge 5 on, after four unfrozen
+edges. The slot phase is 0 after the reset and advances at every unfrozen
+edge. A k-step therefore loads only at an unfrozen edge that brings the count
+of unfrozen edges since the reset to a multiple of 2 (of 4 at ``LANES`` = 4).
+For example, if the stall is held from before the release until it is last
+sampled high at edge F, and a job and its first operands wait in the input
+buffers, the first k-step loads at edge F + 6 (F + 8 at ``LANES`` = 4). The
+input buffers take their next beats at the edge after the load, and the
+results of a one k-step block leave from the load edge plus L + 1 on, as
+Depth and the full-rate threshold gives them. The bench run ``resets`` checks
+these edges.
+
 Tile pipeline
 -------------
 
@@ -560,16 +575,41 @@ The 40 ns let the APB side see ``CORE_RESET`` and drop a pending start
 request before the core leaves reset, and the 16 ``core_clk`` cycles let the
 reset reach every tile.
 
+For bring-up, ``core_clk`` can run with a longer period, also slower than
+``apb_clk``. From a period of 2.5 ns on, the 16 ``core_clk`` cycles are the
+longer of the two minimum times and cover the 40 ns. The next section says
+what the crossing guarantees at such periods.
+
 Configuration and status crossing
 ---------------------------------
 
 A ``START`` copies ``MODE`` to ``ETA`` into a hold register and raises a
-request, which the APB side holds stable. The core synchronizes the request,
-copies the configuration on its rising edge, starts the job and raises an
-acknowledge. The APB side drops the request when it sees the acknowledge, and
-the core drops the acknowledge when it sees the request low. The request stays
-high for at least one ``apb_clk`` cycle (12 ``core_clk`` cycles), and the core
-copies within 4 ``core_clk`` cycles of it.
+request. The core synchronizes the request, copies the configuration on its
+rising edge, starts the job and raises an acknowledge. The APB side drops the
+request when it sees the acknowledge, and the core drops the acknowledge when
+it sees the request low. The core copies at its third ``core_clk`` edge after
+the request rises, or at its fourth when the first synchronizer stage settles
+late. The request stays high until the acknowledge has crossed back, which
+takes at least three ``core_clk`` cycles and two ``apb_clk`` cycles.
+
+The hold register loads only at an accepted ``START``, and a ``START`` is
+refused until the acknowledge of the last one reads low again (see ``BUSY``
+below). The hold register therefore keeps the copied configuration until the
+core has taken it, at any ratio of the two clocks. A job runs with the values
+that its ``START`` copied at every ``core_clk`` period, including bring-up
+with ``core_clk`` slower than ``apb_clk``, however soon after the ``START``
+you rewrite the registers. At a 20 ns ``core_clk`` the core copies 40 to 60 ns
+after the ``START``, later than the access right after it, which completes
+after 20 ns. The bench run ``slow_core`` runs there and rewrites ``KSTEPS``,
+``BLOCKS``, ``MODE``, ``BETA`` and ``ETA`` in the accesses right after a
+``START``.
+
+An APB reset clears the request, three ``apb_clk`` cycles (30 ns) after the
+``START`` at the earliest. The job of that ``START`` runs if the core has
+sampled the request by then. Two ``core_clk`` edges fall within the 30 ns, one
+of them allowing for a late first stage, at periods below 15 ns. At a slower
+``core_clk``, an APB reset within three ``apb_clk`` cycles of a ``START`` can
+lose the job, and ``BUSY`` then reads 0 after the reset.
 
 Status returns as levels, each through its own two-flop synchronizer
 (``mte_sync``): busy, acknowledge and core-in-reset. The count of finished
@@ -583,7 +623,8 @@ phase of an accepted ``START``, so the next access already reads ``BUSY`` = 1
 and a ``START`` in it is refused. The core raises the acknowledge and its busy
 level in the same cycle. The request drops once the acknowledge is seen, and
 the acknowledge stays high until the request's fall has crossed to the core,
-by which time the busy level has crossed as well.
+by which time the busy level has crossed as well. Each of these steps waits
+for the one before it, so they hold at every ``core_clk`` period.
 
 A read of ``BLOCKS_DONE`` cannot return a count that never existed:
 
@@ -593,14 +634,17 @@ A read of ``BLOCKS_DONE`` cannot return a count that never existed:
   The maximum delay of one ``core_clk`` period (833 ps) on the paths between
   the clocks keeps the bits of one change within about a cycle of each other.
   At an ``apb_clk`` edge at most one bit is therefore changing, and the
-  synchronizers take either the old count or the new one.
+  synchronizers take either the old count or the new one. At a slower
+  ``core_clk`` the changes lie further apart, while the bits of one change
+  stay within the same 833 ps, so this holds at every longer period.
 * The clear at a job start changes several bits at once, and is hidden.
   ``BLOCKS_DONE`` reads 0 from the edge that accepts the ``START`` until the
   synchronized acknowledge is low again. The core clears the count in the
   cycle in which it raises the acknowledge. The acknowledge falls only after
   the request has dropped and crossed to the core, and its fall takes two more
   ``apb_clk`` cycles to cross back, so the cleared count has passed the
-  synchronizers before the reads show it.
+  synchronizers before the reads show it. This order does not depend on the
+  ratio of the clocks.
 
 The bench run ``crossing`` checks both. The simulator runs it with a model of
 ``mte_sync`` that takes a bit's change one edge late at random when the change
@@ -639,7 +683,8 @@ Reset of one domain
      - The APB side drops a pending request once ``CORE_RESET`` reads 1. A
        job that started is lost with the rest.
      - The request drops. A ``START`` that completed before the reset took
-       effect has already started its job, which runs.
+       effect has already started its job, which runs (at ``core_clk``
+       periods below 15 ns, see Configuration and status crossing).
    * - ``STATUS``
      - ``CORE_RESET`` reads 1 and ``BUSY`` 0.
      - After the reset, ``BUSY`` shows a running job through the busy
@@ -651,6 +696,12 @@ Reset of one domain
 
 Stream beats accepted in the two or three ``core_clk`` cycles between the
 fall of ``core_rst_n`` and the internal reset are lost with the job.
+
+Edges after a core reset are numbered from edge 0, the last ``core_clk`` edge
+at which the internal reset is asserted, which comes two or three edges after
+``core_rst_n`` rises. The core runs from edge 1 on. The stream readies rise at
+edge 9, so the first transfer can come at edge 10, and you can find edge 0 at
+the ports from it.
 
 Scan
 ====
@@ -1015,3 +1066,44 @@ Tile interface
      - out
      - 64, 1
      - registered (``d0``, ``v0``)
+
+The tile takes the slot at its inputs at every unfrozen edge of ``clk`` out of
+reset. An edge is frozen when the tile sampled ``stall_in`` = 1 two edges
+before it (cycles 2 and 4 of the stall path table). The pair of a slot with
+``ctl_valid`` and ``ctl_last`` loads into the drain link at the 10th unfrozen
+edge after the slot was taken, as ``load0`` for ``acc0`` and ``load1`` for
+``acc1``. ``drain_out`` is undefined while ``drain_out_valid`` is 0, because
+``d0`` has no reset and changes in every unfrozen cycle.
+
+Tile reset
+----------
+
+``rst_n`` is sampled at the rising edge of ``clk`` like every other input. The
+edges of a reset are counted from the first one at which ``rst_n`` is 0. The
+top holds its tiles in reset far longer than this minimum (see Clocks and
+resets). The rules hold at every reset length and stall pattern, and you need
+them when you drive a tile alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - Low time
+     - At least 2 edges. By the end of the second edge every register with a
+       reset has taken it, from any state, power-up included.
+   * - ``drain_out_valid``
+     - 0 after the first edge of the reset, or after the second when the
+       first is frozen, and 0 until the reset ends.
+   * - Slots and ``drain_in`` beats
+     - Dropped when presented at an edge of the reset. Every slot and pair
+       that the tile held is lost.
+   * - ``stall_in``
+     - A value sampled at an edge of the reset counts as 0. The first two
+       edges after the reset are therefore never frozen, and a 1 sampled at
+       the first of them freezes the third.
+   * - After the reset
+     - The first edge with ``rst_n`` at 1 takes a slot and a ``drain_in``
+       beat. ``drain_out_valid`` stays 0 until a ``drain_in`` beat or the
+       pair of a last slot, taken after the reset, reaches ``drain_out``. A
+       block whose slots all come after the reset drains its own values.
