@@ -6,6 +6,7 @@ import functools
 import os
 import random
 import sys
+from fractions import Fraction
 
 import mte_model as mte
 
@@ -257,6 +258,154 @@ def fill_gradient_mixed(rng, mode, block, step, previous):
     cols = [[random_normal(rng, fmt_col) if rng.random() < 0.85 else random_mixed(rng, fmt_col)
              for _ in range(8)] for _ in range(8)]
     return rows, cols
+
+
+# column sums with their leading one at every window bit
+
+# Each k-step's sum keeps the value of one product at this exponent, the small
+# product, and a cancelling pair above it sets how far down the window it lies.
+SMALL_EXPONENT = -10
+
+# Window bit of the sum in each k-step after the first, by block. None leaves
+# the cancelling pair alone.
+SUM_POSITIONS = [
+    list(range(30, 22, -1)),
+    list(range(22, 14, -1)),
+    list(range(14, 6, -1)),
+    list(range(6, -1, -1)) + [None],
+]
+
+
+def fp8_code(fmt, sign, significand, exponent):
+    """Return the normal code of (-1)^sign * significand * 2^(exponent - 3)."""
+    if fmt == E4M3:
+        code = sign << 7 | (exponent + 7) << 3 | (significand - 8)
+    else:
+        code = sign << 7 | (exponent + 15) << 2 | (significand // 2 - 4)
+    if mte.fp8_decode(code, fmt) != (sign, significand, exponent) or is_saturating(code, fmt):
+        raise ValueError(f"no normal code for {significand} * 2^{exponent - 3}")
+    return code
+
+
+def significands(fmt, low):
+    if fmt == E4M3:
+        return list(range(low, 16))
+    return list(range(low + low % 2, 15, 2))
+
+
+def fill_sum_positions(rng, mode, block, step, previous):
+    """Return operands whose column sums put their leading one at a chosen window bit.
+
+    K-step 0 of a block loads every accumulator with one product of 168 or
+    more at SMALL_EXPONENT + 4. Each later k-step adds a sum of the opposite
+    sign worth 2^(SMALL_EXPONENT + 1) to 2^(SMALL_EXPONENT + 2), so that the
+    accumulator stays larger than the sum and at most seven binades above it.
+    Bits 0 to 27 come from a pair that cancels exactly at SMALL_EXPONENT + 27 - bit
+    and a product of 128 or more at SMALL_EXPONENT. Bits 28 to 30 come from 2, 4
+    or 8 such products at SMALL_EXPONENT + 27 - bit, with no cancellation.
+    """
+    fmt_row, fmt_col = formats(mode)
+    row_low, row_high = (-6, 7) if fmt_row == E4M3 else (-14, 15)
+    rows = [[0] * 8 for _ in range(8)]
+    cols = [[0] * 8 for _ in range(8)]
+
+    # place one product per output in a lane, the same sign in all of them
+    def place(lane, exponent, sign, row_least, col_least):
+        row_exponent = max(row_low, min(row_high, exponent // 2))
+        row_sign = rng.randrange(2)
+        for i in range(8):
+            significand = rng.choice(significands(fmt_row, row_least))
+            rows[i][lane] = fp8_code(fmt_row, row_sign, significand, row_exponent)
+        for j in range(8):
+            significand = rng.choice(significands(fmt_col, col_least))
+            cols[j][lane] = fp8_code(fmt_col, row_sign ^ sign, significand, exponent - row_exponent)
+
+    # place a pair that cancels exactly in lanes 0 and 1
+    def place_pair(exponent):
+        place(0, exponent, rng.randrange(2), 8, 8)
+        for i in range(8):
+            rows[i][1] = rows[i][0] ^ 0x80
+        for j in range(8):
+            cols[j][1] = cols[j][0]
+
+    if step == 0:
+        place(0, SMALL_EXPONENT + 4, 0, 12, 14)
+    else:
+        position = SUM_POSITIONS[block][step - 1]
+        if position is None:
+            place_pair(SMALL_EXPONENT + rng.randrange(28))
+        elif position <= 27:
+            place_pair(SMALL_EXPONENT + 27 - position)
+            place(2, SMALL_EXPONENT, 1, 11, 12)
+        else:
+            for lane in range(1 << (position - 27)):
+                place(lane, SMALL_EXPONENT + 27 - position, 1, 11, 12)
+
+    # give each output both accumulator signs over the blocks
+    for i in range(8):
+        if (i % 2) ^ (i >= 4) ^ (block % 2):
+            rows[i] = [code ^ 0x80 if code else 0 for code in rows[i]]
+    for j in range(8):
+        if (j // 2) % 2:
+            cols[j] = [code ^ 0x80 if code else 0 for code in cols[j]]
+    return rows, cols
+
+
+def reachable_positions(lanes):
+    """Return the window bits that the leading one of a column sum can take.
+
+    A pair that cancels exactly and a product of 128 or more 27 binades below
+    it leave |S| = 1, and the largest |S| is 225 * 2^20 for each lane of a pass.
+    """
+    largest = len(mte.pass_lanes(lanes)[0]) * 15 * 15 << mte.WINDOW_SHIFT
+    return set(range(largest.bit_length()))
+
+
+def opposed_positions(mode, ksteps, blocks, a_beats, b_beats, lanes):
+    """Return {(i, j): window bits} of the column sums that meet an opposing accumulator.
+
+    A sum counts only where the accumulator it meets has the other sign, is
+    larger and lies at most seven binades above it. There a sum that is
+    normalized up to eight bits short of its top bit makes the accumulator
+    take the wrong operand as the larger one, so the error reaches the result.
+    """
+    reached = {(i, j): set() for i in range(8) for j in range(8)}
+    for block in range(blocks):
+        accumulators = [[0] * 8 for _ in range(8)]
+        for step in range(ksteps):
+            index = block * ksteps + step
+            rows, cols, fmt_row, fmt_col = mte.kstep_operands(
+                mode, a_beats[2 * index], a_beats[2 * index + 1], b_beats[index])
+            for active in mte.pass_lanes(lanes):
+                for i in range(8):
+                    for j in range(8):
+                        row_codes = [rows[i][lane] if lane in active else 0 for lane in range(8)]
+                        col_codes = [cols[j][lane] if lane in active else 0 for lane in range(8)]
+                        total, emax = mte.column_pass(row_codes, col_codes, fmt_row, fmt_col)
+                        acc = accumulators[i][j]
+                        if total and acc:
+                            position = abs(total).bit_length() - 1
+                            sum_exponent = position + emax - 26 + 127
+                            gap = mte.fp32_fields(acc)[1] - sum_exponent
+                            opposed = (total < 0) != (acc >> 31 == 1)
+                            larger = abs(mte.fp32_value(acc)) > abs(total) * Fraction(2) ** (emax - 26)
+                            if opposed and larger and 0 <= gap <= 7:
+                                reached[i, j].add(position)
+                        accumulators[i][j] = mte.accumulate(acc, total, emax)
+    return reached
+
+
+def check_positions(name, mode, ksteps, blocks, a_beats, b_beats):
+    """Fail unless every output meets an opposing accumulator at every reachable bit."""
+    for lanes in (8, 4):
+        wanted = reachable_positions(lanes)
+        reached = opposed_positions(mode, ksteps, blocks, a_beats, b_beats, lanes)
+        for (i, j), positions in sorted(reached.items()):
+            missing = sorted(wanted - positions)
+            if missing:
+                sys.exit(f"{name}: lanes {lanes}: out[{i}][{j}] has no column sum against an opposing "
+                         f"accumulator with its leading one at bit {', '.join(map(str, missing))}")
+        print(f"{name}: lanes {lanes}: every output met an opposing accumulator at bits 0 to {max(wanted)}")
 
 
 # weight and momentum read beats
@@ -574,6 +723,7 @@ CASES = [
     ('fmt_e4e5', 0x4, 2, 2, 0, 0, fill_special, 202),
     ('fmt_e5e4', 0x2, 2, 2, 0, 0, fill_special, 203),
     ('fmt_e5e5', 0x6, 2, 2, 0, 0, fill_special, 204),
+    ('cancel', 0x4, 9, 4, 0, 0, fill_sum_positions, 205),
     ('wg_k32', 0x3, 4, 4, BETA_09, ETA, fill_gradient_mixed, 301),
     ('wgu_k32', 0xD, 4, 2, BETA_09, ETA, fill_gradient, 401),
     ('wgu_odd', 0xD, 2, 4, BETA_ODD, ETA_ODD, fill_jam, 402),
@@ -642,6 +792,8 @@ def generate(case, root):
             b_beats.append(b)
     if filler is fill_special:
         check_classes(name, mode, a_beats, b_beats)
+    if filler is fill_sum_positions:
+        check_positions(name, mode, ksteps, blocks, a_beats, b_beats)
 
     update = bool(mode & mte.MODE_PASS and mode & mte.MODE_UPDATE)
     wmr_beats = make_wmr(rng, 64 * blocks, beta, eta) if update else []

@@ -7,6 +7,7 @@ import random
 import tempfile
 import unittest
 from fractions import Fraction
+from unittest import mock
 
 import gen_cases
 import mte_model as mte
@@ -324,6 +325,61 @@ class Engine(unittest.TestCase):
         wmw = mte.run_job(mode, 1, 1, 0x3F000000, 0x3E800000, [a1, 0], [b], wmr, 8)
         self.assertEqual(wmw[0], 0x40000000_3F000000)
         self.assertEqual(wmw[1], 0x3F800000_3F400000)
+
+
+class SumPositions(unittest.TestCase):
+
+    CASE = next(case for case in gen_cases.CASES if case[0] == 'cancel')
+
+    def case_beats(self, filler):
+        _, mode, ksteps, blocks, _, _, _, seed = self.CASE
+        rng = random.Random(seed)
+        a_beats, b_beats = [], []
+        for block in range(blocks):
+            previous = None
+            for step in range(ksteps):
+                previous = filler(rng, mode, block, step, previous)
+                a1, a2, b = gen_cases.pack_kstep(mode, *previous)
+                a_beats += [a1, a2]
+                b_beats.append(b)
+        return mode, ksteps, blocks, a_beats, b_beats
+
+    def test_reachable_bounds(self):
+        # a cancelling pair and a product 27 binades down leave |S| = 1
+        self.assertEqual(mte.column_pass([0x3C, 0xBC, 0x07], [0x3C, 0x3C, 0x0B], 1, 1), (1, 0))
+
+        # eight products of 225 reach bit 30, four stay below it
+        self.assertEqual(mte.column_pass([0x77] * 8, [0x77] * 8, 0, 0), (1800 << 20, 14))
+        self.assertEqual(gen_cases.reachable_positions(8), set(range(31)))
+        self.assertEqual(gen_cases.reachable_positions(4), set(range(30)))
+
+    def test_every_position_met(self):
+        mode, ksteps, blocks, a_beats, b_beats = self.case_beats(gen_cases.fill_sum_positions)
+        for lanes in (8, 4):
+            reached = gen_cases.opposed_positions(mode, ksteps, blocks, a_beats, b_beats, lanes)
+            self.assertEqual(len(reached), 64)
+            for output, positions in reached.items():
+                self.assertEqual(positions, gen_cases.reachable_positions(lanes), f"lanes {lanes} out{output}")
+
+    def test_missing_position_fails(self):
+        positions = [[None if bit == 5 else bit for bit in block] for block in gen_cases.SUM_POSITIONS]
+        with mock.patch.object(gen_cases, 'SUM_POSITIONS', positions):
+            beats = self.case_beats(gen_cases.fill_sum_positions)
+        with self.assertRaises(SystemExit) as failure:
+            gen_cases.check_positions('cancel', *beats)
+        self.assertRegex(str(failure.exception), r"lanes 8: out\[0\]\[0\] .* at bit 5$")
+
+    def test_same_sign_accumulator_fails(self):
+        # load accumulators of the sums' own sign, where no sum counts
+        def same_sign(rng, mode, block, step, previous):
+            rows, cols = gen_cases.fill_sum_positions(rng, mode, block, step, previous)
+            if step == 0:
+                rows = [[code ^ 0x80 if code else 0 for code in row] for row in rows]
+            return rows, cols
+
+        with self.assertRaises(SystemExit) as failure:
+            gen_cases.check_positions('cancel', *self.case_beats(same_sign))
+        self.assertRegex(str(failure.exception), r"at bit 0, 1, .*, 30$")
 
 
 class GeneratedCases(unittest.TestCase):
