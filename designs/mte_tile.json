@@ -48,7 +48,8 @@
       "+test=short",
       "+test=resets +seed=5",
       "+test=long +seed=6",
-      "+test=apb"
+      "+test=apb",
+      "+test=slow_core +seed=8 +core_period_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

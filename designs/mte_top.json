@@ -24,7 +24,8 @@
       "+test=resets +seed=5",
       "+test=long +seed=6",
       "+test=apb",
-      "+test=crossing +seed=7 +sync_window_ps=1666"
+      "+test=crossing +seed=7 +sync_window_ps=1666",
+      "+test=slow_core +seed=8 +core_period_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,7 @@ module mte_top_tb;
   localparam int WATCHDOG_IDLE_CYCLES   = 20000;
   localparam longint WATCHDOG_CYCLES    = 100000;
   localparam int JOB_IDLE_CYCLES        = 3000;
+  localparam int CORE_RESET_MIN_EDGES   = 16;
 
   // Top ports
   logic         core_clk = 1'b0;
@@ -105,6 +106,8 @@ module mte_top_tb;
   int     lanes = 8;
   int     errors = 0;
   bit     bench_done = 1'b0;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+  int     job_idle_cycles = JOB_IDLE_CYCLES;
 
   // Clocks
   initial begin : core_clock
@@ -112,6 +115,10 @@ module mte_top_tb;
     real high_ns;
     real low_ns;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    // A run of its own sets a slower core_clk, because sign-off appends
+    // +period_ns to every run
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
     total_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     high_ns = real'(total_ps / 2) / 1000.0;
     low_ns = real'(total_ps - total_ps / 2) / 1000.0;
@@ -226,6 +233,8 @@ module mte_top_tb;
   longint       window_start = 0;
   longint       window_end = 0;
   int           stall_left = 0;
+  bit           stall_hold = 1'b0;
+  longint       stall_last_high = -1;
 
   int           a_next = 0;
   int           b_next = 0;
@@ -248,6 +257,12 @@ module mte_top_tb;
   logic [63:0]  wmw_waiting_data = '0;
   int           drain_order [8] = '{4, 0, 5, 1, 6, 2, 7, 3};
   realtime      block_left_at [MAX_RES_BEATS / 8];
+
+  // Edges of the first transfers of a job, for the port timing checks
+  bit           timing_watch = 1'b0;
+  longint       a_taken_at [4];
+  longint       b_taken_at [3];
+  longint       res_left_at [8];
 
   // Cycle counts and throughput window
   longint       core_cycle = 0;
@@ -272,6 +287,7 @@ module mte_top_tb;
   logic [31:0] exact_mode = '0;
   int          exact_ksteps = 1;
   int          exact_blocks = 1;
+  bit          exact_streamed = 1'b0;
 
   function automatic logic [7:0] fp8_code(input int halves, input bit format, input logic [31:0] noise);
     logic [7:0] code;
@@ -387,6 +403,49 @@ module mte_top_tb;
              case_update ? wmw_count : res_count);
   endtask
 
+  // Operands made while streaming, for jobs deeper than the bench storage
+  // Every lane of row operand i and column operand j holds the same power of
+  // two in every k-step, so out[i][j] is 8 x KSTEPS x row_i x col_j, exact in
+  // FP32 below 2^24. The A stream alternates between the A1 and A2 beats.
+  bit           stream_generated = 1'b0;
+  logic [255:0] stream_a_beat [2];
+  logic [511:0] stream_b_beat;
+  int           stream_row_halves [8] = '{2, -4, 1, 2, -2, 4, -1, 2};
+  int           stream_col_halves [8] = '{2, 1, -2, 4, -1, 2, 4, -4};
+
+  task automatic make_streamed_case();
+    int quarters;
+    case_mode = 32'h0;
+    case_ksteps = exact_ksteps;
+    case_blocks = 1;
+    case_beta = 32'd0;
+    case_eta = 32'd0;
+    case_update = 1'b0;
+    a_count = 2 * case_ksteps;
+    b_count = case_ksteps;
+    wmr_count = 0;
+    res_count = 8;
+    wmw_count = 0;
+
+    for (int l = 0; l < 8; l++) begin
+      for (int r = 0; r < 4; r++) begin
+        stream_a_beat[0][64 * r + 8 * l +: 8] = fp8_code(stream_row_halves[r], 1'b0, 32'd0);
+        stream_a_beat[1][64 * r + 8 * l +: 8] = fp8_code(stream_row_halves[r + 4], 1'b0, 32'd0);
+      end
+      for (int j = 0; j < 8; j++)
+        stream_b_beat[64 * j + 8 * l +: 8] = fp8_code(stream_col_halves[j], 1'b0, 32'd0);
+    end
+
+    for (int n = 0; n < 8; n++)
+      for (int j = 0; j < 8; j++) begin
+        quarters = 8 * case_ksteps * stream_row_halves[drain_order[n]] * stream_col_halves[j];
+        res_expect[n][32 * j +: 32] = fp32_of_quarters(quarters);
+      end
+    stream_generated = 1'b1;
+    $display("tb: streamed case %s made: KSTEPS %0d, %0d A and %0d B beats made while streaming, results %h to %h",
+             case_name, case_ksteps, a_count, b_count, res_expect[0][31:0], res_expect[7][255:224]);
+  endtask
+
   // Load one case folder
   string load_request = "";
 
@@ -397,7 +456,10 @@ module mte_top_tb;
     name = load_request;
     folder = {"tests/cases/", name};
     case_name = name;
-    if (name[0] == "@")
+    stream_generated = 1'b0;
+    if (name[0] == "@" && exact_streamed)
+      make_streamed_case();
+    else if (name[0] == "@")
       make_exact_case();
     else
       read_case_files(name, folder);
@@ -494,6 +556,7 @@ module mte_top_tb;
     bit res_fire;
     bit wmw_fire;
     bit in_window;
+    bit stall_was_high;
     int block_beat;
 
     core_cycle++;
@@ -557,6 +620,10 @@ module mte_top_tb;
       wmr_taken++;
       last_progress_cycle = core_cycle;
     end
+    if (timing_watch && a_fire && a_taken <= 4)
+      a_taken_at[a_taken - 1] = core_cycle;
+    if (timing_watch && b_fire && b_taken <= 3)
+      b_taken_at[b_taken - 1] = core_cycle;
     if (measure_on && (a_fire || b_fire)) begin
       if (first_operand_cycle < 0)
         first_operand_cycle = core_cycle;
@@ -571,6 +638,8 @@ module mte_top_tb;
       end else begin
         if (res_data !== res_expect[res_seen])
           report_res_mismatch(res_seen, res_data);
+        if (timing_watch && res_seen < 8)
+          res_left_at[res_seen] = core_cycle;
         res_seen++;
         if (res_seen % 8 == 0) begin
           block_left_at[blocks_seen] = $realtime;
@@ -612,7 +681,7 @@ module mte_top_tb;
     end else begin
       if (!opa_valid || a_fire) begin
         if (streams_on && a_next < a_count && !chance(rng_a, a_gap_pct)) begin
-          opa_data = a_beats[a_next];
+          opa_data = stream_generated ? stream_a_beat[a_next % 2] : a_beats[a_next];
           opa_valid = 1'b1;
           a_next++;
         end else begin
@@ -621,7 +690,7 @@ module mte_top_tb;
       end
       if (!opb_valid || b_fire) begin
         if (streams_on && b_next < b_count && !chance(rng_b, b_gap_pct)) begin
-          opb_data = b_beats[b_next];
+          opb_data = stream_generated ? stream_b_beat : b_beats[b_next];
           opb_valid = 1'b1;
           b_next++;
         end else begin
@@ -645,8 +714,11 @@ module mte_top_tb;
     res_ready = sinks_on && !in_window && !chance(rng_r, res_hold_pct);
     wmw_ready = sinks_on && !in_window && !chance(rng_m, wmw_hold_pct);
 
-    // Drive the stall pin
-    if (stall_left > 0) begin
+    // Drive the stall pin, noting the last edge that samples it high
+    stall_was_high = stall;
+    if (stall_hold) begin
+      stall = 1'b1;
+    end else if (stall_left > 0) begin
       stall = 1'b1;
       stall_left--;
     end else if (stall_pct > 0 && chance(rng_s, stall_pct)) begin
@@ -655,6 +727,8 @@ module mte_top_tb;
     end else begin
       stall = 1'b0;
     end
+    if (stall_was_high && !stall)
+      stall_last_high = core_cycle;
   end
 
   function automatic void report_res_mismatch(input int beat, input logic [255:0] seen);
@@ -693,7 +767,7 @@ module mte_top_tb;
 
   // Watchdog
   always @(posedge core_clk) begin : watchdog
-    if (!bench_done && (core_cycle - last_progress_cycle > WATCHDOG_IDLE_CYCLES || core_cycle > WATCHDOG_CYCLES)) begin
+    if (!bench_done && (core_cycle - last_progress_cycle > WATCHDOG_IDLE_CYCLES || core_cycle > watchdog_cycles)) begin
       $display("tb: watchdog expired at cycle %0d (last progress at cycle %0d), case %s: A %0d/%0d, B %0d/%0d, wmr %0d/%0d, res %0d/%0d, wmw %0d/%0d",
                core_cycle, last_progress_cycle, case_name, a_taken, a_count, b_taken, b_count,
                wmr_taken, wmr_count, res_seen, res_count, wmw_seen, wmw_count);
@@ -866,9 +940,9 @@ module mte_top_tb;
       if (res_seen + wmw_seen != last_results) begin
         last_results = res_seen + wmw_seen;
         last_result_cycle = core_cycle;
-      end else if (core_cycle - last_result_cycle > JOB_IDLE_CYCLES) begin
+      end else if (core_cycle - last_result_cycle > job_idle_cycles) begin
         fail($sformatf("%s: no result for %0d cycles: A %0d/%0d, B %0d/%0d, wmr %0d/%0d, results %0d/%0d",
-                       what, JOB_IDLE_CYCLES, a_taken, a_count, b_taken, b_count, wmr_taken, wmr_count,
+                       what, job_idle_cycles, a_taken, a_count, b_taken, b_count, wmr_taken, wmr_count,
                        case_update ? wmw_seen : res_seen, case_update ? wmw_count : res_count));
         finish_bench();
       end
@@ -967,6 +1041,8 @@ module mte_top_tb;
     @(posedge apb_clk);
     #1;
     apb_rst_n = 1'b1;
+    while (core_low_edges < CORE_RESET_MIN_EDGES)
+      @(posedge core_clk);
     release_core_reset();
     wait_core_cycles(20);
     repeat (4) @(posedge apb_clk);
@@ -1053,6 +1129,7 @@ module mte_top_tb;
     b_gap_pct = 10;
     run_case("fmt_e5e4");
     run_case("fmt_e5e5");
+    run_case("cancel");
   endtask
 
   // Test: weight gradient without and with update
@@ -1100,6 +1177,22 @@ module mte_top_tb;
     wmw_hold_pct = 20;
     block_end_windows = 1'b1;
     run_case("@update_blocks");
+
+    // Run one block deeper than 2^15 k-steps, the operands made while streaming
+    clear_traffic();
+    deep_job(32770);
+  endtask
+
+  task automatic deep_job(input int ksteps);
+    longint job_cycles;
+    job_cycles = longint'(ksteps) * 16 / lanes;
+    watchdog_cycles += job_cycles;
+    job_idle_cycles = JOB_IDLE_CYCLES + int'(job_cycles);
+    exact_ksteps = ksteps;
+    exact_streamed = 1'b1;
+    run_case("@deep_ksteps");
+    exact_streamed = 1'b0;
+    job_idle_cycles = JOB_IDLE_CYCLES;
   endtask
 
   // Test: one k-step per block
@@ -1185,6 +1278,7 @@ module mte_top_tb;
   task automatic test_resets();
     logic [31:0] value;
     int blocks_before;
+    longint release_edge;
     clear_traffic();
 
     // Core reset in mid-traffic
@@ -1296,6 +1390,111 @@ module mte_top_tb;
     streams_on = 1'b0;
     clear_traffic();
     run_case("fwd_k32");
+
+    // Core reset with stall held high from mid-traffic to after the release
+    // The freeze holds slots in every tile's input registers when the reset
+    // comes. The next job's first beats wait in the input buffers behind the
+    // stall, so its first load and results come at edges that the stall and
+    // the slot phase fix.
+    $display("tb: core reset with stall held high across it");
+    load_case("fwd_k64");
+    program_case();
+    arm_case();
+    streams_on = 1'b1;
+    sinks_on = 1'b1;
+    start_job();
+    while (a_taken < a_count / 2 && !bench_done)
+      @(posedge core_clk);
+    stall_hold = 1'b1;
+    wait_core_cycles(12);
+    assert_core_reset();
+    abandon_job();
+    apb_read(ADDR_BLOCKS_DONE, value);
+    blocks_before = int'(value);
+    check_core_reset_status("core reset during a stall", blocks_before);
+    load_case("fwd_k8");
+    program_case();
+    arm_case();
+    timing_watch = 1'b1;
+    streams_on = 1'b1;
+    sinks_on = 1'b1;
+    #40;
+    release_core_reset();
+    release_edge = core_cycle;
+    stall_release_job("fwd_k8 after a release with stall high", release_edge);
+    run_case("wg_k32");
+  endtask
+
+  // Start the loaded job behind a held stall, drop the stall, check the port cycles
+  task automatic stall_release_job(input string what, input longint release_edge);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = 32'h2;
+    while (value !== 32'd0 && polls < 12) begin
+      apb_read(ADDR_STATUS, value);
+      polls++;
+    end
+    if (value !== 32'd0)
+      fail($sformatf("%s: STATUS reads %h after the core reset", what, value));
+    start_job();
+    wait_core_cycles(24);
+    if (a_taken != 3 || b_taken != 2)
+      fail($sformatf("%s: the input buffers took %0d A and %0d B beats during the stall, expected 3 and 2",
+                     what, a_taken, b_taken));
+    stall_hold = 1'b0;
+    finish_job(what);
+    timing_watch = 1'b0;
+    streams_on = 1'b0;
+    check_release_timing(what, release_edge);
+  endtask
+
+  // Port cycles after a core reset released with stall high
+  // Edges count from edge 0, the last one of the internal reset, which the
+  // first A transfer at edge 10 gives. A stall held across the release leaves
+  // edges 1 to 4 unfrozen. With the pin last high at edge F the freeze ends
+  // after edge F + 4, and the first k-step loads at the next unfrozen edge
+  // that brings the count to a multiple of the slots of a k-step.
+  task automatic check_release_timing(input string what, input longint release_edge);
+    int slots;
+    int latency;
+    longint edge0;
+    longint load_edge;
+    slots = 16 / lanes;
+
+    // L of the tile pipeline table
+    latency = (lanes == 8) ? 16 : 18;
+
+    // Find edge 0 and check the buffers filling behind the stall
+    edge0 = a_taken_at[0] - 10;
+    if (edge0 - release_edge < 2 || edge0 - release_edge > 3)
+      fail($sformatf("%s: first A beat taken %0d edges after core_rst_n rose, expected 12 or 13",
+                     what, a_taken_at[0] - release_edge));
+    for (int i = 1; i < 3; i++)
+      if (a_taken_at[i] != edge0 + 10 + i)
+        fail($sformatf("%s: A beat %0d taken at edge %0d after the reset, expected %0d",
+                       what, i + 1, a_taken_at[i] - edge0, 10 + i));
+    for (int i = 0; i < 2; i++)
+      if (b_taken_at[i] != edge0 + 10 + i)
+        fail($sformatf("%s: B beat %0d taken at edge %0d after the reset, expected %0d",
+                       what, i + 1, b_taken_at[i] - edge0, 10 + i));
+    if (stall_last_high < edge0 + 20)
+      fail($sformatf("%s: stall last high at edge %0d after the reset, before the buffers were full",
+                     what, stall_last_high - edge0));
+
+    // Check the first load, seen as the next beats taken one edge later
+    load_edge = stall_last_high + 4 + slots;
+    if (a_taken_at[3] != load_edge + 1 || b_taken_at[2] != load_edge + 1)
+      fail($sformatf("%s: stall last high at edge %0d after the reset, first load expected at edge %0d, but A beat 4 taken at edge %0d and B beat 3 at edge %0d",
+                     what, stall_last_high - edge0, load_edge - edge0, a_taken_at[3] - edge0, b_taken_at[2] - edge0));
+
+    // Check the first block's results
+    for (int i = 0; i < 8; i++)
+      if (res_left_at[i] != load_edge + latency + i + 1)
+        fail($sformatf("%s: result beat %0d left at edge %0d after the reset, expected %0d (load at edge %0d, L = %0d)",
+                       what, i, res_left_at[i] - edge0, load_edge + latency + i + 1 - edge0, load_edge - edge0, latency));
+    $display("tb: %s: edge 0 came %0d edges after core_rst_n rose, stall last high at edge %0d, first load at edge %0d, first result at edge %0d",
+             what, edge0 - release_edge, stall_last_high - edge0, a_taken_at[3] - 1 - edge0, res_left_at[0] - edge0);
   endtask
 
   // Test: APB registers
@@ -1554,6 +1753,56 @@ module mte_top_tb;
     end
   endtask
 
+  // Test: configuration rewritten right after START, at a core_clk slower than apb_clk
+  // The core copies the hold register at its third edge after the request
+  // rises, later than the access after the START at this ratio. Each job
+  // rewrites one register in that access and another in the next, and must
+  // run with the copied values.
+  task automatic rewrite_after_start(input string name, input logic [11:0] first_address,
+                                     input logic [31:0] first_value, input logic [11:0] second_address,
+                                     input logic [31:0] second_value);
+    load_case(name);
+    program_case();
+    arm_case();
+    streams_on = 1'b1;
+    sinks_on = 1'b1;
+    start_job();
+    apb_transfer(1'b1, first_address, first_value, 1'b1);
+    apb_write(second_address, second_value);
+    apb_expect(first_address, first_value, "register rewritten in the access after START");
+    apb_expect(second_address, second_value, "register rewritten in the second access after START");
+    finish_job({name, " with its registers rewritten after START"});
+    streams_on = 1'b0;
+  endtask
+
+  task automatic test_slow_core();
+    clear_traffic();
+    if (core_period_ns <= 10.0)
+      fail($sformatf("slow_core runs core_clk at %0.3f ns, it needs a period above apb_clk's 10 ns (+core_period_ns)",
+                     core_period_ns));
+
+    exact_mode = 32'h0;
+    exact_ksteps = 4;
+    exact_blocks = 3;
+    rewrite_after_start("@hold_ksteps", ADDR_KSTEPS, 32'd1, ADDR_BLOCKS, 32'd1);
+
+    exact_mode = 32'h1;
+    exact_ksteps = 2;
+    exact_blocks = 4;
+    rewrite_after_start("@hold_blocks", ADDR_BLOCKS, 32'd1, ADDR_KSTEPS, 32'd1);
+
+    // BETA and ETA are 0 in the exact update cases
+    exact_mode = 32'hF;
+    exact_ksteps = 1;
+    exact_blocks = 2;
+    wmr_gap_pct = 20;
+    rewrite_after_start("@hold_mode", ADDR_MODE, 32'h0, ADDR_BETA, 32'h3F80_0000);
+
+    // ETA, then BETA, first in the access after START
+    rewrite_after_start("@hold_eta", ADDR_ETA, 32'h3F80_0000, ADDR_BETA, 32'h3F80_0000);
+    rewrite_after_start("@hold_beta", ADDR_BETA, 32'h3F80_0000, ADDR_ETA, 32'h3F80_0000);
+  endtask
+
   // Main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1584,6 +1833,7 @@ module mte_top_tb;
       "resets":       test_resets();
       "apb":          test_apb();
       "crossing":     test_crossing();
+      "slow_core":    test_slow_core();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
