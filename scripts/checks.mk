@@ -8,7 +8,7 @@ PYTHON ?= python3
 CHECK_TIMER = $(or $(PNR_EXE),openroad)
 check_timer = cd $(CHECKS_ROOT) && $(1) $(CHECK_TIMER) -exit -no_init -threads 1 $(2)
 
-.PHONY: check-vt check-vt-bad check-skew check-skew-bad flat-timing check-ir check-ir-bad
+.PHONY: check-vt check-vt-bad check-skew check-skew-bad flat-timing flat-paths check-ir check-ir-bad
 .PHONY: fourstate fourstate-bad scan-sim scan-sim-bad checks checks-bad FORCE_CHECKS
 
 checks: check-vt check-skew flat-timing check-ir fourstate scan-sim
@@ -89,6 +89,22 @@ flat-timing: $(filter $(CHECKS_BUILD)/%,$(FLAT_NETLISTS))
 	  grep '^flat timing: \(corner\|PASS\|FAIL\|no SPEF\)' $$log || echo "flat timing: $$corner: FAIL, see $$log"; \
 	done; \
 	test $$failed -eq 0
+
+# Worst flat paths of each group and through each tile port at SS, then the same paths in
+# each level alone: the top with the tile's views, the tile with its own port budgets. A
+# report, with no verdict.
+FLAT_PATHS_ENV = CHECK_OUT=$(CHECKS_BUILD)/flat_paths CHECK_CORNER=slow TILE_VIEWS=$(CHECKS_ROOT)/build/mte_tile/layout \
+  TILE_NETLIST=$(call level_final,mte_tile) TILE_SPEF=$(call level_spef,mte_tile) \
+  TOP_NETLIST=$(call level_final,mte_top) TOP_SPEF=$(call level_spef,mte_top)
+
+flat-paths:
+	@mkdir -p $(CHECKS_BUILD)/flat_paths
+	@for scope in flat top tile; do \
+	  log=$(CHECKS_BUILD)/flat_paths/$$scope.log; \
+	  $(call check_timer,$(FLAT_PATHS_ENV) CHECK_SCOPE=$$scope,scripts/flat_paths.tcl) > $$log 2>&1 \
+	    || { grep '^flat paths: FAIL' $$log || tail -5 $$log; exit 1; }; \
+	  grep '^flat paths: ' $$log; \
+	done
 
 # IR drop shares from both levels' sign-off reports
 check-ir:
