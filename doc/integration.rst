@@ -358,6 +358,20 @@ worst hold slack +8.5 ps (FF, from ``apb_pwdata[24]``). Flat timing of both
 levels together gave +6.2 ps setup at SS, on the same path from
 ``scan_in[7]``, and +5.3 ps hold at FF, to ``scan_out[3]``.
 
+Both flat figures are port paths, and the flat check counts their budgets
+from another clock arrival than the one above. Read flat, the constraints
+take the mean over all 42,720 ``core_clk`` registers, the tiles' included,
+which is 324.2 ps at SS in the flat check's timer against 313.7 ps over the
+top's own registers. Each input budget therefore starts 13.1 ps later in the
+flat check and each output budget ends 8.5 ps later, so ``scan_in[7]`` has
++6.2 ps there and +19.4 ps in the top alone in the same timer. Your side of
+every port is counted from the top's own mean, as above. Counted so, flat
+timing gives +14.8 ps setup at SS, inside the weight-update pipe, and +6.8 ps
+hold at FF, inside a tile, the same as each level alone in that timer. Note
+that the flat check times in the router's timer with the layout flow's
+parasitics, which together put the worst paths 10.0 ps below sign-off inside
+the tile and 5.8 ps below inside the top (run ``flat_timing``).
+
 Resets
 ======
 
@@ -645,6 +659,14 @@ of 833 ps can't be expressed in a Liberty arc, so the top's models gave them
 279.5 ps (``core_rst_n``) and 309.1 ps (``apb_rst_n``) more slack at SS than
 the routed top has. The models also leave out the bounds between ``core_clk``
 and ``apb_clk``, on which no port path depends.
+
+The tile's SS model also agrees with flat timing of both levels. Every path
+that crosses a tile pin, the worst through each group of tile ports
+included, had the same setup slack at SS within 1.1 ps with the top timed
+through the model as with both levels flat (run ``flat_timing``). The model
+carries the tile's own clock arrival in its arcs (the ``drain_out_valid``
+figures above), and the top times each tile from the arrival at its own clock
+pin, which spreads from 201.4 to 217.9 ps (late) over the 16 tiles at SS.
 
 The top's GDS holds the tile without a second copy of its standard cells'
 shapes (run ``top_gds_merge``), and the merge check passed on both levels'
