@@ -200,10 +200,15 @@ accept up to 77 ps more delay behind these pins than flat timing does.
 ``scan_in`` carries only shift data in ``func``. Every other budget is harder
 than what the top gives, the outputs' by 80.6 ps and more.
 
-Proposed fixes
---------------
+Fixes
+-----
 
-Neither fix was made here: the constraints and the flat check are unchanged.
+Neither fix below was made for release 1.2, and the constraints and the flat
+check are unchanged. No path misses, so neither is needed to sign off. The
+flat check keeps counting port budgets from the mean of every register,
+because that is the stricter of the two readings, and the integration notes
+give both figures. The tile's operand budget stays an open item of the next
+layout release, since tightening it rebuilds the tile, its views and the top.
 
 1. Count the top's port budgets from the top's own registers in the flat
    check. ``scripts/flat_timing.tcl`` could read a copy of
