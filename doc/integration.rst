@@ -10,12 +10,21 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-These notes describe release 1.1. Both levels are signed off in the clean
-``make signoff`` of commit ``86fa9e8`` (run ``release_1_1``), which built
-both levels from an empty build and holds their routed databases and the
-hand-off views. Most figures below come from that run. Every figure that
+These notes describe releases 1.1 and 1.2, which share one layout. Both
+levels are signed off in the clean ``make signoff`` of commit ``86fa9e8``
+(run ``release_1_1``), which built both levels from an empty build and holds
+their routed databases and the hand-off views. Most figures below come from
+that run. Release 1.2 changed the testbench and the specification alone, and
+its clean ``make signoff`` of ``a03ef87`` (run ``release_1_2``) rebuilt the
+same layout, with every layout figure and view unchanged. Every figure that
 comes from a layout names the run that gave it, and the last section says
 what each run is.
+
+Release 1.2 adds two statements that you need if you bring the engine up at
+a slow ``core_clk``: the configuration crossing holds at every period, and an
+APB reset within three ``apb_clk`` cycles of a ``START`` can lose the job at
+15 ns or slower (specification, *Configuration and status crossing*). A
+stall sampled during a core reset does not count (specification, *Stall*).
 
 Release 1.1 changed the layout of both levels but not the RTL. If you
 integrated release 1.0, note that the tile origins, the west pins and the
@@ -758,6 +767,14 @@ detail.
        Its build holds both levels' routed databases, DEFs, netlists, SPEF
        and hand-off views, and most figures in these notes were measured on
        it.
+   * - ``release_1_2``
+     - both
+     - The clean ``make signoff`` of commit ``a03ef87`` from an empty build.
+       Both levels gave SIGNOFF PASS on the same layout as ``release_1_1``.
+   * - ``flat_timing``
+     - both
+     - Flat timing at SS broken down by path group and tile port, against
+       each level alone, on a rebuild of the release 1.1 design files.
    * - ``top_recovery_5``
      - ``mte_top``
      - The top of release 1.1, with the strip sized for the routed design

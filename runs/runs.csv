@@ -57,3 +57,5 @@ mutants_before_s41,2026-12-22,both,sign-off,,,,,,,,mutant draw with a new seed (
 flat_timing,2026-12-22,both,detailed route,6.2,0.0,5.3,,,,,worst flat path at SS scan_in[7] to a crossbar flop's scan input; its budget counts from the mean over all 42720 registers (324.2 ps) against 313.7 ps over the top's own so the flat check sees +6.2 ps and the top alone +19.4 ps in the same timer; from the top's mean flat timing gives +14.8 ps SS and +6.8 ps FF hold; paths across tile pins within 1.1 ps of the top with the tile's view; tile operand input budget easier than the top delivers by up to 77 ps with every such path at +157.6 ps or more; no fix made
 release_1_2,2026-12-22,both,sign-off,19.9,0.0,8.5,,0,8422.3,50719,clean make signoff of a03ef87 from an empty build (2709 s): mte_tile SIGNOFF PASS (29 checks; mutants 96.7% and 85%; gatesim 22 items) and mte_top SIGNOFF PASS (31 checks; mutants 96.7% and 100%; gatesim 24 items); own checks all pass; routed DEFs equal the working build's rebuild of the release 1.1 design files and every layout figure equals release_1_1's
 mutants_1_2,2026-12-22,both,sign-off,,,,,,,,mutant draws on the release 1.2 bench (a03ef87) with their own --out: mte_top seed 17 all 30/30 control 19/20 (94 survives) and seed 41 30/30 19/20 (90 survives); mte_tile seed 17 30/30 16/20 and seed 41 30/30 20/20; with the tile reset bench (signoff/mte_tile_unit.toml) seed 0 29/30 20/20 seed 17 30/30 20/20 seed 41 30/30 20/20
+ci_clean_6,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 126b2b3 (the release 1.2 design with its run records) with an empty HOME: all 16 steps passed in 594 s (9.9 min); unit benches 8 passed and their bad inputs 7 caught (the tile reset bench on its six mutants)
+top_drc_draws_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 18 to --seed 21 on the release 1.2 layout (1087 to 1208 s each; one at a time): each 157 windows and no judged marker; seeds 2 to 16 drawn again for their clips alone give the same new-window counts as before; with the whole run the twenty draws judged 514 of the 783 windows (136 of 306 inside a tile; 223 of 294 across a tile edge; 155 of 183 outside the tiles)

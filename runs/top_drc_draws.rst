@@ -85,3 +85,45 @@ whole run ran the deck on 36 windows, 6 by 6 over its 53.6 by 51.3 um die,
 and gave no note of a sample. It found no marker in a judged rule. Above these windows the top adds its own layers: the tile's
 abstract blocks M1 to M5, the top routes up to M7, and its grid has M8 and
 M9 straps. The deck has not judged those layers there.
+
+Release 1.2 draws
+-----------------
+
+Release 1.2 has the layout of release 1.1: the routed DEFs are equal byte for
+byte, and the top GDS of the working build, on which these draws ran, has the
+same shapes as that of the clean run ``release_1_2`` (KLayout's layout
+comparison). Four more draws ran there, one at a time with 5 cores:
+
+.. code-block:: text
+
+   signoff run signoff/mte_top.toml --only drc --seed N -j 5 --out DRC_FOLDER
+
+Each passed with no marker in a judged rule. The clips of the earlier draws
+were not kept, so seeds 2 to 16 were drawn again on the same layout and each
+run was stopped once its 157 clips had been written, before the deck ran.
+The verdicts of those draws are the ones in the table above. The re-drawn
+clips give each draw the same count of new windows as the table, which
+shows that a seed draws the same windows on the same layout. The whole run
+of ``release_1_2`` judged the same 157 windows as that of ``release_1_1``.
+
+=============  ========  ===========================  =================  =====================
+draw           time, s   windows no earlier draw ran  judged in all      stock markers, rules
+=============  ========  ===========================  =================  =====================
+``--seed 18``  1,099     13                           479                74,448 in 16
+``--seed 19``  1,092     10                           489                75,200 in 16
+``--seed 20``  1,087     16                           505                74,253 in 15
+``--seed 21``  1,208     9                            514                74,450 in 16
+=============  ========  ===========================  =================  =====================
+
+============================  ======  ======  =====
+region of the window          judged  of      share
+============================  ======  ======  =====
+wholly inside a tile          136     306     44%
+across a tile's edge          223     294     76%
+outside every tile            155     183     85%
+die                           514     783     66%
+============================  ======  ======  =====
+
+The twenty draws together judged 514 of the 783 windows and found no marker
+in a judged rule. 269 windows, 170 of them wholly inside a tile, have not
+been judged at the top.

@@ -15,13 +15,14 @@ above the top level's own strip (`mte_top`). The specification is
 
 ## Status
 
-The figures below come from commit `86fa9e8`, whose clean `make signoff`
-(run `release_1_1`, [runs/release_1_1.rst](runs/release_1_1.rst)) rebuilt
+The figures below come from commit `a03ef87`, whose clean `make signoff`
+(run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst)) rebuilt
 both levels from an empty build and ran the whole sign-off of each. Release
-1.1 is tagged `v1.1` on commit `07a971e`, which holds its notes and whose
-design files equal those of `86fa9e8`. Release 1.0 is tagged `v1.0` on
-`42c768d`. Every run is named in [runs/runs.csv](runs/runs.csv).
-The layout is built at full size with `LANES` = 8.
+1.2 is tagged `v1.2` on the commit that holds its notes, whose design files
+equal those of `a03ef87`. Release 1.1 is tagged `v1.1` on `07a971e` and
+release 1.0 `v1.0` on `42c768d`. Every run is named in
+[runs/runs.csv](runs/runs.csv). The layout is built at full size with
+`LANES` = 8.
 
 - **Both levels are signed off.** In that run `signoff run` gave SIGNOFF PASS
   for `mte_tile` (29 checks) and for `mte_top` (31 checks, the tile's run
@@ -30,41 +31,56 @@ The layout is built at full size with `LANES` = 8.
 - **The project's own checks all pass**: skew by scope and flat, flat timing
   at SS and FF, SLVT share, IR split, scan shift simulation, four-state
   simulation, latency simulation, and the floorplan check on both placed
-  levels and on the routed top, whose south strip fills 64.6% of its rows
-  (73.5% in release 1.0). `make signoff` ended with exit status 0.
-- **The design as a whole is signed off** at release 1.1.
-- **Release 1.1** is the first area and clock recovery: the strip is sized for
-  the routed design, the rows of tiles stand 6.54 um apart, the operand branch
-  of the clock tree leads in finer steps, and both levels limit fanout to 44
-  ([runs/top_recovery.rst](runs/top_recovery.rst)). The release notes are in
-  [doc/release-1.1.rst](doc/release-1.1.rst), and those of release 1.0
-  (`v1.0`, `42c768d`) in [doc/release-1.0.rst](doc/release-1.0.rst).
+  levels and on the routed top, whose south strip fills 64.6% of its rows.
+  `make signoff` ended with exit status 0.
+- **The design as a whole is signed off** at release 1.2.
+- **Release 1.2** answers the mutants that survived release 1.1 with better
+  tests. The top bench checks the edges of the first transfers after a core
+  reset released under stall, runs a job of 32,770 k-steps, rewrites each
+  configuration register right after `START` at a 20 ns `core_clk` (new run
+  `slow_core`), and plays a case that puts the column sum's leading one at
+  every bit. A tile reset bench drives `mte_tile` alone. The RTL, the
+  constraints and the layout are those of release 1.1
+  ([runs/mutants_1_2.rst](runs/mutants_1_2.rst)). The release notes are in
+  [doc/release-1.2.rst](doc/release-1.2.rst), and those of the earlier
+  releases in [doc/release-1.1.rst](doc/release-1.1.rst) and
+  [doc/release-1.0.rst](doc/release-1.0.rst).
 - **RTL freeze** is declared at commit `227fac3`. Later RTL changes need a
-  reason from a report, a review or a failing test. The top-level testbench
-  (`tb/` and the bench's cases in `tests/cases/`) is locked with the limits.
+  reason from a report, a review or a failing test. No change was needed for
+  release 1.2. The limits are locked. The testbench, locked for release 1.1,
+  is open again.
 - **Open items** stand in [signoff/pending](signoff/pending). Each is a
-  mutant that survives the locked bench, with why the bench misses it
-  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). Both levels
-  pass sign-off's mutant bars.
-- **Known weaknesses.** Sign-off's DRC judges a sample of windows. The
-  whole run and fifteen more draws on the release layout together judged 466
-  of the top's 783, with no marker
-  ([runs/top_drc_draws.rst](runs/top_drc_draws.rst)).
+  mutant that the top bench does not catch, with why: two proved equal, six
+  lost resets inside a tile that the top's core reset hides and that the tile
+  reset bench catches, and one argued unseen at the ports
+  ([runs/mutants_1_2.rst](runs/mutants_1_2.rst)). Both levels pass sign-off's
+  mutant bars.
+- **Known weaknesses.** Sign-off's DRC judges a sample of 157 of the top's
+  783 windows a draw. Twenty draws on the release layout judged 514 of
+  them, with no marker ([runs/top_drc_draws.rst](runs/top_drc_draws.rst)).
   Crosstalk is not timed. The crossing run with late synchronizer bits runs
   in the project's simulator only. Flat timing at SS keeps +6.2 ps of setup,
-  less than release 1.0's +20.6 ps.
-- **CI** (`bash .ci/run`) took 1,178 s (19.6 min) on a clean clone of
-  `52a9e71`, whose design files equal those of the release, with an empty
+  on a port budget counted from the mean clock arrival over every register,
+  and +14.8 ps counted from the top's own mean. The tile's input budget on
+  the row and column operands is easier than what the top delivers by up to
+  77 ps, with no path below +157.6 ps flat ([runs/flat_timing.rst](runs/flat_timing.rst)).
+  At a `core_clk` of 15 ns or slower, an APB reset within three `apb_clk`
+  cycles of a `START` can lose its job, as the specification says. The tile
+  reset bench runs on the RTL only. The message of one early commit of
+  `tools/` (`b64e1b5`) names the router's product, against the project's
+  rule that only files in `tools/` do; the history is kept as it stands.
+- **CI** (`bash .ci/run`) took 594 s (9.9 min) on a clean clone of
+  `126b2b3`, whose design files equal those of the release, with an empty
   HOME, flow at full size through detailed routing and GDS at both levels
-  (run `ci_clean_3`).
+  (run `ci_clean_6`).
 
 ## Targets and results
 
-Figures are from run `release_1_1` unless another run is named.
+Figures are from run `release_1_2` unless another run is named.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +28.6 ps; top setup +19.9 ps; flat +6.2 ps | sign-off `slack`; `make flat-timing` |
+| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +28.6 ps; top setup +19.9 ps; flat +6.2 ps (+14.8 ps from the top's own mean, run `flat_timing`) | sign-off `slack`; `make flat-timing`, `make flat-paths` |
 | hold at SS and FF | 0 ps | tile +6.8 ps; top +8.5 ps; flat +5.3 ps (all at FF) | sign-off `slack`; `make flat-timing` |
 | setup and hold uncertainty | 25 ps, 10 ps | in both levels' SDC | sign-off `sdc` |
 | port budgets: streams, stall, APB, scan in shift | 330 ps, 380 ps, 5 ns, 5 ns | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` at the top |
@@ -82,7 +98,7 @@ Figures are from run `release_1_1` unless another run is named.
 | results with random stalls | bit-identical | bit-identical | bench run `stalls` |
 | routing layers: tile, top, supply | M5, M7, M9 | M2 to M5, M2 to M7, M8 and M9 for supply | sign-off `routing` |
 | bench coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
-| mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 93.3%, 85%; second draw (seed 17, run `mutants_heldout`) tile 100%, 80%, top 100%, 95% | sign-off `mutants` |
+| mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 96.7%, 100%; seeds 17 and 41 (run `mutants_1_2`) tile 100%, 80% and 100%, 100%, top 100%, 95% and 100%, 95% | sign-off `mutants` |
 | fanout | 44 loads, from the SS slew limit | tile 44, top 41 (a clock leaf) | sign-off `electrical` |
 | size, cells as placed | about 300,000 (estimate) | 238,095 as routed at `LANES` = 8: 16 tiles of 11,711 (10,398 synthesized) and the top's own 50,719 (32,104 synthesized) | sign-off `placement`, `size` |
 
@@ -131,7 +147,8 @@ The test command is:
     bash .ci/run
 
 It runs `make -j 3 ci` in three lanes: the layout chain, the top's mutants,
-and the rest. CI covers the reference model's unit tests, the unit benches,
+and the rest. CI covers the reference model's unit tests, the unit benches with their
+bad inputs (the tile reset bench on each of its six mutants),
 the top-level bench with coverage and mutants at both levels (sign-off's
 `lock,design,bench,coverage,mutants`), the crossing run with late
 synchronizer bits in the simulator, synthesis, the layout flow of both levels
@@ -161,7 +178,9 @@ Other targets:
 | `make clock-branches` | insertion delay of each `core_clk` branch of the routed top at SS and FF |
 | `make growth-report GROWTH_BUILD=DIR` | the top's cells added after placement by class and region, clock insertion delay by level at both levels, and the hold requirement of the top's port paths split into its parts |
 | `make power-classes POWER_BUILD=DIR` | workload power at TT by cell class at both levels, from a build that sign-off has run on |
-| `make unit` | unit benches of the tile, accumulator, FMA, update pipe and APB handshake |
+| `make unit` | unit benches of the tile, the tile's reset, accumulator, FMA, update pipe and APB handshake |
+| `make unit-bad` | each unit check on a bad input: a wrong expected word and the tile's six reset mutants |
+| `make flat-paths` | the worst flat paths of each group and through each tile port at SS, and the same paths in each level alone |
 | `make model-test` | reference model unit tests |
 
 Give `build/` its own disk space: a full run writes several GB there.
@@ -171,12 +190,12 @@ Give `build/` its own disk space: a full run writes several GB there.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator; locked with the limits |
+| `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator |
 | `tests/` | unit benches, latency, four-state and scan simulations, generated cases in `tests/cases/` |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, repair and view scripts |
-| `signoff/` | sign-off configuration of each level, locked limits, `signoff/pending` |
+| `signoff/` | sign-off configuration of each level and of the tile with its reset bench, locked limits, `signoff/pending` |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `runs/` | table of runs, run records and excerpts of the sign-off reports |
 | `doc/` | specification, interface, integration notes, design review, release notes |
