@@ -18,8 +18,8 @@ above the top level's own strip (`mte_top`). The specification is
 The figures below come from commit `a03ef87`, whose clean `make signoff`
 (run `release_1_2`, [runs/release_1_2.rst](runs/release_1_2.rst)) rebuilt
 both levels from an empty build and ran the whole sign-off of each. Release
-1.2 is tagged `v1.2` on the commit that holds its notes, whose design files
-equal those of `a03ef87`. Release 1.1 is tagged `v1.1` on `07a971e` and
+1.2 is tagged `v1.2` on commit `085dd18`, which holds its notes and whose
+design files equal those of `a03ef87`. Release 1.1 is tagged `v1.1` on `07a971e` and
 release 1.0 `v1.0` on `42c768d`. Every run is named in
 [runs/runs.csv](runs/runs.csv). The layout is built at full size with
 `LANES` = 8.
