@@ -39,6 +39,7 @@ $(eval $(call content_stamp,$(BUILD)/mte_top/synth/inputs.sha,$(TOP_FILES) const
 -include scripts/branches.mk
 -include scripts/power.mk
 -include scripts/growth.mk
+-include scripts/formal.mk
 
 .PHONY: help synth-tile synth-top bench bench-tile bench-top early early-tile early-top model-test ci FORCE \
 	function-checks function-checks-tile function-checks-top scan-sim-routed check-vt-routed flow-gate flow-gate-tile flow-gate-top signoff
@@ -114,7 +115,7 @@ flow-gate-top: final-top
 
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
-CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad crossing-sim latency \
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad formal formal-bad crossing-sim latency \
   fourstate floorplan-check scan-sim-routed check-vt-routed
 
 # The unit benches and their bad inputs share build/unit, so they run one after the other
