@@ -153,3 +153,15 @@ Open items
 - The message of commit ``b64e1b5``, in ``tools/``, names the router's
   product, which only files in ``tools/`` may do. The history is kept as it
   stands.
+
+Since the tag
+=============
+
+Commits after ``v1.2`` add checks and records. They change no RTL,
+constraint or layout file, so the verdicts and figures above stand.
+
+- ``make formal`` proves the seed-41 mutant that loads ``job_beta`` in every
+  cycle unseen while a job runs, for ``core_clk`` periods up to about 3.3 ns,
+  ``func`` included, and ``make formal-bad`` sees the check fail on two bad
+  inputs. That the update pipe reads beta only while the core is busy is
+  argued from the RTL. CI runs both targets (``runs/mutants_1_2.rst``).

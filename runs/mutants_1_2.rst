@@ -223,7 +223,33 @@ Survivors that remain
        register changes only at an accepted ``START``, which ``BUSY`` refuses
        until the last write-back of the job has left, so no job reads the
        difference
-     - Argued, not proved
+     - Proved in part (``make formal``, below); the link from the core's
+       busy level to the update pipe's use of beta is argued from the RTL
+
+Formal check of seed 41's mutant 90
+-----------------------------------
+
+``make formal`` (``tests/formal/job_beta_capture.sby``) puts the APB
+registers, the core side of the handshake and its mutated copy side by side,
+with the copies written at run time from ``rtl/mte_job_sync.sv``. APB
+traffic, job ends, both resets and both clocks are free at every step, the
+resets keep the specification's minimum widths counted in edges, and every
+``apb_clk`` period holds at least three ``core_clk`` edges at any phase,
+which covers every period up to about 3.3 ns, ``func`` included. From
+zeros, PDR proved in 57 s that every other output of the two copies is equal
+in every cycle and that their ``job_beta`` differs only while both are idle.
+A second task proves the same at two to three edges a period (about 3.3 to
+5 ns). The covers reach a job that runs with a nonzero beta after the copies
+differed, and one that runs through an APB reset. ``make formal-bad`` sees
+the check fail on a ``START`` accepted while busy (step 102) and on beta
+compared in every cycle (step 96).
+
+With one to two edges a period and free jitter, the proof fails: an APB
+reset right after a ``START`` clears a request that the core still takes,
+and ``BUSY`` can read 0 after the reset while the job runs. The update pipe
+reads beta only in the cycle after it admits a gradient word, and every word
+of a job is admitted between the ``START``'s capture and ``job_done``, which
+the core's busy level spans. That link is read from the RTL, not proved.
 
 Gate-level simulation
 ---------------------
@@ -236,7 +262,9 @@ random starts and from all ones, and passed: ``mte_tile`` 22 of 22 items in
 Not checked
 -----------
 
-Top seed 17's mutant 94 and seed 41's mutant 90 are argued, not proved. The
+Top seed 17's mutant 94 is argued, not proved, and seed 41's mutant 90 is
+proved only at three or more ``core_clk`` edges a ``apb_clk`` period and up to
+the core's busy level. The
 tile reset bench runs in the project's simulator through ``make unit`` and
 in Verilator through ``signoff/mte_tile_unit.toml``, but not on netlists.
 The ``MODE`` and ``BETA`` hold checks were seen failing on RTL copies in the

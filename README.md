@@ -42,7 +42,9 @@ release 1.0 `v1.0` on `42c768d`. Every run is named in
   every bit. A tile reset bench drives `mte_tile` alone. The RTL, the
   constraints and the layout are those of release 1.1
   ([runs/mutants_1_2.rst](runs/mutants_1_2.rst)). The release notes are in
-  [doc/release-1.2.rst](doc/release-1.2.rst), and those of the earlier
+  [doc/release-1.2.rst](doc/release-1.2.rst), whose last section lists the
+  checks added after the tag without a change to any design file, and those
+  of the earlier
   releases in [doc/release-1.1.rst](doc/release-1.1.rst) and
   [doc/release-1.0.rst](doc/release-1.0.rst).
 - **RTL freeze** is declared at commit `227fac3`. Later RTL changes need a
@@ -52,7 +54,8 @@ release 1.0 `v1.0` on `42c768d`. Every run is named in
 - **Open items** stand in [signoff/pending](signoff/pending). Each is a
   mutant that the top bench does not catch, with why: two proved equal, six
   lost resets inside a tile that the top's core reset hides and that the tile
-  reset bench catches, and one argued unseen at the ports
+  reset bench catches, and one that a formal check proves unseen at the
+  ports for `core_clk` periods up to about 3.3 ns, `func` included
   ([runs/mutants_1_2.rst](runs/mutants_1_2.rst)). Both levels pass sign-off's
   mutant bars.
 - **Known weaknesses.** Sign-off's DRC judges a sample of 157 of the top's
@@ -138,7 +141,7 @@ describe each view.
 You need the machine's installed tools: the `signoff` command (the project's
 sign-off), the synthesis, place-and-route, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst) with their versions, OpenROAD,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, KLayout and the ASAP7
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with SymbiYosys, Verilator, KLayout and the ASAP7
 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with the standard library
 runs the reference model and the own checks.
 
@@ -148,7 +151,8 @@ The test command is:
 
 It runs `make -j 3 ci` in three lanes: the layout chain, the top's mutants,
 and the rest. CI covers the reference model's unit tests, the unit benches with their
-bad inputs (the tile reset bench on each of its six mutants),
+bad inputs (the tile reset bench on each of its six mutants), the formal
+check of one surviving mutant and its bad inputs,
 the top-level bench with coverage and mutants at both levels (sign-off's
 `lock,design,bench,coverage,mutants`), the crossing run with late
 synchronizer bits in the simulator, synthesis, the layout flow of both levels
@@ -179,6 +183,7 @@ Other targets:
 | `make growth-report GROWTH_BUILD=DIR` | the top's cells added after placement by class and region, clock insertion delay by level at both levels, and the hold requirement of the top's port paths split into its parts |
 | `make power-classes POWER_BUILD=DIR` | workload power at TT by cell class at both levels, from a build that sign-off has run on |
 | `make unit` | unit benches of the tile, the tile's reset, accumulator, FMA, update pipe and APB handshake |
+| `make formal`, `make formal-bad` | the formal check of the seed-41 mutant that loads `job_beta` in every cycle, and the same check on two bad inputs |
 | `make unit-bad` | each unit check on a bad input: a wrong expected word and the tile's six reset mutants |
 | `make flat-paths` | the worst flat paths of each group and through each tile port at SS, and the same paths in each level alone |
 | `make model-test` | reference model unit tests |
