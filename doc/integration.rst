@@ -20,11 +20,15 @@ same layout, with every layout figure and view unchanged. Every figure that
 comes from a layout names the run that gave it, and the last section says
 what each run is.
 
-Release 1.2 adds two statements that you need if you bring the engine up at
-a slow ``core_clk``: the configuration crossing holds at every period, and an
-APB reset within three ``apb_clk`` cycles of a ``START`` can lose the job at
-15 ns or slower (specification, *Configuration and status crossing*). A
-stall sampled during a core reset does not count (specification, *Stall*).
+Release 1.2 adds statements that you need if you bring the engine up at a
+slow ``core_clk``: the configuration crossing holds at every period, an APB
+reset within three ``apb_clk`` cycles of a ``START`` can lose the job at 15 ns
+or slower, and from 13.4 ns on ``BUSY`` can read 0 in the first accesses after
+such a reset while the job runs, so wait three ``core_clk`` periods and two
+``apb_clk`` cycles after an APB reset before you read ``BUSY`` or write
+``START`` (specification, *Configuration and status crossing*, run
+``apb_reset_sweep``). A stall sampled during a core reset does not count
+(specification, *Stall*).
 
 Release 1.1 changed the layout of both levels but not the RTL. If you
 integrated release 1.0, note that the tile origins, the west pins and the

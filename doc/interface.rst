@@ -426,6 +426,10 @@ resource, and says where the order is free.
        ``core_clk`` at 15 ns or slower, an APB reset within three ``apb_clk``
        cycles of the ``START`` can clear the request before the core has
        sampled it. The job is then lost, and ``BUSY`` reads 0 after the reset.
+       From 13.4 ns on, ``BUSY`` can read 0 in the first accesses after such
+       a reset while the job runs, and a ``START`` there can corrupt it. Wait
+       three ``core_clk`` periods and two ``apb_clk`` cycles after the reset
+       before you read ``BUSY`` or write ``START``.
    * - Stream transfer in the first cycle after the core reset ends
      - Not accepted. Ready stays 0 for the first 10 ``core_clk`` edges after
        ``core_rst_n`` rises, and a sender holds its beat until then.

@@ -165,3 +165,11 @@ constraint or layout file, so the verdicts and figures above stand.
   ``func`` included, and ``make formal-bad`` sees the check fail on two bad
   inputs. That the update pipe reads beta only while the core is busy is
   argued from the RTL. CI runs both targets (``runs/mutants_1_2.rst``).
+- A simulation sweep of an APB reset right after a ``START`` (run
+  ``apb_reset_sweep``) found that at ``core_clk`` periods of 13.4 ns or
+  slower ``BUSY`` can read 0 in the first accesses after the reset while the
+  job runs, and a second ``START`` accepted there can restart the core in the
+  middle of the job. At 0.833 ns and up to 13.3 ns it found nothing. The
+  specification and the interface description now state the limit and a
+  rule for bring-up. The RTL is unchanged, and a design fix is an open item
+  of the next release.

@@ -611,6 +611,20 @@ of them allowing for a late first stage, at periods below 15 ns. At a slower
 ``core_clk``, an APB reset within three ``apb_clk`` cycles of a ``START`` can
 lose the job, and ``BUSY`` then reads 0 after the reset.
 
+A job that the core has taken shows in ``BUSY`` once its busy level has
+crossed, two ``apb_clk`` edges after the core raises it at its third edge
+after the request. The first access after an APB reset of the minimum
+length, asserted right after a ``START``, samples ``BUSY`` about 40 ns after
+the core saw the request, so ``BUSY`` shows the job there only while three
+``core_clk`` periods fit in 40 ns, at periods up to 13.3 ns. At 13.4 ns or
+slower, ``BUSY`` can read 0 in the first accesses after such a reset while the
+job runs, and a ``START`` there is accepted. If the core takes that second
+request, it restarts in the middle of the running job, whose results are then
+wrong and incomplete, and the job does not finish. When you bring the
+engine up at such a period, wait three ``core_clk`` periods and two
+``apb_clk`` cycles after an APB reset before you read ``BUSY`` or write
+``START``, or reset the core with it. The design does not enforce this.
+
 Status returns as levels, each through its own two-flop synchronizer
 (``mte_sync``): busy, acknowledge and core-in-reset. The count of finished
 blocks crosses as a 16-bit Gray code with a synchronizer on each bit. The core
@@ -688,7 +702,9 @@ Reset of one domain
    * - ``STATUS``
      - ``CORE_RESET`` reads 1 and ``BUSY`` 0.
      - After the reset, ``BUSY`` shows a running job through the busy
-       synchronizer, which has no reset and keeps sampling.
+       synchronizer, which has no reset and keeps sampling (from the first
+       access at ``core_clk`` periods up to 13.3 ns, see Configuration and
+       status crossing).
    * - ``BLOCKS_DONE``
      - Reads the count as it stood.
      - Reads 0 until a ``START`` is accepted or the core is seen busy,

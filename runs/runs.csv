@@ -59,3 +59,5 @@ release_1_2,2026-12-22,both,sign-off,19.9,0.0,8.5,,0,8422.3,50719,clean make sig
 mutants_1_2,2026-12-22,both,sign-off,,,,,,,,mutant draws on the release 1.2 bench (a03ef87) with their own --out: mte_top seed 17 all 30/30 control 19/20 (94 survives) and seed 41 30/30 19/20 (90 survives); mte_tile seed 17 30/30 16/20 and seed 41 30/30 20/20; with the tile reset bench (signoff/mte_tile_unit.toml) seed 0 29/30 20/20 seed 17 30/30 20/20 seed 41 30/30 20/20
 ci_clean_6,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 126b2b3 (the release 1.2 design with its run records) with an empty HOME: all 16 steps passed in 594 s (9.9 min); unit benches 8 passed and their bad inputs 7 caught (the tile reset bench on its six mutants)
 top_drc_draws_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 18 to --seed 21 on the release 1.2 layout (1087 to 1208 s each; one at a time): each 157 windows and no judged marker; seeds 2 to 16 drawn again for their clips alone give the same new-window counts as before; with the whole run the twenty draws judged 514 of the 783 windows (136 of 306 inside a tile; 223 of 294 across a tile edge; 155 of 183 outside the tiles)
+apb_reset_sweep,2026-12-22,mte_top,RTL simulation,,,,,,,,a copy of the top bench in Verilator: APB reset of 40 to 120 ns 0 to 3 apb_clk cycles after a START at core_clk 0.833 to 40 ns and 16 phases (2560 runs a period; 256 on a finer grid near the limit): nothing up to 13.3 ns; from 13.4 ns BUSY reads 0 after the reset while the job runs and a second START is accepted; from 14.5 ns the core can take it mid-job with wrong results; at 40 ns jobs can be lost; RTL unchanged; the specification states the limit
+ci_clean_7,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of d053433 (release 1.2 design with the formal check of the seed-41 mutant) with an empty HOME: all 18 steps passed in 650 s (10.8 min); make formal proved and reached its covers and make formal-bad saw both bad inputs fail

@@ -67,15 +67,18 @@ release 1.0 `v1.0` on `42c768d`. Every run is named in
   and +14.8 ps counted from the top's own mean. The tile's input budget on
   the row and column operands is easier than what the top delivers by up to
   77 ps, with no path below +157.6 ps flat ([runs/flat_timing.rst](runs/flat_timing.rst)).
-  At a `core_clk` of 15 ns or slower, an APB reset within three `apb_clk`
-  cycles of a `START` can lose its job, as the specification says. The tile
+  At a bring-up `core_clk` of 13.4 ns or slower, an APB reset right after a
+  `START` can leave `BUSY` at 0 while the job runs, and a second `START` can
+  then corrupt it (at 15 ns or slower the job can also be lost). The
+  specification gives the limit and a rule for bring-up, and the RTL is
+  unchanged ([runs/apb_reset_sweep.rst](runs/apb_reset_sweep.rst)). The tile
   reset bench runs on the RTL only. The message of one early commit of
   `tools/` (`b64e1b5`) names the router's product, against the project's
   rule that only files in `tools/` do; the history is kept as it stands.
-- **CI** (`bash .ci/run`) took 594 s (9.9 min) on a clean clone of
-  `126b2b3`, whose design files equal those of the release, with an empty
+- **CI** (`bash .ci/run`) took 650 s (10.8 min) on a clean clone of
+  `d053433`, whose design files equal those of the release, with an empty
   HOME, flow at full size through detailed routing and GDS at both levels
-  (run `ci_clean_6`).
+  and the formal check (run `ci_clean_7`).
 
 ## Targets and results
 
