@@ -40,6 +40,7 @@ $(eval $(call content_stamp,$(BUILD)/mte_top/synth/inputs.sha,$(TOP_FILES) const
 -include scripts/power.mk
 -include scripts/growth.mk
 -include scripts/formal.mk
+-include scripts/eco.mk
 
 .PHONY: help synth-tile synth-top bench bench-tile bench-top early early-tile early-top model-test ci FORCE \
 	function-checks function-checks-tile function-checks-top scan-sim-routed check-vt-routed flow-gate flow-gate-tile flow-gate-top signoff
