@@ -23,7 +23,7 @@ eco1_flow = $(call pnr_flow,mte_top,top) FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THRE
 
 .PHONY: eco eco-route eco-final eco-gds
 
-eco: eco-gds $(addprefix $(BUILD)/eco1/layout/6_final.,def v spef sdc odb)
+eco: eco-gds $(addprefix $(BUILD)/eco1/layout/6_final.,def v spef sdc odb gds)
 
 eco-route: $(ECO1_LAYOUT)/5_route.odb
 eco-final: $(ECO1_LAYOUT)/6_final.odb

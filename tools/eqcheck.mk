@@ -64,5 +64,16 @@ equiv-bad: $(EQUIV_NETLIST_mte_tile) $(EQUIV_SYNTH_mte_tile)
 equiv-bad-top: $(EQUIV_NETLIST_mte_top) $(EQUIV_SYNTH_mte_top)
 	@$(call equiv_bad,mte_top,$<)
 
+# The ECO eco1: its routed netlist against its resynthesized top and the patched RTL
+EQUIV_NETLIST_mte_top_eco1 ?= $(BUILD)/eco1/layout/6_final.v
+EQUIV_SYNTH_mte_top_eco1   ?= $(BUILD)/eco1/synth/mte_top.v
+EQUIV_HINTS_mte_top_eco1   ?= $(BUILD)/eco1/synth/stages
+EQUIV_WORK_mte_top_eco1    ?= $(BUILD)/eco1/equiv
+
+.PHONY: equiv-eco1
+
+equiv-eco1: $(EQUIV_NETLIST_mte_top_eco1) $(EQUIV_SYNTH_mte_top_eco1)
+	@$(call equiv_run,mte_top_eco1,$<,$(EQUIV_WORK_mte_top_eco1))
+
 # Run after the layout steps in continuous integration
-LAYOUT_CI += equiv-tile equiv-top
+LAYOUT_CI += equiv-tile equiv-top equiv-eco1

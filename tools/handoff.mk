@@ -8,6 +8,10 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_SCRIPTS  = $(LAYOUT_ROOT)/flow/handoff
 
+# The released database of each level: the top's is its latest ECO's
+handoff_results = $(or $(HANDOFF_RESULTS_$(1)),$(call pnr_results,$(1)))
+HANDOFF_RESULTS_mte_top ?= $(ECO1_LAYOUT)
+
 # The model may differ from flat timing by this much at any port
 HANDOFF_TOLERANCE_PS ?= 1
 
@@ -16,7 +20,7 @@ HANDOFF_TOLERANCE_PS ?= 1
 # One laypnr session on a level's final database: level, script, log name, mode, corner, more settings
 handoff_session = mkdir -p $(HANDOFF) $(HANDOFF_SCRATCH)/logs && \
   FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-  HANDOFF_SCRATCH=$(abspath $(HANDOFF_SCRATCH)) HANDOFF_ODB=$(abspath $(call pnr_results,$(1)))/6_final.odb \
+  HANDOFF_SCRATCH=$(abspath $(HANDOFF_SCRATCH)) HANDOFF_ODB=$(abspath $(call handoff_results,$(1)))/6_final.odb \
   HANDOFF_SDC=$(LAYOUT_ROOT)/constraints/$(1).sdc HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) $(6) \
   $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_SCRIPTS)/$(2).tcl \
   > $(HANDOFF_SCRATCH)/logs/$(3).log 2>&1 || { tail -20 $(HANDOFF_SCRATCH)/logs/$(3).log; exit 1; }
@@ -53,12 +57,12 @@ endef
 
 # Netlists, abstract, parasitics and GDS of one level
 define handoff_level
-$(addprefix $(HANDOFF)/$(1),.v _supply.v .lef .spef) &: $(call pnr_results,$(1))/6_final.odb \
+$(addprefix $(HANDOFF)/$(1),.v _supply.v .lef .spef) &: $(call handoff_results,$(1))/6_final.odb \
     $(HANDOFF_SCRIPTS)/extract.tcl $(HANDOFF_SCRIPTS)/load.tcl
 	@echo "handoff: $(1) netlists, abstract and parasitics"
 	@$$(call handoff_session,$(1),extract,$(1)_extract)
 
-$(HANDOFF)/$(1).gds: $(call pnr_results,$(1))/6_final.gds $(if $(filter mte_top,$(1)),$(HANDOFF)/mte_tile.gds) \
+$(HANDOFF)/$(1).gds: $(call handoff_results,$(1))/6_final.gds $(if $(filter mte_top,$(1)),$(HANDOFF)/mte_tile.gds) \
     $(LAYOUT_ROOT)/scripts/check_gds_merge.py
 	mkdir -p $$(@D)
 	$(PYTHON) $(LAYOUT_ROOT)/scripts/check_gds_merge.py --gds $$< --top $(1) $(addprefix --library ,$(PLATFORM_CELL_GDS)) \
