@@ -139,6 +139,10 @@ module job_beta_capture_check #(
   wire [15:0] mutant_blocks_done_gray;
 
   wire        cfg_req;
+`ifdef ECO1
+  wire        cfg_flush;
+  wire        original_flush_ack;
+`endif
   wire [3:0]  cfg_mode;
   wire [15:0] cfg_ksteps;
   wire [15:0] cfg_blocks;
@@ -164,12 +168,18 @@ module job_beta_capture_check #(
     .apb_pready            (apb_pready),
     .apb_pslverr           (apb_pslverr),
     .cfg_req               (cfg_req),
+`ifdef ECO1
+    .cfg_flush             (cfg_flush),
+`endif
     .cfg_mode              (cfg_mode),
     .cfg_ksteps            (cfg_ksteps),
     .cfg_blocks            (cfg_blocks),
     .cfg_beta              (cfg_beta),
     .cfg_eta               (cfg_eta),
     .core_ack              (original_ack),
+`ifdef ECO1
+    .core_flush_ack        (original_flush_ack),
+`endif
     .core_busy             (original_busy),
     .core_in_reset         (original_in_reset),
     .core_blocks_done_gray (original_blocks_done_gray)
@@ -180,12 +190,18 @@ module job_beta_capture_check #(
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .cfg_req          (cfg_req),
+`ifdef ECO1
+    .cfg_flush        (cfg_flush),
+`endif
     .cfg_mode         (cfg_mode),
     .cfg_ksteps       (cfg_ksteps),
     .cfg_blocks       (cfg_blocks),
     .cfg_beta         (cfg_beta),
     .cfg_eta          (cfg_eta),
     .core_ack         (original_ack),
+`ifdef ECO1
+    .core_flush_ack   (original_flush_ack),
+`endif
     .job_start        (original_start),
     .job_mode         (original_mode),
     .job_ksteps       (original_ksteps),
@@ -203,6 +219,9 @@ module job_beta_capture_check #(
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .cfg_req          (cfg_req),
+`ifdef ECO1
+    .cfg_flush        (cfg_flush),
+`endif
     .cfg_mode         (cfg_mode),
     .cfg_ksteps       (cfg_ksteps),
     .cfg_blocks       (cfg_blocks),
