@@ -21,14 +21,14 @@ reason = "the flush after an APB reset and the core's acknowledge of it are leve
 [frozen]
 start = "build/mte_top/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "eco1 adds six registers (the flush flop, its synchronizer in the core, the core's flush acknowledge and its synchronizer back), which join the clock tree as new sinks, so clock_tree is not kept; every start cell keeps its place"
+reason = "eco1 adds seven registers (the flush and its handshake state, the flush synchronizer in the core, the core's flush acknowledge and its synchronizer back), which join the clock tree as new sinks, so clock_tree is not kept; every start cell keeps its place"
 
-# Goals of the planned change: six flops and nine gates, no start cell moved or removed,
-# and the 28 nets whose pins change, with room for three hold buffers on the new scan links
+# Goals of the planned change: seven flops and twelve gates, no start cell moved or removed,
+# and the 33 nets whose pins change, with room for three hold buffers on the new scan links
 # and for neighbours that the router rips up
 [[goal]]
 figure = "cells_added"
-max = 18
+max = 22
 
 [[goal]]
 figure = "cells_moved"
@@ -49,3 +49,9 @@ built = "build/handoff/mte_top.lef"
 [[rebuilt]]
 committed = "views/mte_top_*.lib"
 built = "build/handoff/mte_top_*.lib"
+
+# The new trials of run resets and run slow_core fail on the RTL of release 1.2
+[[fault]]
+patch = "tests/faults/eco1_release_1_2_rtl.patch"
+build = "make eco-rtl"
+fails = "bench"

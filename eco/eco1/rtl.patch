@@ -36,25 +36,26 @@
    mte_sync u_busy_sync (
      .clk(clk),
      .d(core_busy),
-@@ -112,6 +121,7 @@
+@@ -112,6 +121,8 @@
    logic [15:0] blocks;
    logic [31:0] beta;
    logic [31:0] eta;
++  logic        flush_raised;
 +  logic        settling;
    logic        busy;
    logic        start_request;
    logic        start_refused;
-@@ -119,7 +129,8 @@
+@@ -119,7 +130,8 @@
    logic        start_accept;
    logic        error;
  
 -  assign busy = (cfg_req | ack_sync | busy_sync) & ~core_reset_sync;
-+  assign settling = cfg_flush | flush_ack_sync;
++  assign settling = ~flush_raised | cfg_flush | flush_ack_sync;
 +  assign busy = (cfg_req | settling | ack_sync | busy_sync) & ~core_reset_sync;
    assign start_request = apb_pwrite & select_ctrl & apb_pwdata[0];
    assign start_refused = busy | core_reset_sync | ksteps == 16'd0 | blocks == 16'd0;
    assign error = ~mapped
-@@ -172,16 +183,30 @@
+@@ -172,16 +184,37 @@
    end
  
    // Run the request
@@ -73,11 +74,18 @@
  
 +  // Flush the crossing after an APB reset
 +  // The reset can drop a request that the core still takes. BUSY holds until
-+  // the flush has reached the core and its acknowledge has returned low, by
-+  // which time such a job shows through the busy synchronizer.
++  // a full flush handshake has crossed: the acknowledge seen low, the flush
++  // raised, the acknowledge seen high, the flush dropped and the acknowledge
++  // seen low again. By then such a job shows through the busy synchronizer.
++  // The first wait keeps a late acknowledge of an earlier flush from ending
++  // this one.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      cfg_flush <= 1'b0;
++      flush_raised <= 1'b0;
++    end else if (!flush_raised && !flush_ack_sync) begin
 +      cfg_flush <= 1'b1;
++      flush_raised <= 1'b1;
 +    end else if (flush_ack_sync) begin
 +      cfg_flush <= 1'b0;
 +    end

@@ -132,6 +132,7 @@ set scan_apb [pin_net $cfg_req SE]
 set clock_core [pin_net $core_ack CLK]
 set clock_apb [pin_net $cfg_req CLK]
 set flush [add_cell {u_apb_regs.cfg_flush$_DFFE_PP_} SDFHx1_ASAP7_75t_L $cfg_req]
+set raised [add_cell {u_apb_regs.flush_raised$_DFFE_PP_} SDFHx1_ASAP7_75t_L $cfg_req]
 set flush_stage0 [add_cell {u_job_sync.u_flush_sync.stage_q\[0\]$_DFF_P_} SDFHx1_ASAP7_75t_L $core_ack]
 set flush_stage1 [add_cell {u_job_sync.u_flush_sync.stage_q\[1\]$_DFF_P_} SDFHx1_ASAP7_75t_L $core_ack]
 set flush_ack [add_cell {u_job_sync.core_flush_ack$_DFF_P_} SDFHx1_ASAP7_75t_L $core_ack]
@@ -141,13 +142,13 @@ foreach register [list $flush_stage0 $flush_stage1 $flush_ack] {
   move_pin $register CLK $clock_core
   move_pin $register SE $scan_core
 }
-foreach register [list $flush $ack_stage0 $ack_stage1] {
+foreach register [list $flush $raised $ack_stage0 $ack_stage1] {
   move_pin $register CLK $clock_apb
   move_pin $register SE $scan_apb
 }
 
 # Name the outputs; the scan flops give only QN, so each D takes an inverter
-foreach {register name} [list $flush cfg_flush $flush_stage0 flush_stage0 $flush_stage1 flush_sync \
+foreach {register name} [list $flush cfg_flush $raised flush_raised $flush_stage0 flush_stage0 $flush_stage1 flush_sync \
     $flush_ack flush_ack $ack_stage0 flush_ack_stage0 $ack_stage1 flush_ack_sync] {
   set inverted($name) [add_net eco1_n_${name}_n]
   move_pin $register QN $inverted($name)
@@ -161,14 +162,26 @@ proc add_inverter {name input anchor} {
   return $output
 }
 
-# Set the flush in reset and clear it on the synchronized acknowledge:
-# cfg_flush_next = ~rst_n | (cfg_flush & ~flush_ack_sync)
+# Run the flush handshake after an APB reset:
+# flush_raised_next = rst_n & (flush_raised | ~flush_ack_sync)
+# cfg_flush_next = rst_n & ~flush_ack_sync & (~flush_raised | cfg_flush)
+set apb_reset_n [pin_net $hold_gate C]
 set flush_true [add_inverter cfg_flush $inverted(cfg_flush) $cfg_req]
+set raised_true [add_inverter flush_raised $inverted(flush_raised) $cfg_req]
+set flush_ack_true [add_inverter flush_ack_sync $inverted(flush_ack_sync) $ack_sync]
+set raised_next [add_net eco1_n_flush_raised_next]
+set raised_logic [add_cell eco1_flush_raised_next AOI21x1_ASAP7_75t_R $cfg_req]
+move_pin $raised_logic A1 $inverted(flush_raised)
+move_pin $raised_logic A2 $flush_ack_true
+move_pin $raised_logic B $apb_reset
+move_pin $raised_logic Y $raised_next
+move_pin $raised D $raised_next
 set flush_next [add_net eco1_n_cfg_flush_next]
-set flush_logic [add_cell eco1_cfg_flush_next AO21x1_ASAP7_75t_R $cfg_req]
-move_pin $flush_logic A1 $flush_true
-move_pin $flush_logic A2 $inverted(flush_ack_sync)
-move_pin $flush_logic B $apb_reset
+set flush_logic [add_cell eco1_cfg_flush_next OA211x2_ASAP7_75t_R $cfg_req]
+move_pin $flush_logic A1 $inverted(flush_raised)
+move_pin $flush_logic A2 $flush_true
+move_pin $flush_logic B $inverted(flush_ack_sync)
+move_pin $flush_logic C $apb_reset_n
 move_pin $flush_logic Y $flush_next
 move_pin $flush D $flush_next
 
@@ -192,12 +205,14 @@ move_pin $capture_gate A $request_raw
 move_pin $capture_gate B $core_busy_n
 move_pin $capture_gate Y $request_term
 
-# Count the flush as busy: ~cfg_req in the idle term becomes ~cfg_req & ~cfg_flush & ~flush_ack_sync
+# Count the flush as busy: ~cfg_req in the idle term becomes
+# ~cfg_req & flush_raised & ~cfg_flush & ~flush_ack_sync
 set idle_request [add_net eco1_n_idle_request]
-set idle_logic [add_cell eco1_idle_request AND3x1_ASAP7_75t_R $cfg_req]
+set idle_logic [add_cell eco1_idle_request AND4x1_ASAP7_75t_R $cfg_req]
 move_pin $idle_logic A $cfg_req_n
-move_pin $idle_logic B $inverted(cfg_flush)
-move_pin $idle_logic C $inverted(flush_ack_sync)
+move_pin $idle_logic B $raised_true
+move_pin $idle_logic C $inverted(cfg_flush)
+move_pin $idle_logic D $inverted(flush_ack_sync)
 move_pin $idle_logic Y $idle_request
 move_pin [lindex $idle_gate 0] [lindex $idle_gate 1] $idle_request
 
@@ -210,7 +225,8 @@ move_pin $flush_stage1 SI $inverted(flush_stage0)
 move_pin $flush_ack SI $inverted(flush_sync)
 move_pin $core_ack SI $inverted(flush_ack)
 move_pin $flush SI [pin_net $cfg_req SI]
-move_pin $ack_stage0 SI $inverted(cfg_flush)
+move_pin $raised SI $inverted(cfg_flush)
+move_pin $ack_stage0 SI $inverted(flush_raised)
 move_pin $ack_stage1 SI $inverted(flush_ack_stage0)
 move_pin $cfg_req SI $inverted(flush_ack_sync)
 
@@ -270,7 +286,7 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # core_ack and cfg_req
 set insertions [dict create \
   {u_job_sync.core_ack$_DFF_P_} [list $flush_stage0 $flush_stage1 $flush_ack] \
-  {u_apb_regs.cfg_req$_DFFE_PP_} [list $flush $ack_stage0 $ack_stage1]]
+  {u_apb_regs.cfg_req$_DFFE_PP_} [list $flush $raised $ack_stage0 $ack_stage1]]
 set base_report [file join [file dirname $::env(REPORTS_DIR)] base scan_chains.rpt]
 set input [open $base_report]
 set chains {}
@@ -297,8 +313,8 @@ foreach line [split [string trimright [read $input] "\n"] "\n"] {
   lset chains end $chain
 }
 close $input
-if {$inserted != 6} {
-  error "eco1: placed $inserted of the 6 new registers in the chain report"
+if {$inserted != 7} {
+  error "eco1: placed $inserted of the 7 new registers in the chain report"
 }
 set output [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach chain $chains {
