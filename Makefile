@@ -116,8 +116,8 @@ flow-gate-top: final-top
 
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
-CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad formal formal-bad crossing-sim latency \
-  fourstate floorplan-check scan-sim-routed check-vt-routed
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) eco-gate early function-checks bench-eco1 model-test unit unit-bad formal formal-bad \
+  crossing-sim latency fourstate floorplan-check scan-sim-routed check-vt-routed
 
 # The unit benches and their bad inputs share build/unit, so they run one after the other
 unit-bad: unit
@@ -139,13 +139,17 @@ check-vt-routed: final-tile final-top
 # runs even when an earlier one fails, so that one run shows every miss.
 SIGNOFF_THREADS ?= 6
 
-signoff: gds-tile views-tile final-tile gds-top final-top handoff
+signoff: gds-tile views-tile final-tile gds-top final-top eco handoff
 	status=0; \
 	echo "sign-off: mte_tile, whole run"; \
 	signoff run signoff/mte_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
 	echo "sign-off: mte_top, whole run"; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	echo "sign-off: own checks"; \
+	echo "sign-off: mte_top_eco1, whole run"; \
+	signoff run signoff/mte_top_eco1.toml -j $(SIGNOFF_THREADS) || status=1; \
+	echo "sign-off: own checks on the frozen top"; \
 	$(MAKE) -k checks latency floorplan-check floorplan-check-final-top || status=1; \
+	echo "sign-off: own checks on the ECO top"; \
+	$(MAKE) -k checks-eco1 floorplan-check-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "sign-off: FAIL, see the lines above"; fi; \
 	exit $$status

@@ -18,8 +18,15 @@ checks-bad: check-vt-bad check-skew-bad check-ir-bad fourstate-bad scan-sim-bad
 # check never starts synthesis or layout.
 level_synth = $(CHECKS_ROOT)/build/$(1)/synth/$(1).v
 level_placed = $(CHECKS_BUILD)/placed/$(1).v
-level_final = $(CHECKS_ROOT)/build/$(1)/layout/6_final.v
-level_spef = $(CHECKS_ROOT)/build/$(1)/layout/6_final.spef
+level_final = $(if $(filter mte_top,$(1)),$(TOP_FINAL_NETLIST),$(CHECKS_ROOT)/build/$(1)/layout/6_final.v)
+level_spef = $(if $(filter mte_top,$(1)),$(TOP_FINAL_SPEF),$(CHECKS_ROOT)/build/$(1)/layout/6_final.spef)
+
+# The routed top under check, the frozen one unless an ECO names its own
+TOP_FINAL_NETLIST ?= $(CHECKS_ROOT)/build/mte_top/layout/6_final.v
+TOP_FINAL_SPEF ?= $(CHECKS_ROOT)/build/mte_top/layout/6_final.spef
+TOP_SCAN_REPORT ?=
+TOP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/mte_top/report.json
+TOP_DESIGN ?= designs/mte_top.json
 level_odb = $(CHECKS_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base/$(2).odb
 
 # Write the placed netlists from the router's database, which only the router reads. The
@@ -108,7 +115,7 @@ flat-paths:
 
 # IR drop shares from both levels' sign-off reports
 check-ir:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/check_ir_split.py
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_ir_split.py --top $(TOP_SIGNOFF_REPORT)
 
 # See it fail on a tile over its share and on a top report without the figure
 check-ir-bad:
@@ -119,7 +126,7 @@ check-ir-bad:
 
 # Four-state simulation of the top from reset
 fourstate:
-	cd $(CHECKS_ROOT) && $(PYTHON) tests/fourstate/run_fourstate.py
+	cd $(CHECKS_ROOT) && $(PYTHON) tests/fourstate/run_fourstate.py --design $(TOP_DESIGN)
 
 fourstate-bad:
 	cd $(CHECKS_ROOT) && ! $(PYTHON) tests/fourstate/run_fourstate.py --bad
@@ -128,7 +135,8 @@ fourstate-bad:
 # else the placed ones, since the chains are stitched during placement
 SCAN_STAGE ?= $(if $(call both_levels,level_final),final,$(if $(call both_levels,level_odb,3_place),placed))
 SCAN_NETLISTS = $(if $(SCAN_STAGE),$(call level_$(SCAN_STAGE),mte_tile) $(call level_$(SCAN_STAGE),mte_top))
-SCAN_ARGUMENTS = $(if $(SCAN_STAGE),--tile $(call level_$(SCAN_STAGE),mte_tile) --top $(call level_$(SCAN_STAGE),mte_top))
+SCAN_ARGUMENTS = $(if $(SCAN_STAGE),--tile $(call level_$(SCAN_STAGE),mte_tile) --top $(call level_$(SCAN_STAGE),mte_top)) \
+  $(if $(TOP_SCAN_REPORT),--top-report $(TOP_SCAN_REPORT))
 
 scan-sim: $(filter $(CHECKS_BUILD)/%,$(SCAN_NETLISTS))
 	cd $(CHECKS_ROOT) && $(PYTHON) tests/scan/run_scan.py $(SCAN_ARGUMENTS)

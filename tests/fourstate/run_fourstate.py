@@ -15,16 +15,16 @@ BENCH = "tests/fourstate/mte_fourstate_tb.sv"
 CLOCK_GATE_MODEL = "tb/models/ICGx2_ASAP7_75t_L.sv"
 
 
-def rtl_files():
-    design = json.loads((ROOT / "designs" / "mte_top.json").read_text())
+def rtl_files(design_path):
+    design = json.loads((ROOT / design_path).read_text())
     files = []
     for pattern in design["files"]:
         for path in sorted(glob.glob(str(ROOT / pattern))):
             relative = str(Path(path).relative_to(ROOT))
             if relative not in files:
                 files.append(relative)
-    if "rtl/mte_top.sv" not in files:
-        sys.exit("fourstate: FAIL, the top's file list lacks rtl/mte_top.sv")
+    if not any(Path(path).name == "mte_top.sv" for path in files):
+        sys.exit(f"fourstate: FAIL, the file list of {design_path} lacks mte_top.sv")
     return files
 
 
@@ -45,13 +45,14 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the top from reset")
     parser.add_argument("--bad", action="store_true",
                         help="simulate a copy whose input buffer count has no reset, which must fail")
+    parser.add_argument("--design", default="designs/mte_top.json", help="design JSON of the top's RTL")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
-    files = rtl_files()
-    name = "rtl"
+    files = rtl_files(arguments.design)
+    name = "rtl" if arguments.design == "designs/mte_top.json" else Path(arguments.design).stem
     if arguments.bad:
         bad = buffer_without_count_reset()
         files = [bad if path == "rtl/mte_input_buffer.sv" else path for path in files]
