@@ -63,7 +63,7 @@
    endtask
  
    // Start the loaded job behind a held stall, drop the stall, check the port cycles
-@@ -1801,6 +1827,355 @@
+@@ -1801,6 +1827,406 @@
      // ETA, then BETA, first in the access after START
      rewrite_after_start("@hold_eta", ADDR_ETA, 32'h3F80_0000, ADDR_BETA, 32'h3F80_0000);
      rewrite_after_start("@hold_beta", ADDR_BETA, 32'h3F80_0000, ADDR_ETA, 32'h3F80_0000);
@@ -88,13 +88,22 @@
 +  // and START be refused while the job runs and while the flush after the
 +  // reset crosses to the core and back. The flush ends no earlier than two
 +  // core_clk periods and one apb_clk cycle after the first access completes.
-+  // A trial can add a second reset during that flush, and the accesses and
-+  // the flush then count from the second.
++  // A trial can add a second reset during that flush, and the accesses then
++  // count from the second. A flush cut short by it can end early, so BUSY can
++  // read 0 and then 1 again, and a START can be refused, until 12 core_clk
++  // periods and 12 apb_clk cycles after the second reset ends. After that
++  // bound BUSY reads 1 only while the job runs, and the next START must be
++  // accepted and run its job.
 +  localparam real    APB_PERIOD_NS      = 10.0;
 +  localparam int     TRIAL_ACCESSES     = 1024;
 +  localparam int     TRIAL_BEATS        = 64;
 +  localparam longint TRIAL_SETTLE_EDGES = 80;
 +  localparam longint TRIAL_LIMIT_EDGES  = 400;
++  localparam int     TRIAL_FLUSH_CORE   = 12;
++  localparam int     TRIAL_FLUSH_APB    = 12;
++  localparam int     TRIAL_IDLE_READS   = 4;
++  localparam int     TRIAL_END_CORE     = 2;
++  localparam int     TRIAL_END_APB      = 3;
 +
 +  bit           trial_recording = 1'b0;
 +  int           trial_beats = 0;
@@ -179,6 +188,7 @@
 +    int errors_before;
 +    realtime planned;
 +    realtime flush_end;
++    realtime bound_end;
 +    longint start_cycle;
 +    bit ran;
 +    bit lost;
@@ -187,6 +197,10 @@
 +    bit start_reported;
 +    bit busy_reported;
 +    bit again_reported;
++    bit idle_reported;
++    bit low_in_bound;
++    realtime job_end_ns;
++    bit dip;
 +    string reset_text;
 +    string gap_text;
 +    if (second_gap > 0)
@@ -240,6 +254,7 @@
 +      #(second_ns);
 +      apb_rst_n = 1'b1;
 +    end
++    bound_end = $realtime + real'(TRIAL_FLUSH_CORE) * core_period_ns + real'(TRIAL_FLUSH_APB) * APB_PERIOD_NS;
 +
 +    // Read STATUS and write START in the first accesses after the reset
 +    trial_access(start_first);
@@ -251,9 +266,12 @@
 +    trial_access(!start_first);
 +
 +    // Read STATUS until the engine is idle and any job would have ended
++    // After a second reset the idle reading must also come after the bound,
++    // and BUSY must then stay at 0 for some more reads.
 +    while (!bench_done) begin
 +      trial_access(1'b0);
-+      if (apb_last_data[0] === 1'b0 && core_cycle - start_cycle >= TRIAL_SETTLE_EDGES)
++      if (apb_last_data[0] === 1'b0 && core_cycle - start_cycle >= TRIAL_SETTLE_EDGES
++          && (second_gap == 0 || apb_access_end - APB_PERIOD_NS > bound_end))
 +        break;
 +      if (core_cycle - start_cycle > TRIAL_LIMIT_EDGES) begin
 +        fail($sformatf("%s: STATUS still reads %h %0d core_clk cycles after the START, after %0d result beats",
@@ -261,6 +279,9 @@
 +        break;
 +      end
 +    end
++    if (second_gap > 0)
++      repeat (TRIAL_IDLE_READS)
++        trial_access(1'b0);
 +
 +    // Compare the result beats with the job's
 +    right = 0;
@@ -288,16 +309,24 @@
 +    start_reported = 1'b0;
 +    busy_reported = 1'b0;
 +    again_reported = 1'b0;
++    idle_reported = 1'b0;
++    job_end_ns = real'(TRIAL_END_CORE) * core_period_ns + real'(TRIAL_END_APB) * APB_PERIOD_NS;
++    low_in_bound = 1'b0;
++    dip = 1'b0;
 +    for (int i = 0; i < trial_accesses; i++) begin
 +      bit in_flush;
++      bit in_bound;
 +      bit in_job;
 +      string when;
-+      in_flush = trial_taken_at[i] < flush_end;
++      in_flush = second_gap == 0 && trial_taken_at[i] < flush_end;
++      in_bound = second_gap > 0 && trial_taken_at[i] <= bound_end;
 +      in_job = ran && trial_taken_at[i] < trial_last_beat_at;
 +      when = $sformatf("access %0d after the reset, taken %0.1f ns after the START, ", i + 1,
 +                       trial_taken_at[i] - planned);
 +      if (in_job)
 +        when = {when, "while the job ran"};
++      else if (second_gap > 0 && !in_bound)
++        when = {when, $sformatf("%0.1f ns after the bound", trial_taken_at[i] - bound_end)};
 +      else
 +        when = {when, "during the flush"};
 +      if (trial_is_start[i] && !trial_error[i]) begin
@@ -312,8 +341,26 @@
 +          fail($sformatf("%s: STATUS reads %h in %s", what, trial_value[i], when));
 +          busy_reported = 1'b1;
 +        end
-+        if (!in_flush && !in_job)
++        if (!in_flush && !in_bound && !in_job)
 +          busy_low = 1'b1;
++      end
++
++      // Note BUSY reading 0 and then 1 again before the bound
++      if (in_bound && !trial_is_start[i]) begin
++        if (trial_value[i][0] === 1'b0)
++          low_in_bound = 1'b1;
++        else if (low_in_bound)
++          dip = 1'b1;
++      end
++
++      // Check that BUSY reads 0 after the bound once no job runs
++      // The end of the job reaches BUSY through the core's busy register and
++      // the synchronizer, so BUSY may still read 1 for TRIAL_END_CORE core_clk
++      // periods and TRIAL_END_APB apb_clk cycles after the last result.
++      if (second_gap > 0 && !in_bound && !accepted && !trial_is_start[i] && trial_value[i][0] !== 1'b0
++          && !(ran && trial_taken_at[i] < trial_last_beat_at + job_end_ns) && !idle_reported) begin
++        fail($sformatf("%s: STATUS reads %h in %s, with no job running", what, trial_value[i], when));
++        idle_reported = 1'b1;
 +      end
 +      if (!trial_is_start[i] && trial_value[i][0] === 1'b1 && busy_low && !accepted && !again_reported) begin
 +        fail($sformatf("%s: STATUS reads %h in access %0d after the reset, after BUSY read 0 and with no START accepted",
@@ -323,6 +370,8 @@
 +    end
 +    if (lost && accepted)
 +      fail($sformatf("%s: a START was accepted after the reset, but no job ran", what));
++    else if (second_gap > 0 && ran && accepted)
++      fail($sformatf("%s: a START was accepted after the reset, but only the first job ran", what));
 +
 +    if (ran)
 +      outcome = $sformatf("the job ran, %0d of %0d results right", right, res_count);
@@ -330,6 +379,8 @@
 +      outcome = "the job was lost, no results";
 +    else
 +      outcome = $sformatf("%0d result beats, %0d right", trial_beats, right);
++    if (dip)
++      outcome = {outcome, "; BUSY read 0 and then 1 again before the bound"};
 +    if (reset_delay == 0)
 +      reset_text = "right after it";
 +    else if (reset_delay == 1)
