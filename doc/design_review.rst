@@ -213,3 +213,83 @@ run records in ``runs/``.
      - passes in the simulator with the model (window 1,666 ps). It fails on
        copies with a binary count or without the read's hold at 0. Sign-off's
        Verilator build runs the RTL synchronizer, without late bits.
+
+Review of functional ECO eco1
+=============================
+
+The change to the configuration crossing in ``eco/eco1/rtl.patch`` was
+reviewed before its layout by a reviewer who had no part in it and had the
+requirements, the specification and the change. The reviewer worked an APB
+reset at each phase of the handshake, a core reset at each phase, both
+resets in either order, a ``START`` while busy, power-up with unknown flop
+values, and ``core_clk`` periods from 0.833 ns to 40 ns with a first
+synchronizer stage that takes a change one edge late, by hand and in a small
+simulation of ``mte_apb_regs`` and ``mte_job_sync``. E1 and E2 are its
+faults. E3 was found by ``make formal`` on the second form of the change,
+and E4 by the bench on the third, which is the released form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - First form, where the core acknowledged the flush through
+       ``core_ack``. At a 20 ns ``core_clk``, a second APB reset during the
+       flush of the first is released while ``ack_sync`` still reads 1 from
+       the first, so the flush drops after 40 ns. The core sees that pulse
+       late, and its acknowledge falls and rises again. ``BUSY`` reads 0, a
+       ``START`` is accepted, and the false acknowledge clears its request
+       after 10 ns. The core takes it, and a second ``START`` is accepted
+       while that job runs. At 40 ns the first ``START`` is lost with
+       ``pslverr`` 0.
+     - serious
+     - The flush has its own acknowledge, ``core_flush_ack``, and
+       ``core_ack`` is the synchronized request alone.
+     - Bench runs ``resets`` and ``slow_core`` (second APB reset during the
+       flush at 20 and 40 ns); ``make formal``.
+     - passes; the runs fail on the first form (run ``eco1``)
+   * - E2
+     - After a ``START`` that a core reset made lost, ``BLOCKS_DONE`` shows
+       the core's count, which was never cleared and has no reset. At a 7 ns
+       ``core_clk`` a read returned 48,590 after power-up.
+     - minor
+     - None in the RTL. Release 1.2 behaves the same. The specification and
+       the interface description state that ``BLOCKS_DONE`` can read any
+       value after such a ``START`` until the next job starts.
+     - Specification, *Reset of one domain*.
+     - open, specified
+   * - E3
+     - Second form, where the APB reset set the flush and an acknowledge of 1
+       cleared it. A flush ends on an acknowledge of 1, and an APB reset
+       comes while the core's acknowledge of that flush is still high. The
+       new flush is then cleared by the old acknowledge before it reaches
+       the core. ``BUSY`` reads 0 while the core runs a job taken from the
+       request that the reset cleared, and a ``START`` is accepted while the
+       core is busy.
+     - serious
+     - A four-step flush: after the reset the APB side waits for the
+       acknowledge to read 0, then raises the flush, waits for 1, drops it
+       and waits for 0.
+     - ``make formal`` (tasks ``slow``, ``free`` and ``plain`` failed on the
+       second form, all tasks prove on the third).
+     - passes
+   * - E4
+     - Third form. A second APB reset cuts the flush of the first short at a
+       20 or 40 ns ``core_clk``. The cut flush reaches the core after the new
+       flush has seen the acknowledge low, so ``BUSY`` reads 0 and then 1
+       again, and a ``START`` written after the 0 is refused.
+     - minor
+     - None in the RTL. No job is lost or disturbed, which ``make formal``
+       proves. The specification bounds the time: the flush ends within 12
+       ``core_clk`` periods and 12 ``apb_clk`` cycles after the internal reset ends,
+       and after that ``BUSY`` reads 1 only while a request is pending or a
+       job runs.
+     - Bench runs ``resets`` and ``slow_core`` (second APB reset during the
+       flush); ``make formal`` (property ``flush_ends``).
+     - passes, specified

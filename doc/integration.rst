@@ -10,25 +10,75 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-These notes describe releases 1.1 and 1.2, which share one layout. Both
-levels are signed off in the clean ``make signoff`` of commit ``86fa9e8``
-(run ``release_1_1``), which built both levels from an empty build and holds
-their routed databases and the hand-off views. Most figures below come from
-that run. Release 1.2 changed the testbench and the specification alone, and
-its clean ``make signoff`` of ``a03ef87`` (run ``release_1_2``) rebuilt the
-same layout, with every layout figure and view unchanged. Every figure that
-comes from a layout names the run that gave it, and the last section says
-what each run is.
+These notes describe release 1.3. Its top is ``mte_top_eco1``: the routed top
+of releases 1.1 and 1.2 (``mte_top``, frozen) with the functional ECO
+``eco1``, which changes the configuration crossing between ``apb_clk`` and
+``core_clk``. The tile is that of release 1.1. All three configurations are
+signed off in the clean ``make signoff`` of run ``release_1_3``, which builds
+the frozen levels from an empty build, applies the ECO to the routed top and
+writes the hand-off views from the ECO's database. Most layout figures below
+come from run ``release_1_1``, whose layout the frozen top still is, and hold
+for the ECO's layout unless a section says otherwise. Every figure that comes
+from a layout names the run that gave it, and the last section says what each
+run is.
 
-Release 1.2 adds statements that you need if you bring the engine up at a
-slow ``core_clk``: the configuration crossing holds at every period, an APB
-reset within three ``apb_clk`` cycles of a ``START`` can lose the job at 15 ns
-or slower, and from 13.4 ns on ``BUSY`` can read 0 in the first accesses after
-such a reset while the job runs, so wait three ``core_clk`` periods and two
-``apb_clk`` cycles after an APB reset before you read ``BUSY`` or write
-``START`` (specification, *Configuration and status crossing*, run
-``apb_reset_sweep``). A stall sampled during a core reset does not count
-(specification, *Stall*).
+Functional ECO eco1
+===================
+
+In release 1.2, at a bring-up ``core_clk`` of 13.4 ns or slower, an APB reset
+right after a ``START`` could leave ``BUSY`` at 0 while the job ran, and a
+second ``START`` could then restart the core in the middle of the job. The
+ECO fixes this. The core takes a request only while no job runs, and after an
+APB reset the APB side holds ``BUSY`` at 1 and refuses ``START`` until a flush
+handshake has crossed to the core and back. The bring-up rule of release 1.2
+(wait three ``core_clk`` periods and two ``apb_clk`` cycles after an APB reset)
+is no longer needed. The specification, *Configuration and status crossing*,
+gives the behaviour, and the interface description gives the outcome of each
+access.
+
+What changes for you:
+
+* ``BUSY`` reads 1 for a short time after every APB reset, at the latest 12
+  ``core_clk`` periods and 15 ``apb_clk`` cycles after ``apb_rst_n`` rises, and a
+  ``START`` in that time is refused. Software that writes ``START`` right after
+  an APB reset must poll ``BUSY`` first.
+* A core reset no longer drops a pending request. A ``START`` accepted just
+  before ``CORE_RESET`` reads 1 runs if its request reaches the core after the
+  reset.
+* The top's LEF and pin order are unchanged. Its netlist, parasitics, GDS and
+  Liberty views are written from the ECO's database, and the SDC is unchanged.
+
+The ECO adds 19 cells to the routed top and moves or removes none. The base
+layers therefore change, and a metal-only form of the same change would need
+spare cells, which the frozen layout does not have. It would have taken these
+cells from spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1`` scan flip-flop
+     - 7
+     - flush and its handshake state, the flush synchronizer in the core, the
+       core's flush acknowledge and its synchronizer on the APB side
+   * - ``INVx1``
+     - 8
+     - the D inputs of those flip-flops and of ``core_ack``, whose scan cells
+       give only QN, and the true levels of the flush state
+   * - ``AOI21x1``
+     - 1
+     - next state of the handshake state
+   * - ``OA211x2``
+     - 1
+     - next state of the flush
+   * - ``AND2x2``
+     - 1
+     - no request taken while busy
+   * - ``AND4x1``
+     - 1
+     - the flush in ``BUSY`` and the ``START`` decision
 
 Release 1.1 changed the layout of both levels but not the RTL. If you
 integrated release 1.0, note that the tile origins, the west pins and the
@@ -537,7 +587,8 @@ chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
 top, to ``scan_out[k]``. The lengths and inversions below were counted by
 tracing every scan input back to its driver in the routed netlists of
 ``release_1_1`` (the scan simulation and the floorplan check on the routed
-DEF). Each tile chain holds 957 flops.
+DEF), with the seven flops that ``eco1`` stitches into chains 0 and 2 (run
+``release_1_3``). Each tile chain holds 957 flops.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +602,8 @@ DEF). Each tile chain holds 957 flops.
    * - 0
      - 5.196, 5.676 um
      - ``u_tile_r0_c0``, ``u_tile_r0_c1``
-     - 1,381, 164
-     - 5,373
+     - 1,385, 164
+     - 5,377
      - 1
    * - 1
      - 11.436, 11.916 um
@@ -563,9 +614,9 @@ DEF). Each tile chain holds 957 flops.
    * - 2
      - 17.196, 17.676 um
      - ``u_tile_r1_c0``, ``u_tile_r1_c1``
-     - 1,242, 304
-     - 5,374
-     - 0
+     - 1,242, 307
+     - 5,377
+     - 1
    * - 3
      - 23.436, 23.916 um
      - ``u_tile_r1_c2``, ``u_tile_r1_c3``
@@ -597,18 +648,19 @@ DEF). Each tile chain holds 957 flops.
      - 5,375
      - 1
 
-The chains hold 42,996 flops in all, every flop of the partition, so a load
-takes 5,375 shift cycles (53.75 us at 100 MHz). A bit that you shift in at
+The chains hold 43,003 flops in all, every flop of the partition, so a load
+takes 5,377 shift cycles (53.77 us at 100 MHz). A bit that you shift in at
 ``scan_in[k]`` leaves ``scan_out[k]`` complemented on the chains with one
-inversion and unchanged on chains 2 and 5. Note that this differs from
-release 1.0, in which every chain inverted once (run ``release_build``).
+inversion and unchanged on chain 5. Note that this differs from release 1.2,
+in which chain 2 did not invert either, and from release 1.0, in which every
+chain inverted once (run ``release_build``).
 Chain 0 also holds the ``apb_clk`` registers, which is why both clock pins
 take the scan clock in ``shift``. The ``shift`` mode times shift and capture
 at 10 ns, including the change of ``scan_en`` at every flop and clock gate.
 
 The project's scan simulation shifts a flush pattern through all 8 chains of
 the routed netlists, captures and unloads, and passed on the netlists of
-``release_1_1``.
+``release_1_1`` and on the ECO's netlist in run ``release_1_3``.
 
 Hand-off views
 ==============

@@ -299,7 +299,8 @@ ignore writes.
    * - 0
      - ``BUSY``
      - 1 from an accepted ``START`` until the job's last result has left,
-       as seen through the synchronizers. Reads 0 while ``CORE_RESET`` reads
+       as seen through the synchronizers, and after an APB reset until the
+       flush of the crossing has ended. Reads 0 while ``CORE_RESET`` reads
        1.
    * - 1
      - ``CORE_RESET``
@@ -342,7 +343,9 @@ ignore writes.
      - 15:0
      - blocks of the current or last job whose results have all left the
        engine. Reads 0 while a ``START`` is being transferred, and after an
-       APB reset until a ``START`` is accepted or ``BUSY`` reads 1.
+       APB reset until a ``START`` is accepted or the core is seen busy. Can
+       read any value after a ``START`` that a core reset made lost, until the
+       next job starts.
 
 .. list-table:: BETA, ETA, ID
    :header-rows: 1
@@ -384,9 +387,9 @@ resource, and says where the order is free.
      - Refused while ``BUSY`` reads 1. You retry after ``BUSY`` reads 0.
    * - ``START`` while the core is in reset
      - Refused once ``CORE_RESET`` reads 1. A ``START`` accepted in the two or
-       three ``apb_clk`` cycles before that runs no job, because the core
-       is already in reset or enters it, and ``BUSY`` reads 0 once
-       ``CORE_RESET`` reads 1.
+       three ``apb_clk`` cycles before that runs its job if the request
+       reaches the core after its internal reset ends, and no job otherwise.
+       ``BUSY`` reads 0 while ``CORE_RESET`` reads 1 and then shows which.
    * - Operand beats before ``START`` or between jobs
      - Accepted while the input buffers have room, and used by the next job.
    * - Operand A and B beats in either order
@@ -416,20 +419,30 @@ resource, and says where the order is free.
    * - APB reset and core reset together
      - Each domain resets as it would alone, and the order in which they end
        is free. Afterwards the registers hold their reset values, the core is
-       empty, ``BUSY`` reads 0 and ``BLOCKS_DONE`` reads 0.
+       empty, and once the flush has ended ``BUSY`` reads 0 and
+       ``BLOCKS_DONE`` reads 0.
    * - Core reset during a job or a configuration transfer
-     - The job is lost, the APB side drops a pending request, and
-       ``BLOCKS_DONE`` keeps the count as it stood.
+     - The job is lost. A pending request stays until the core acknowledges
+       it, which it does in reset too without taking it. ``BLOCKS_DONE``
+       keeps the count as it stood.
    * - APB reset during a job or a configuration transfer
-     - A ``START`` already accepted runs its job to the end with its copied
-       configuration, and ``BUSY`` shows the job after the reset. With
+     - A job that the core has taken, or takes from the request that the
+       reset clears, runs to the end with its copied configuration. ``BUSY``
+       reads 1 from the reset until the flush has ended and then while the
+       job runs, and every ``START`` in that time is refused. With
        ``core_clk`` at 15 ns or slower, an APB reset within three ``apb_clk``
        cycles of the ``START`` can clear the request before the core has
-       sampled it. The job is then lost, and ``BUSY`` reads 0 after the reset.
-       From 13.4 ns on, ``BUSY`` can read 0 in the first accesses after such
-       a reset while the job runs, and a ``START`` there can corrupt it. Wait
-       three ``core_clk`` periods and two ``apb_clk`` cycles after the reset
-       before you read ``BUSY`` or write ``START``.
+       sampled it. The job is then lost, and ``BUSY`` reads 0 once the flush
+       has ended.
+   * - Access right after an APB reset
+     - ``BUSY`` reads 1 and a ``START`` is refused until the flush has ended,
+       at the latest 12 ``core_clk`` periods and 15 ``apb_clk`` cycles after
+       ``apb_rst_n`` rises. A ``START`` is never taken by a running job.
+   * - APB reset during the flush of an earlier APB reset
+     - As above. ``BUSY`` can read 0 and then 1 again within the 12
+       ``core_clk`` periods and 15 ``apb_clk`` cycles, and a ``START`` there
+       is refused; you retry it. After that time ``BUSY`` reads 1 only while
+       a request is pending or a job runs.
    * - Stream transfer in the first cycle after the core reset ends
      - Not accepted. Ready stays 0 for the first 10 ``core_clk`` edges after
        ``core_rst_n`` rises, and a sender holds its beat until then.

@@ -571,74 +571,109 @@ clock after the pin changes.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
 
-The 40 ns let the APB side see ``CORE_RESET`` and drop a pending start
-request before the core leaves reset, and the 16 ``core_clk`` cycles let the
-reset reach every tile.
+The 40 ns let ``CORE_RESET`` show on the APB side before the core leaves
+reset, and the 16 ``core_clk`` cycles let the reset reach every tile.
 
 For bring-up, ``core_clk`` can run with a longer period, also slower than
 ``apb_clk``. From a period of 2.5 ns on, the 16 ``core_clk`` cycles are the
-longer of the two minimum times and cover the 40 ns. The next section says
-what the crossing guarantees at such periods.
+longer of the two minimum times and cover the 40 ns. The crossing described
+next holds at every ``core_clk`` period and phase against ``apb_clk``.
 
 Configuration and status crossing
 ---------------------------------
 
 A ``START`` copies ``MODE`` to ``ETA`` into a hold register and raises a
 request. The core synchronizes the request, copies the configuration on its
-rising edge, starts the job and raises an acknowledge. The APB side drops the
-request when it sees the acknowledge, and the core drops the acknowledge when
-it sees the request low. The core copies at its third ``core_clk`` edge after
-the request rises, or at its fourth when the first synchronizer stage settles
-late. The request stays high until the acknowledge has crossed back, which
-takes at least three ``core_clk`` cycles and two ``apb_clk`` cycles.
+rising edge, starts the job and raises its busy level. Its acknowledge is the
+synchronized request, registered once more and with no reset. The APB side
+drops the request when it sees the acknowledge, and the acknowledge falls
+once the core has seen the request low. The core copies at its third
+``core_clk`` edge after the request rises, or at its fourth when the first
+synchronizer stage settles late. It takes a request only while no job runs.
 
-The hold register loads only at an accepted ``START``, and a ``START`` is
-refused until the acknowledge of the last one reads low again (see ``BUSY``
-below). The hold register therefore keeps the copied configuration until the
-core has taken it, at any ratio of the two clocks. A job runs with the values
-that its ``START`` copied at every ``core_clk`` period, including bring-up
-with ``core_clk`` slower than ``apb_clk``, however soon after the ``START``
-you rewrite the registers. At a 20 ns ``core_clk`` the core copies 40 to 60 ns
-after the ``START``, later than the access right after it, which completes
-after 20 ns. The bench run ``slow_core`` runs there and rewrites ``KSTEPS``,
+``STATUS.BUSY`` is the request, the synchronized acknowledge, the synchronized
+busy level or the flush described below, and reads 0 while ``CORE_RESET``
+reads 1. A ``START`` is refused while ``BUSY`` or ``CORE_RESET`` reads 1. The
+request is set at the edge that ends the access phase of an accepted
+``START``, so the next access already reads ``BUSY`` = 1. The core raises the
+acknowledge and its busy level in the same cycle, and the acknowledge falls
+only after the request's fall has crossed to the core, by which time the busy
+level has crossed as well. The hold register loads only at an accepted
+``START``, so it keeps the copied configuration until the core has taken it,
+however soon after the ``START`` you rewrite the registers. The bench run
+``slow_core`` runs at a 20 ns ``core_clk`` and rewrites ``KSTEPS``,
 ``BLOCKS``, ``MODE``, ``BETA`` and ``ETA`` in the accesses right after a
 ``START``.
 
-An APB reset clears the request, three ``apb_clk`` cycles (30 ns) after the
-``START`` at the earliest. The job of that ``START`` runs if the core has
-sampled the request by then. Two ``core_clk`` edges fall within the 30 ns, one
-of them allowing for a late first stage, at periods below 15 ns. At a slower
-``core_clk``, an APB reset within three ``apb_clk`` cycles of a ``START`` can
-lose the job, and ``BUSY`` then reads 0 after the reset.
+An APB reset clears the request, even one that the core has not yet taken.
+It also starts a flush, a handshake on a line of its own (``cfg_flush``, with
+the core's ``core_flush_ack`` back). After the reset the APB side waits for
+the synchronized flush acknowledge to read 0, raises the flush, waits for the
+acknowledge to read 1, drops the flush and waits for the acknowledge to read
+0 again. Until then ``BUSY`` reads 1 and every ``START`` is refused. The core
+registers its synchronized flush as the acknowledge, so the acknowledge rises
+no earlier than the core's capture of any request that was in its
+synchronizer when the flush arrived, and it falls at least two ``core_clk``
+edges after that capture. When the flush has ended, a job that the core took
+from the cleared request therefore shows through the busy synchronizer. The
+first wait keeps a late acknowledge of an earlier flush from ending this
+one.
 
-A job that the core has taken shows in ``BUSY`` once its busy level has
-crossed, two ``apb_clk`` edges after the core raises it at its third edge
-after the request. The first access after an APB reset of the minimum
-length, asserted right after a ``START``, samples ``BUSY`` about 40 ns after
-the core saw the request, so ``BUSY`` shows the job there only while three
-``core_clk`` periods fit in 40 ns, at periods up to 13.3 ns. At 13.4 ns or
-slower, ``BUSY`` can read 0 in the first accesses after such a reset while the
-job runs, and a ``START`` there is accepted. If the core takes that second
-request, it restarts in the middle of the running job, whose results are then
-wrong and incomplete, and the job does not finish. When you bring the
-engine up at such a period, wait three ``core_clk`` periods and two
-``apb_clk`` cycles after an APB reset before you read ``BUSY`` or write
-``START``, or reset the core with it. The design does not enforce this.
+The outcome of a ``START`` accepted shortly before an APB reset depends on
+whether the core sampled the request before the reset cleared it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The core sampled the request
+     - The job runs once, with the configuration of that ``START``. ``BUSY``
+       reads 1 from the reset until the job has ended.
+   * - The core did not sample it (only at ``core_clk`` periods of 15 ns or
+       more, where no core edge may fall between the ``START`` and the reset)
+     - The job is lost and no result leaves. ``BUSY`` reads 0 once the flush
+       has ended, and you write ``START`` again.
+   * - A second ``START`` in either case, in any access after the reset
+     - Refused with ``pslverr`` while ``BUSY`` reads 1. It is never taken by
+       a running job.
+
+The flush ends at the latest 12 ``core_clk`` periods and 12 ``apb_clk``
+cycles after the internal APB reset ends, which is three rounds of four
+``core_clk`` edges followed by four ``apb_clk`` edges, one round for each step
+of the handshake. Counted from the rise of ``apb_rst_n``, that is 12
+``core_clk`` periods and 15 ``apb_clk`` cycles. If the reset came while the flush of an earlier APB reset was
+still running, a flush that the reset cut short can still reach a slow core
+afterwards. ``BUSY`` can then read 0 and 1 again within that time, and a
+``START`` there is refused. After it, ``BUSY`` reads 1 only while a request is
+pending or a job runs.
+
+A core reset does not clear the request. The core acknowledges a request in
+reset as well, without taking it, since its previous-request flag is held at
+1 there. A ``START`` accepted before ``CORE_RESET`` reads 1 therefore runs if
+its request reaches the core after the internal reset ends, and is lost if it
+reaches the core in reset. ``BUSY`` reads 0 while ``CORE_RESET`` reads 1 and
+then shows which.
+
+``make formal`` proves these rules on ``mte_apb_regs`` and ``mte_job_sync``
+at every ratio of the two clocks, with one or two ``core_clk`` edges an
+``apb_clk`` period, with ``core_clk`` slower than ``apb_clk`` and with both
+clocks free, with free APB traffic and resets of both domains at any point,
+and with a first synchronizer stage that may take a change one edge late. It
+proves that the core takes a request only while idle and only one that the
+APB side accepted, that a ``START`` is accepted only while the core is idle
+and no request is on its way, that the hold register does not change while
+the core can copy it, that ``BUSY`` reads 1 whenever the core is busy, and
+that the flush ends within the three rounds. The bench runs ``resets`` and
+``slow_core`` assert an APB reset right after a ``START``, and a second one
+during the flush, at 14.5, 20 and 40 ns, and check every access and every
+result.
 
 Status returns as levels, each through its own two-flop synchronizer
-(``mte_sync``): busy, acknowledge and core-in-reset. The count of finished
-blocks crosses as a 16-bit Gray code with a synchronizer on each bit. The core
-clears the count when a job starts and does not clear it on a core reset, so
-that a reset cannot tear it.
-
-``STATUS.BUSY`` is the request, the synchronized acknowledge or the
-synchronized busy level. The request is set at the edge that ends the access
-phase of an accepted ``START``, so the next access already reads ``BUSY`` = 1
-and a ``START`` in it is refused. The core raises the acknowledge and its busy
-level in the same cycle. The request drops once the acknowledge is seen, and
-the acknowledge stays high until the request's fall has crossed to the core,
-by which time the busy level has crossed as well. Each of these steps waits
-for the one before it, so they hold at every ``core_clk`` period.
+(``mte_sync``): busy, acknowledge, flush acknowledge and core-in-reset. The
+count of finished blocks crosses as a 16-bit Gray code with a synchronizer on
+each bit. The core clears the count when a job starts and does not clear it
+on a core reset, so that a reset cannot tear it.
 
 A read of ``BLOCKS_DONE`` cannot return a count that never existed:
 
@@ -694,19 +729,22 @@ Reset of one domain
      - ``pready`` is 0 while the APB domain is in reset, so no access
        completes. Registers return to their reset values.
    * - Handshake in progress
-     - The APB side drops a pending request once ``CORE_RESET`` reads 1. A
-       job that started is lost with the rest.
-     - The request drops. A ``START`` that completed before the reset took
-       effect has already started its job, which runs (at ``core_clk``
-       periods below 15 ns, see Configuration and status crossing).
+     - The request stays until acknowledged. The core acknowledges it in
+       reset without taking it, and takes a request that reaches it after
+       the internal reset ends. A job that started is lost with the rest.
+     - The request drops and the flush runs. A job that the core took, before
+       or after the reset, runs to completion (see Configuration and status
+       crossing).
    * - ``STATUS``
      - ``CORE_RESET`` reads 1 and ``BUSY`` 0.
-     - After the reset, ``BUSY`` shows a running job through the busy
-       synchronizer, which has no reset and keeps sampling (from the first
-       access at ``core_clk`` periods up to 13.3 ns, see Configuration and
-       status crossing).
+     - ``BUSY`` reads 1 until the flush has ended, and then shows a running
+       job through the busy synchronizer, which has no reset and keeps
+       sampling.
    * - ``BLOCKS_DONE``
-     - Reads the count as it stood.
+     - Reads the count as it stood. If the reset made an accepted ``START``
+       lost before its job started, the count was never cleared, and until
+       the next job starts ``BLOCKS_DONE`` can read any value, because the
+       core's count has no reset.
      - Reads 0 until a ``START`` is accepted or the core is seen busy,
        because before that the core's count may never have been cleared.
 

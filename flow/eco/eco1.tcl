@@ -62,6 +62,21 @@ proc add_cell {name master anchor} {
   return $inst
 }
 
+# Legalize the added cells with every start cell locked, so that only they move
+proc legalize_added {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc add_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
@@ -236,17 +251,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Legalize the new cells with every start cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_added
 foreach inst $added {
   puts "eco1: placed [$inst getName] ([[$inst getMaster] getName]) at [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]"
 }
@@ -271,6 +276,28 @@ report_checks -path_delay max -through $new_pins -group_path_count 5 -digits 1
 report_checks -path_delay min -through $new_pins -group_path_count 5 -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Stop on a setup miss through the new cells, which only resizing start cells could mend
+set setup_misses [find_timing_paths -through $new_pins -path_delay max -group_path_count 10 -slack_max 0.0]
+if {[llength $setup_misses] > 0} {
+  error "eco1: [llength $setup_misses] setup misses through the new cells at global route"
+}
+
+# Repair hold through the new cells with a delay cell before each missing endpoint
+set hold_misses [find_timing_paths -through $new_pins -path_delay min -group_path_count 10 -slack_max 0.0]
+puts "eco1: [llength $hold_misses] hold misses through the new cells at global route"
+if {[llength $hold_misses] > 0} {
+  global_route -start_incremental
+  foreach path $hold_misses {
+    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_property $path endpoint] \
+      -buffer_name eco1_hold -net_name eco1_n_hold]
+    lappend added [$block findInst [get_full_name $buffer]]
+  }
+  legalize_added
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+}
 
 # Route the changed nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1]
