@@ -24,7 +24,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "eco1 adds seven registers (the flush and its handshake state, the flush synchronizer in the core, the core's flush acknowledge and its synchronizer back), which join the clock tree as new sinks, so clock_tree is not kept; every start cell keeps its place"
 
 # Goals of the planned change: seven flops and twelve gates, no start cell moved or removed,
-# and the 33 nets whose pins change, with room for three hold buffers on the new scan links
+# and the 33 nets whose pins change, with room for three delay cells that hold repair may add
 # and for neighbours that the router rips up
 [[goal]]
 figure = "cells_added"

@@ -77,6 +77,61 @@ proc legalize_added {} {
   }
 }
 
+# Find the hold endpoints through the given pins below a margin, in func and then in
+# shift, where the scan clock drives both clock pins and the crossings between apb_clk
+# and core_clk are timed paths
+proc hold_endpoints_below {pins margin} {
+  set endpoints [dict create]
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    set ::clock_tree_built 1
+    source $::env(CONSTRAINTS_SDC)
+    if {$mode eq "shift"} {
+      # Clear what the func constraints left: the enable's case and the bounds between the clocks
+      unset_case_analysis [get_ports scan_en]
+      unset_path_exceptions -from [get_clocks core_clk] -to [get_clocks apb_clk]
+      unset_path_exceptions -from [get_clocks apb_clk] -to [get_clocks core_clk]
+    }
+    set_propagated_clock [all_clocks]
+    puts "eco1: hold through the new cells in $mode"
+    report_checks -path_delay min -through $pins -group_path_count 3 -digits 1
+    foreach path [find_timing_paths -through $pins -path_delay min -group_path_count 10 -slack_max $margin] {
+      set endpoint [get_property $path endpoint]
+      dict set endpoints [get_full_name $endpoint] $endpoint
+    }
+  }
+  return $endpoints
+}
+
+# Put a delay cell before each endpoint in an incremental round, and clear the wires of
+# the nets that it splits
+proc add_delay_cells {endpoints} {
+  global_route -start_incremental
+  set delay_cell [get_lib_cells HB1xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cell
+  dict for {name endpoint} $endpoints {
+    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $endpoint \
+      -buffer_name eco1_hold -net_name eco1_n_hold]
+    if {[catch {get_full_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    set inst [$::block findInst $buffer_name]
+    lappend ::added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco1: delay cell $buffer_name before $name"
+  }
+  set_dont_use $delay_cell
+  global_connect
+  legalize_added
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 proc add_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
@@ -283,25 +338,30 @@ if {[llength $setup_misses] > 0} {
   error "eco1: [llength $setup_misses] setup misses through the new cells at global route"
 }
 
-# Repair hold through the new cells with a delay cell before each missing endpoint
-set hold_misses [find_timing_paths -through $new_pins -path_delay min -group_path_count 10 -slack_max 0.0]
-puts "eco1: [llength $hold_misses] hold misses through the new cells at global route"
-if {[llength $hold_misses] > 0} {
-  global_route -start_incremental
-  foreach path $hold_misses {
-    set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_property $path endpoint] \
-      -buffer_name eco1_hold -net_name eco1_n_hold]
-    lappend added [$block findInst [get_full_name $buffer]]
-  }
-  legalize_added
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_worst_slack -min -digits 1
+# Find and mend hold through the new cells below the flow's hold margin on global routes
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_endpoints [hold_endpoints_below $new_pins $hold_margin]
+puts "eco1: [dict size $hold_endpoints] hold endpoints through the new cells below $hold_margin ps at global route"
+if {[dict size $hold_endpoints] > 0} {
+  add_delay_cells $hold_endpoints
 }
 
 # Route the changed nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+
+# Check hold through the new cells again on the extracted wires, since the estimate on
+# global routes can miss by more than the margin, and mend what falls below it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco1.spef
+read_spef $::env(RESULTS_DIR)/5_eco1.spef
+set hold_endpoints [hold_endpoints_below $new_pins $hold_margin]
+puts "eco1: [dict size $hold_endpoints] hold endpoints through the new cells below $hold_margin ps on the routed wires"
+if {[dict size $hold_endpoints] > 0} {
+  add_delay_cells $hold_endpoints
+  detailed_route {*}$route_args
+}
 
 # Fill and write the database as the routed stage of this variant
 filler_placement $::env(FILL_CELLS)
