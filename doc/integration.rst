@@ -48,7 +48,7 @@ What changes for you:
 * The top's LEF and pin order are unchanged. Its netlist, parasitics, GDS and
   Liberty views are written from the ECO's database, and the SDC is unchanged.
 
-The ECO adds 19 cells to the routed top and moves or removes none. The base
+The ECO adds 21 cells to the routed top and moves or removes none. The base
 layers therefore change, and a metal-only form of the same change would need
 spare cells, which the frozen layout does not have. It would have taken these
 cells from spares:
@@ -79,6 +79,9 @@ cells from spares:
    * - ``AND4x1``
      - 1
      - the flush in ``BUSY`` and the ``START`` decision
+   * - ``HB1xp67`` delay cell
+     - 2
+     - hold in ``shift`` on the flush's and the flush acknowledge's crossings
 
 Release 1.1 changed the layout of both levels but not the RTL. If you
 integrated release 1.0, note that the tile origins, the west pins and the

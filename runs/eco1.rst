@@ -111,21 +111,39 @@ removes the fill, starts an incremental global route, adds the cells and
 connects them, stitches the seven new flops into scan chains 0 and 2, places
 the new cells with every start cell locked, and reroutes the 33 nets whose
 pins changed. At global route it reports the paths through the new cells,
-stops on a setup miss and repairs hold misses with a delay cell, then routes
-in detail, fills and writes the routed stage of the flow variant ``eco1``.
-The flow's finish and GDS steps write the final database and the merged GDS.
+stops on a setup miss, and checks hold through them in ``func`` and in
+``shift`` against the flow's 10 ps margin (``HOLD_SLACK_MARGIN``). In
+``shift`` the scan clock drives both clock pins, so the two new crossings
+are timed paths there. A delay cell goes before each endpoint below the
+margin. After detailed routing it extracts the wires and checks hold again,
+then fills and writes the routed stage of the flow variant ``eco1``. The
+flow's finish and GDS steps write the final database and the merged GDS.
 
 .. code-block:: text
 
    eco1: request term _40569_, idle gate _39810_, hold gate _52962_
-   [INFO DPL-0007] Movable instances area: 3.32 um^2
    eco1: 19 cells added, 33 nets to reroute
-   eco1: 0 hold misses through the new cells at global route
-   [INFO DRT-0199]   Number of violations = 10.
+   eco1: hold through the new cells in shift
+   Startpoint: u_apb_regs.cfg_flush$_DFFE_PP_
+   Endpoint: u_job_sync.u_flush_sync.stage_q[0]$_DFF_P_
+           -13.8   slack (VIOLATED)
+   eco1: 1 hold endpoints through the new cells below 10 ps at global route
+   eco1: delay cell eco1_hold21014 before u_job_sync.u_flush_sync.stage_q[0]$_DFF_P_/D
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO RCX-0045] Extract 53430 nets, 672307 pieces of metal, 311541 ccs
+   Startpoint: u_job_sync.core_flush_ack$_DFF_P_
+   Endpoint: u_apb_regs.u_flush_ack_sync.stage_q[0]$_DFF_P_
+            -0.4   slack (VIOLATED)
+   eco1: 1 hold endpoints through the new cells below 10 ps on the routed wires
+   eco1: delay cell eco1_hold21015 before u_apb_regs.u_flush_ack_sync.stage_q[0]$_DFF_P_/D
    [INFO DRT-0199]   Number of violations = 0.
 
-The worst paths through the new cells at global route had +137.4 ps of setup
+The worst setup path through the new cells at global route had +137.4 ps
 (``u_job_sync.u_req_sync.stage_q[1]`` to ``job_eta[29]`` through
-``eco1_capture_idle``) and +13.5 ps of hold, so no repair was needed. The
-ECO stage took 5 s on 8 threads, and ``make eco`` with the finish and GDS
-steps 22 s.
+``eco1_capture_idle``). The two delay cells bring the ECO to 21 cells, against
+the goal of 22. A first run of the script without the ``shift`` check left the
+flush acknowledge's crossing at +1.0 ps of hold at FF in sign-off and the
+flush's at +3.0 ps, both in ``shift``, which passed but lay below the margin
+that the rest of the top keeps. The whole ``make eco``, with the finish and
+GDS steps, took 28 s on 8 threads.
