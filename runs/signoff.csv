@@ -26,3 +26,17 @@ mte_top,setup_slack_ns,0.019889
 mte_top,synth_cells,32104
 mte_top,timed_endpoints,70721
 mte_top,wire_length_um,537212
+mte_top_eco1,bench_mac_utilization_pct,100
+mte_top_eco1,cell_area_um2,8425.74
+mte_top_eco1,core_area_um2,74430.3
+mte_top_eco1,die_area_um2,75614.9
+mte_top_eco1,excepted_endpoints,256
+mte_top_eco1,exceptions,7
+mte_top_eco1,hold_slack_ns,0.008493
+mte_top_eco1,max_delays_ns,0.833
+mte_top_eco1,period_ns,0.833
+mte_top_eco1,power_mw,107.888
+mte_top_eco1,setup_slack_ns,0.019889
+mte_top_eco1,synth_cells,31704
+mte_top_eco1,timed_endpoints,70756
+mte_top_eco1,wire_length_um,537307
