@@ -43,10 +43,11 @@
      clear_traffic();
  
      // Core reset in mid-traffic
-@@ -1423,6 +1436,19 @@
+@@ -1423,6 +1436,20 @@
      release_edge = core_cycle;
      stall_release_job("fwd_k8 after a release with stall high", release_edge);
      run_case("wg_k32");
++    start_into_core_reset();
 +
 +    // APB reset right after a START, with core_clk slower than apb_clk
 +    $display("tb: APB reset right after a START at a slow core_clk");
@@ -63,7 +64,7 @@
    endtask
  
    // Start the loaded job behind a held stall, drop the stall, check the port cycles
-@@ -1801,6 +1827,406 @@
+@@ -1801,6 +1828,510 @@
      // ETA, then BETA, first in the access after START
      rewrite_after_start("@hold_eta", ADDR_ETA, 32'h3F80_0000, ADDR_BETA, 32'h3F80_0000);
      rewrite_after_start("@hold_beta", ADDR_BETA, 32'h3F80_0000, ADDR_ETA, 32'h3F80_0000);
@@ -467,6 +468,110 @@
 +          reset_trial(trial, phase_ns, first_ns, 0, order == 1, order, second_gap);
 +          trial++;
 +        end
++  endtask
++
++  // Test: START accepted as the core reset begins, request high at the release
++  // The core reset falls 1 ns after an apb_clk edge and a START begins in the
++  // same cycle, so it is accepted just before CORE_RESET shows. Its request
++  // rises 19 ns into the reset and reaches the core some 20 ns before the
++  // internal reset ends. The release after the minimum 40 ns ends the
++  // internal reset while the request is still high, some 6 ns before it can
++  // fall at the core, because the acknowledge needs three apb_clk edges to
++  // cross back. The core must lose the job and take no k-step from the
++  // operands that then fill the input buffers. A second START runs the job.
++  // BUSY can still read 1 after CORE_RESET clears, because the acknowledge
++  // falls only once the request's fall has crossed to the core. The bound
++  // allows three edges for each synchronizer of the handshake and one for
++  // each register on the way.
++  localparam int CORE_RESET_START_NS  = 40;
++  localparam int START_IN_RESET_READS = 24;
++  localparam int HANDSHAKE_CORE_EDGES = 8;
++  localparam int HANDSHAKE_APB_EDGES  = 7;
++  localparam int A_BUFFER_ENTRIES     = 3;
++  localparam int B_BUFFER_ENTRIES     = 2;
++
++  task automatic start_into_core_reset();
++    string what;
++    realtime reset_at;
++    realtime release_at;
++    realtime handshake_end;
++    int reads;
++    int handshake_reads;
++    int errors_before;
++    bit cleared;
++    what = "START into a core reset";
++    errors_before = errors;
++    $display("tb: %s", what);
++
++    // Load a job whose operands come only after the reset
++    exact_mode = 32'h0;
++    exact_ksteps = 2;
++    exact_blocks = 1;
++    load_case("@start_into_core_reset");
++    program_case();
++    arm_case();
++    expect_results = 1'b0;
++    sinks_on = 1'b1;
++
++    // Assert the core reset and write START in the same apb_clk cycle
++    @(posedge apb_clk);
++    #1;
++    core_rst_n = 1'b0;
++    reset_at = $realtime;
++    $display("tb: core reset asserted at %0.3f ns", $realtime);
++    apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1);
++    if (apb_access_end - reset_at > 2.0 * APB_PERIOD_NS)
++      fail($sformatf("%s: the START ended %0.3f ns after the core reset fell", what, apb_access_end - reset_at));
++    $display("tb: %s: START accepted, its access ended %0.3f ns after the core reset fell",
++             what, apb_access_end - reset_at);
++    handshake_end = apb_access_end + real'(HANDSHAKE_CORE_EDGES) * core_period_ns
++                  + real'(HANDSHAKE_APB_EDGES) * APB_PERIOD_NS;
++    apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, 0, 1'b1, 32'h2, {what, ": STATUS in the access after the START"});
++
++    // Release the reset after its minimum low time and offer the operands
++    if ($realtime < reset_at + real'(CORE_RESET_START_NS))
++      #(reset_at + real'(CORE_RESET_START_NS) - $realtime);
++    release_core_reset();
++    release_at = $realtime;
++    streams_on = 1'b1;
++
++    // Read STATUS back to back until well after any job would have ended
++    cleared = 1'b0;
++    handshake_reads = 0;
++    for (reads = 0; reads < START_IN_RESET_READS && !bench_done; reads++) begin
++      apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1);
++      if (apb_last_data[1] === 1'b0 && !cleared) begin
++        cleared = 1'b1;
++        $display("tb: %s: CORE_RESET read 0 in the access ended %0.3f ns after the release",
++                 what, apb_access_end - release_at);
++      end
++      if (cleared && apb_last_data === 32'h1 && apb_setup_end <= handshake_end)
++        handshake_reads++;
++      else if (apb_last_data !== (cleared ? 32'h0 : 32'h2))
++        fail($sformatf("%s: STATUS reads %h in the access ended %0.3f ns after the release",
++                       what, apb_last_data, apb_access_end - release_at));
++    end
++    if (!cleared)
++      fail($sformatf("%s: CORE_RESET still reads 1 %0d accesses after the release", what, reads));
++    $display("tb: %s: BUSY read 1 in %0d accesses after CORE_RESET cleared, before the handshake bound, and 0 after",
++             what, handshake_reads);
++
++    // Check that only the input buffers took operands
++    if (a_taken != A_BUFFER_ENTRIES || b_taken != B_BUFFER_ENTRIES)
++      fail($sformatf("%s: %0d A and %0d B beats taken with no job running, expected %0d and %0d",
++                     what, a_taken, b_taken, A_BUFFER_ENTRIES, B_BUFFER_ENTRIES));
++
++    // Start the job again, its first operands in the input buffers
++    if (errors != errors_before) begin
++      clear_failed_trial(what);
++      exact_ksteps = 1;
++      run_case("@after_start_into_core_reset");
++    end else begin
++      expect_results = 1'b1;
++      start_job();
++      finish_job({what, ", the job started again"});
++    end
++    streams_on = 1'b0;
    endtask
  
    // Main sequence
