@@ -43,7 +43,12 @@ $(ECO1_LAYOUT)/6_final.odb: $(ECO1_LAYOUT)/5_route.odb
 $(ECO1_LAYOUT)/6_final.gds: $(ECO1_LAYOUT)/6_final.odb $(TILE_MERGE_GDS)
 	$(eco1_flow) do-gds
 
-$(addprefix $(BUILD)/eco1/layout/6_final.,v spef sdc odb gds): $(BUILD)/eco1/layout/6_final.%: $(ECO1_LAYOUT)/6_final.%
+# The finish step writes the netlist, parasitics and constraints beside the database
+$(addprefix $(BUILD)/eco1/layout/6_final.,v spef sdc odb): $(BUILD)/eco1/layout/6_final.%: $(ECO1_LAYOUT)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO1_LAYOUT)/6_final.$* $@
+
+$(BUILD)/eco1/layout/6_final.gds: $(ECO1_LAYOUT)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
