@@ -12,14 +12,14 @@ SHARES_PCT = {"mte_tile": 1.0, "mte_top": 2.0}
 TOTAL_PCT = 3.0
 
 
-def read_drops(path, level):
+def read_drops(path, level, name):
     """The drop of each supply net and the level's figure, both in percent."""
     if not os.path.isfile(path):
         raise SystemExit(f"ir split: FAIL, {level}: no sign-off report at {path}")
     with open(path) as handle:
         report = json.load(handle)
-    if report.get("name") != level:
-        raise SystemExit(f"ir split: FAIL, {path} is the report of {report.get('name')!r}, not {level}")
+    if report.get("name") != name:
+        raise SystemExit(f"ir split: FAIL, {path} is the report of {report.get('name')!r}, not {name}")
 
     # Take the level's figure, which is the worst net
     figure = report.get("figures", {}).get("ir_drop_pct")
@@ -48,13 +48,16 @@ def main():
     parser = argparse.ArgumentParser(description="IR drop shares of the tile and the top, and their sum per rail")
     parser.add_argument("--tile", default=os.path.join(ROOT, "build/signoff/mte_tile/report.json"))
     parser.add_argument("--top", default=os.path.join(ROOT, "build/signoff/mte_top/report.json"))
+    parser.add_argument("--top-name", default="mte_top",
+                        help="configuration of the top's report: the frozen top or one of its ECOs")
     arguments = parser.parse_args()
 
     # Read both levels
     levels = {}
+    names = {"mte_tile": "mte_tile", "mte_top": arguments.top_name}
     for level, path in (("mte_tile", arguments.tile), ("mte_top", arguments.top)):
         print(f"ir split: reading {path}", flush=True)
-        drops, figure = read_drops(path, level)
+        drops, figure = read_drops(path, level, names[level])
         levels[level] = drops
         nets = ", ".join(f"{net} {value:.3g}%" for net, value in sorted(drops.items()))
         print(f"ir split: {level}: ir_drop_pct {figure:.3g}% (share {SHARES_PCT[level]:g}%), {nets}")

@@ -25,7 +25,8 @@ level_spef = $(if $(filter mte_top,$(1)),$(TOP_FINAL_SPEF),$(CHECKS_ROOT)/build/
 TOP_FINAL_NETLIST ?= $(CHECKS_ROOT)/build/mte_top/layout/6_final.v
 TOP_FINAL_SPEF ?= $(CHECKS_ROOT)/build/mte_top/layout/6_final.spef
 TOP_SCAN_REPORT ?=
-TOP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/mte_top/report.json
+TOP_SIGNOFF_NAME ?= mte_top
+TOP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/$(TOP_SIGNOFF_NAME)/report.json
 TOP_DESIGN ?= designs/mte_top.json
 level_odb = $(CHECKS_ROOT)/build/$(1)/pnr/results/asap7/$(1)/base/$(2).odb
 
@@ -115,7 +116,7 @@ flat-paths:
 
 # IR drop shares from both levels' sign-off reports
 check-ir:
-	$(PYTHON) $(CHECKS_ROOT)/scripts/check_ir_split.py --top $(TOP_SIGNOFF_REPORT)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_ir_split.py --top $(TOP_SIGNOFF_REPORT) --top-name $(TOP_SIGNOFF_NAME)
 
 # See it fail on a tile over its share and on a top report without the figure
 check-ir-bad:

@@ -27,7 +27,7 @@ $(ECO1)/src/applied.txt: $(ECO1)/inputs.sha
 ECO1_CHECKS = TOP_FINAL_NETLIST=$(ECO_ROOT)/build/eco1/layout/6_final.v \
   TOP_FINAL_SPEF=$(ECO_ROOT)/build/eco1/layout/6_final.spef \
   TOP_SCAN_REPORT=$(ECO_ROOT)/build/mte_top/pnr/reports/asap7/mte_top/eco1/scan_chains.rpt \
-  TOP_SIGNOFF_REPORT=$(ECO_ROOT)/build/signoff/mte_top_eco1/report.json \
+  TOP_SIGNOFF_NAME=mte_top_eco1 \
   TOP_DESIGN=designs/mte_top_eco1.json CHECKS_BUILD=$(ECO_ROOT)/build/checks_eco1
 
 .PHONY: checks-eco1 floorplan-check-eco1
