@@ -80,7 +80,9 @@ $(call pnr_results,$(1))/5_1_grt.odb: $(call pnr_results,$(1))/4_cts.odb \
 
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_1_grt.odb \
     $(wildcard $(LAYOUT_ROOT)/flow/$(2)/detail_route.tcl)
-	$$(call pnr_flow,$(1),$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call pnr_flow,$(1),$(2)) do-5_2_route
+	$$(call pnr_flow,$(1),$(2)) do-5_3_fillcell
+	$$(call pnr_flow,$(1),$(2)) do-5_route do-5_route.sdc
 
 $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb
 	$$(call pnr_flow,$(1),$(2)) do-finish
