@@ -751,7 +751,16 @@ measured.
 Sign-off status
 ===============
 
-Both levels are signed off. The clean ``make signoff`` of commit ``86fa9e8``
+Release 1.3 is signed off in the clean ``make signoff`` of commit
+``4db5804`` (run ``release_1_3``): SIGNOFF PASS for ``mte_tile`` (29 checks),
+for the frozen ``mte_top`` (30 checks) and for the released
+``mte_top_eco1`` (33 checks, with its frozen table and goals), and the
+project's own checks passed on both tops. The ECO changed none of the
+figures in the table below. Its own figures are 21 cells added, none moved
+or removed, 41 nets rerouted, 50,740 of the top's own cells and 8,425.7 um2
+of cell area, and 107.9 mW of power (run ``release_1_3``).
+
+The layout of the frozen levels is that of release 1.1. The clean ``make signoff`` of commit ``86fa9e8``
 (run ``release_1_1``) rebuilt both levels from an empty build and gave
 SIGNOFF PASS for ``mte_tile`` (29 checks) and for ``mte_top`` (31 checks),
 among them DRC, LVS, IR drop, equivalence with the RTL, gate-level
@@ -826,6 +835,16 @@ detail.
        Its build holds both levels' routed databases, DEFs, netlists, SPEF
        and hand-off views, and most figures in these notes were measured on
        it.
+   * - ``release_1_3``
+     - both
+     - The clean ``make signoff`` of commit ``4db5804`` from an empty build:
+       both frozen levels, the ECO ``eco1`` on the routed top and the views
+       from its database. All three configurations gave SIGNOFF PASS and the
+       project's own checks passed on both tops.
+   * - ``eco1``
+     - ``mte_top``
+     - The ECO on the routed top in the working build, with its review, its
+       proof and the failing test on release 1.2.
    * - ``release_1_2``
      - both
      - The clean ``make signoff`` of commit ``a03ef87`` from an empty build.

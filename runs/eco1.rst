@@ -147,3 +147,80 @@ flush acknowledge's crossing at +1.0 ps of hold at FF in sign-off and the
 flush's at +3.0 ps, both in ``shift``, which passed but lay below the margin
 that the rest of the top keeps. The whole ``make eco``, with the finish and
 GDS steps, took 28 s on 8 threads.
+
+Before and after
+----------------
+
+Both columns come from the whole sign-off of ``mte_top`` and
+``mte_top_eco1`` in run ``release_1_3``. The frozen top's figures equal those
+of run ``release_1_2`` where that run gives them. Slack figures are the worst
+over ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mte_top``, release 1.2
+     - ``mte_top_eco1``
+   * - cells added, moved, resized, removed
+     -
+     - 21, 0, 0, 0 (goals: at most 22, 0, any, 0)
+   * - nets rerouted
+     -
+     - 41 (goal: at most 50)
+   * - setup slack at SS, FF
+     - +19.9 ps, +118.8 ps
+     - +19.9 ps, +118.8 ps
+   * - hold slack at FF, SS
+     - +8.5 ps, +23.3 ps
+     - +8.5 ps, +23.3 ps
+   * - static IR drop, worst rail (VSS)
+     - 1.79%
+     - 1.79%
+   * - power, workload with the tiles at their own runs
+     - 107.9 mW
+     - 107.9 mW (107.89 against 107.88 for the frozen top in the same run)
+   * - the top's own cells, cell area
+     - 50,719, 8,422.3 um2
+     - 50,740, 8,425.7 um2
+   * - wire length
+     - 537,212 um
+     - 537,307 um
+   * - ECO stage (``make eco``, 8 threads)
+     -
+     - 28 s with the finish and GDS steps
+
+The worst setup and hold paths of the top are outside the ECO's cells, so
+both slacks are those of release 1.2. The hold check of the flat design at
+FF reads +5.3 ps on both tops, and flat setup at SS +6.2 ps on the frozen top
+and +6.3 ps on the ECO's.
+
+Mutants
+-------
+
+The ECO's configuration draws its mutants from the patched RTL. At the
+release draw (run ``release_1_3``) the bench caught 29 of 30 and 20 of 20
+control mutants. The survivor, 20 (an input buffer compare, proved equal), is
+the class of the pending row ``mutants_top_operand_a_shift``. In the first
+clean run, on the bench before the trial below, 104 (a tile's
+``load_acc1_pipe_q`` without reset, the class of
+``mutants_tile_load_pipe1_reset``) also survived, and sign-off set it aside
+by its rule in the second. At the held-out seed 17 (run
+``mutants_eco1_s17``) it caught 30 of 30 and 18 of 20. Survivor 94 is the
+class of the row ``mutants_top_input_gate_reset``. Survivor 90 was new: the
+capture read ``req_previous`` where it should read its complement, which
+takes a request one cycle late and takes one that is still high when a core
+reset ends. Run ``resets`` then gained a trial that writes a ``START`` as a
+core reset begins, so that its request reaches the core in reset and is still
+high when the reset ends, and checks that no job runs. On the mutant it
+fails (``unexpected res beat`` and ``4 A and 2 B beats taken with no job
+running, expected 3 and 2``), and seed 17 then caught 30 of 30 and 19 of 20
+(run ``mutants_eco1_s17_after``).
+
+Not run
+-------
+
+The ECO's layout was judged by the whole run's DRC draw alone. The formal
+proof takes every flop at 0 at power-up and a late first stage of at most
+one edge. Gate-level simulation ran sign-off's bench on the synthesized and
+routed netlists, with no delays.

@@ -61,3 +61,13 @@ ci_clean_6,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone o
 top_drc_draws_2,2026-12-22,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 18 to --seed 21 on the release 1.2 layout (1087 to 1208 s each; one at a time): each 157 windows and no judged marker; seeds 2 to 16 drawn again for their clips alone give the same new-window counts as before; with the whole run the twenty draws judged 514 of the 783 windows (136 of 306 inside a tile; 223 of 294 across a tile edge; 155 of 183 outside the tiles)
 apb_reset_sweep,2026-12-22,mte_top,RTL simulation,,,,,,,,a copy of the top bench in Verilator: APB reset of 40 to 120 ns 0 to 3 apb_clk cycles after a START at core_clk 0.833 to 40 ns and 16 phases (2560 runs a period; 256 on a finer grid near the limit): nothing up to 13.3 ns; from 13.4 ns BUSY reads 0 after the reset while the job runs and a second START is accepted; from 14.5 ns the core can take it mid-job with wrong results; at 40 ns jobs can be lost; RTL unchanged; the specification states the limit
 ci_clean_7,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of d053433 (release 1.2 design with the formal check of the seed-41 mutant) with an empty HOME: all 18 steps passed in 650 s (10.8 min); make formal proved and reached its covers and make formal-bad saw both bad inputs fail
+eco1_review,2026-12-22,mte_top,RTL simulation,,,,,,,,review of the first form of eco1 by hand and in a simulation of mte_apb_regs and mte_job_sync (14 clock ranges 0.833 to 40 ns with and without late first stages; 25 seeds of 1500 operations with random resets; a directed sweep): a second APB reset during the flush ends it on the old acknowledge at 20 ns and slower (E1); BLOCKS_DONE after a START lost to a core reset (E2); nothing up to 15 ns
+eco1_formal,2026-12-22,mte_top,formal,,,,,,,,job crossing proof (tests/formal/job_crossing.sby): on the second form of eco1 tasks ratio_1 ratio_2 ratio_3 prove and slow free plain fail (a flush cleared by a late acknowledge of the flush before it; E3); on the third form all tasks prove and all covers are reached; on release 1.2 the proof fails (formal-bad); make formal and make formal-bad 230 s on 4 jobs
+eco1,2026-12-22,mte_top,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,flow/eco/eco1.tcl on the routed release 1.2 top in the working build: 19 cells and 2 delay cells for hold in shift (one at global route -13.8 ps, one on extracted wires -0.4 ps), 0 moved or resized or removed, 41 nets rerouted, router violations 11 then 0; make eco 28 s on 8 threads; sign-off slack frozen goals equiv crossings structure routing placement pass (out check2); a first run without the shift hold check passed sign-off with hold +1.0 ps at FF in shift on the new crossing
+mutants_eco1_s17,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only mutants --seed 17 on the eco1 bench of 4c99870: all 30/30 control 18/20; survivors 90 (capture reads req_previous, not its complement) and 94 (the input gate of u_tile_r0_c1 shut in reset; row mutants_top_input_gate_reset)
+mutants_eco1_s17_after,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only bench,mutants --seed 17 with the trial of a START into a core reset (d178962): bench 16/16; all 30/30 control 19/20; 90 caught by run resets; 94 survives (row mutants_top_input_gate_reset)
+ci_clean_8,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of cf36fa6 (the eco1 design with the core-reset trial and the ECO's copy rules) with an empty HOME: all 21 steps passed in 870 s (14.5 min) with make signoff of release_1_3 running beside it; a first try on d178962 stopped at once on a missing make rule for the ECO's netlist under make -j
+release_1_3_first,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean make signoff of 49bb544 (4511 s): SIGNOFF PASS mte_tile (29) mte_top (30) mte_top_eco1 (33); own checks pass but the IR split check on the ECO top refused its report for its name (mte_top_eco1); exit 2; fixed in 4db5804
+ci_clean_9,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4db5804 with an empty HOME: failed after 575 s in the top's layout: under make -j the flow's fill step (do-5_3_fillcell) started before its detailed route had written 5_2_route.odb (ORD-0007); fixed in 1bca867, which runs the three steps as separate calls
+ci_clean_10,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1bca867 with an empty HOME: all 21 steps passed in 928 s (15.5 min), with make signoff of release_1_3 running beside it; flow at full size through GDS at both levels, the ECO through detailed routing with its layout gate (placement macros grid routing slack frozen), its bench, equiv-eco1, make formal and formal-bad
+release_1_3,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean make signoff of 4db5804 (4671 s with CI beside it): SIGNOFF PASS mte_tile (29) mte_top (30) mte_top_eco1 (33; frozen 21 added 0 moved 0 removed 41 nets; faults: bench fails on release 1.2; mutants 29/30 20/20); own checks pass on both tops (flat +6.3/+5.3 ps on the ECO top; IR sum 2.45%; scan 8 chains; four-state; floorplan strip 64.6%); exit 0
