@@ -19,8 +19,8 @@ The figures below come from commit `4db5804`, whose clean `make signoff`
 (run `release_1_3`, [runs/release_1_3.rst](runs/release_1_3.rst)) rebuilt
 both frozen levels from an empty build, applied the functional ECO `eco1` to
 the routed top, and ran the whole sign-off of `mte_tile`, `mte_top` and
-`mte_top_eco1`. Release 1.3 is tagged `v1.3` on the commit that adds its
-notes, whose design files equal those of `4db5804` but for that ordering of
+`mte_top_eco1`. Release 1.3 is tagged `v1.3` on commit `d6d331e`, which adds
+its notes, and whose design files equal those of `4db5804` but for that ordering of
 three flow steps in `tools/pnr.mk` (`1bca867`, see CI below). Release 1.2 is tagged `v1.2` on `085dd18`, release 1.1
 `v1.1` on `07a971e` and release 1.0 `v1.0` on `42c768d`. Every run is named
 in [runs/runs.csv](runs/runs.csv). The layout is built at full size with
