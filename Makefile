@@ -9,6 +9,10 @@ PYTHON ?= python3
 BUILD := build
 THREADS ?= 4
 
+# The functional ECO under work is the one whose patches stand in eco/NAME/. Between ECOs
+# there is none, and the ECO's rules are left out.
+ECO ?= $(notdir $(patsubst %/,%,$(dir $(lastword $(sort $(wildcard eco/*/*.patch))))))
+
 # Expand a design's source list, globs included, from its JSON
 design_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(dict.fromkeys(path for pattern in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(pattern)))))' $(1))
 
@@ -116,7 +120,7 @@ flow-gate-top: final-top
 
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
-CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) eco-gate early function-checks bench-eco1 model-test unit unit-bad formal formal-bad \
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad formal formal-bad \
   crossing-sim latency fourstate floorplan-check scan-sim-routed check-vt-routed
 
 # The unit benches and their bad inputs share build/unit, so they run one after the other
@@ -139,17 +143,13 @@ check-vt-routed: final-tile final-top
 # runs even when an earlier one fails, so that one run shows every miss.
 SIGNOFF_THREADS ?= 6
 
-signoff: gds-tile views-tile final-tile gds-top final-top eco handoff
+signoff: gds-tile views-tile final-tile gds-top final-top handoff
 	status=0; \
 	echo "sign-off: mte_tile, whole run"; \
 	signoff run signoff/mte_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
 	echo "sign-off: mte_top, whole run"; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	echo "sign-off: mte_top_eco1, whole run"; \
-	signoff run signoff/mte_top_eco1.toml -j $(SIGNOFF_THREADS) || status=1; \
-	echo "sign-off: own checks on the frozen top"; \
+	echo "sign-off: own checks on the top"; \
 	$(MAKE) -k checks latency floorplan-check floorplan-check-final-top || status=1; \
-	echo "sign-off: own checks on the ECO top"; \
-	$(MAKE) -k checks-eco1 floorplan-check-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "sign-off: FAIL, see the lines above"; fi; \
 	exit $$status

@@ -12,12 +12,14 @@ module mte_apb_regs (
   output logic        apb_pready,
   output logic        apb_pslverr,
   output logic        cfg_req,
+  output logic        cfg_flush,
   output logic [3:0]  cfg_mode,
   output logic [15:0] cfg_ksteps,
   output logic [15:0] cfg_blocks,
   output logic [31:0] cfg_beta,
   output logic [31:0] cfg_eta,
   input  logic        core_ack,
+  input  logic        core_flush_ack,
   input  logic        core_busy,
   input  logic        core_in_reset,
   input  logic [15:0] core_blocks_done_gray
@@ -36,6 +38,7 @@ module mte_apb_regs (
 
   // Synchronize the core status
   logic        ack_sync;
+  logic        flush_ack_sync;
   logic        busy_sync;
   logic        core_reset_sync;
   logic [15:0] blocks_done_gray_sync;
@@ -44,6 +47,12 @@ module mte_apb_regs (
     .clk(clk),
     .d(core_ack),
     .q(ack_sync)
+  );
+
+  mte_sync u_flush_ack_sync (
+    .clk(clk),
+    .d(core_flush_ack),
+    .q(flush_ack_sync)
   );
 
   mte_sync u_busy_sync (
@@ -112,6 +121,8 @@ module mte_apb_regs (
   logic [15:0] blocks;
   logic [31:0] beta;
   logic [31:0] eta;
+  logic        flush_raised;
+  logic        settling;
   logic        busy;
   logic        start_request;
   logic        start_refused;
@@ -119,7 +130,8 @@ module mte_apb_regs (
   logic        start_accept;
   logic        error;
 
-  assign busy = (cfg_req | ack_sync | busy_sync) & ~core_reset_sync;
+  assign settling = ~flush_raised | cfg_flush | flush_ack_sync;
+  assign busy = (cfg_req | settling | ack_sync | busy_sync) & ~core_reset_sync;
   assign start_request = apb_pwrite & select_ctrl & apb_pwdata[0];
   assign start_refused = busy | core_reset_sync | ksteps == 16'd0 | blocks == 16'd0;
   assign error = ~mapped
@@ -172,13 +184,34 @@ module mte_apb_regs (
   end
 
   // Run the request
+  // A core reset does not drop the request. The core acknowledges it in
+  // reset as well, without starting the job.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_req <= 1'b0;
     end else if (start_accept) begin
       cfg_req <= 1'b1;
-    end else if (ack_sync || core_reset_sync) begin
+    end else if (ack_sync) begin
       cfg_req <= 1'b0;
+    end
+  end
+
+  // Flush the crossing after an APB reset
+  // The reset can drop a request that the core still takes. BUSY holds until
+  // a full flush handshake has crossed: the acknowledge seen low, the flush
+  // raised, the acknowledge seen high, the flush dropped and the acknowledge
+  // seen low again. By then such a job shows through the busy synchronizer.
+  // The first wait keeps a late acknowledge of an earlier flush from ending
+  // this one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_flush <= 1'b0;
+      flush_raised <= 1'b0;
+    end else if (!flush_raised && !flush_ack_sync) begin
+      cfg_flush <= 1'b1;
+      flush_raised <= 1'b1;
+    end else if (flush_ack_sync) begin
+      cfg_flush <= 1'b0;
     end
   end
 

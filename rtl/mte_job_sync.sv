@@ -4,12 +4,14 @@ module mte_job_sync (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_req,
+  input  logic        cfg_flush,
   input  logic [3:0]  cfg_mode,
   input  logic [15:0] cfg_ksteps,
   input  logic [15:0] cfg_blocks,
   input  logic [31:0] cfg_beta,
   input  logic [31:0] cfg_eta,
   output logic        core_ack,
+  output logic        core_flush_ack,
   output logic        job_start,
   output logic [3:0]  job_mode,
   output logic [15:0] job_ksteps,
@@ -36,19 +38,40 @@ module mte_job_sync (
 
   // Detect the rising edge of the request
   // The previous level resets to 1, so that a request still high when the
-  // reset ends is not taken as a new job. The APB side drops such a request.
-  assign capture = rst_n & req_sync & ~req_previous;
+  // reset ends is not taken as a new job. A request that rises while a job
+  // runs is not taken either.
+  assign capture = rst_n & req_sync & ~req_previous & ~core_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_previous <= 1'b1;
-      core_ack <= 1'b0;
       job_start <= 1'b0;
     end else begin
       req_previous <= req_sync;
-      core_ack <= req_sync;
       job_start <= capture;
     end
+  end
+
+  // Acknowledge the request
+  // The acknowledge has no reset, so that it falls only once the core has
+  // seen the request low, and a core reset cannot end a handshake early.
+  always_ff @(posedge clk) begin
+    core_ack <= req_sync;
+  end
+
+  // Return the flush that follows an APB reset
+  // The flush acknowledge is registered once more, so that it falls at least
+  // two edges after the capture of a request that the APB reset dropped.
+  logic flush_sync;
+
+  mte_sync u_flush_sync (
+    .clk(clk),
+    .d(cfg_flush),
+    .q(flush_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    core_flush_ack <= flush_sync;
   end
 
   // Capture the configuration

@@ -99,12 +99,14 @@ module mte_top (
 
   // Job configuration
   logic        cfg_req;
+  logic        cfg_flush;
   logic [3:0]  cfg_mode;
   logic [15:0] cfg_ksteps;
   logic [15:0] cfg_blocks;
   logic [31:0] cfg_beta;
   logic [31:0] cfg_eta;
   logic        core_ack;
+  logic        core_flush_ack;
   logic        core_busy;
   logic        core_in_reset;
   logic [15:0] blocks_done_gray;
@@ -129,12 +131,14 @@ module mte_top (
     .apb_pready            (apb_pready),
     .apb_pslverr           (apb_pslverr),
     .cfg_req               (cfg_req),
+    .cfg_flush             (cfg_flush),
     .cfg_mode              (cfg_mode),
     .cfg_ksteps            (cfg_ksteps),
     .cfg_blocks            (cfg_blocks),
     .cfg_beta              (cfg_beta),
     .cfg_eta               (cfg_eta),
     .core_ack              (core_ack),
+    .core_flush_ack        (core_flush_ack),
     .core_busy             (core_busy),
     .core_in_reset         (core_in_reset),
     .core_blocks_done_gray (blocks_done_gray)
@@ -144,12 +148,14 @@ module mte_top (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .cfg_req          (cfg_req),
+    .cfg_flush        (cfg_flush),
     .cfg_mode         (cfg_mode),
     .cfg_ksteps       (cfg_ksteps),
     .cfg_blocks       (cfg_blocks),
     .cfg_beta         (cfg_beta),
     .cfg_eta          (cfg_eta),
     .core_ack         (core_ack),
+    .core_flush_ack   (core_flush_ack),
     .job_start        (job_start),
     .job_mode         (job_mode),
     .job_ksteps       (job_ksteps),

@@ -1,55 +1,62 @@
-# Functional ECO eco1: patched sources
+# Functional ECO on the routed top: patched sources, own checks, bench and gate
 
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-ECO1 := $(BUILD)/eco1
-ECO1_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/eco1/*.patch))
-ECO1_SOURCES := $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/models/*.sv)
+
+# Every rule below is left out while eco/$(ECO)/ holds no patch
+ifneq ($(and $(ECO),$(wildcard $(ECO_ROOT)/eco/$(ECO)/*.patch)),)
+
+ECO_BUILD := $(abspath $(BUILD))/$(ECO)
+ECO_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/$(ECO)/*.patch))
+ECO_SOURCES := $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/models/*.sv)
+ECO_CONFIG := signoff/mte_top_$(ECO).toml
 
 .PHONY: eco-rtl
 
-eco-rtl: $(ECO1)/src/applied.txt
+eco-rtl: $(ECO_BUILD)/src/applied.txt
 
-$(eval $(call content_stamp,$(ECO1)/inputs.sha,$(ECO1_SOURCES) $(ECO1_PATCHES)))
+$(eval $(call content_stamp,$(ECO_BUILD)/inputs.sha,$(ECO_SOURCES) $(ECO_PATCHES)))
 
-# Copy the frozen RTL and bench, then apply the RTL patch and the test patch
-$(ECO1)/src/applied.txt: $(ECO1)/inputs.sha
-	@echo "eco1: patching a copy of rtl/ and tb/"
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO1)/src/
-	for patch in $(ECO1_PATCHES); do \
-	  echo "eco1: applying $$(basename $$patch)"; \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO1)/src < $$patch; \
+# Copy the frozen RTL and bench, then apply the ECO's patches
+$(ECO_BUILD)/src/applied.txt: $(ECO_BUILD)/inputs.sha
+	@echo "$(ECO): patching a copy of rtl/ and tb/"
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_BUILD)/src/
+	for patch in $(ECO_PATCHES); do \
+	  echo "$(ECO): applying $$(basename $$patch)"; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD)/src < $$patch; \
 	done
-	sha256sum $(ECO1_PATCHES) > $@
+	sha256sum $(ECO_PATCHES) > $@
 
 # Own checks on the ECO's layout: skew, flat timing, IR split, four-state and scan simulation
-ECO1_CHECKS = TOP_FINAL_NETLIST=$(ECO_ROOT)/build/eco1/layout/6_final.v \
-  TOP_FINAL_SPEF=$(ECO_ROOT)/build/eco1/layout/6_final.spef \
-  TOP_SCAN_REPORT=$(ECO_ROOT)/build/mte_top/pnr/reports/asap7/mte_top/eco1/scan_chains.rpt \
-  TOP_SIGNOFF_NAME=mte_top_eco1 \
-  TOP_DESIGN=designs/mte_top_eco1.json CHECKS_BUILD=$(ECO_ROOT)/build/checks_eco1
+ECO_CHECKS = TOP_FINAL_NETLIST=$(ECO_BUILD)/layout/6_final.v \
+  TOP_FINAL_SPEF=$(ECO_BUILD)/layout/6_final.spef \
+  TOP_SCAN_REPORT=$(abspath $(BUILD))/mte_top/pnr/reports/asap7/mte_top/$(ECO)/scan_chains.rpt \
+  TOP_SIGNOFF_NAME=mte_top_$(ECO) \
+  TOP_DESIGN=designs/mte_top_$(ECO).json CHECKS_BUILD=$(abspath $(BUILD))/checks_$(ECO)
 
-.PHONY: checks-eco1 floorplan-check-eco1
+.PHONY: checks-eco floorplan-check-eco
 
-checks-eco1: eco-rtl
-	$(MAKE) checks $(ECO1_CHECKS)
+checks-eco: eco-rtl
+	$(MAKE) checks $(ECO_CHECKS)
 
-# The floorplan check on the routed ECO top
-floorplan-check-eco1: $(BUILD)/eco1/layout/6_final.def $(BUILD)/mte_top/pin_order.txt
+# Check the floorplan of the routed ECO top
+floorplan-check-eco: $(ECO_BUILD)/layout/6_final.def $(BUILD)/mte_top/pin_order.txt
 	$(PYTHON) $(ECO_ROOT)/scripts/floorplan_check.py --level mte_top --def $< \
 	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
 	  --landing $(BUILD)/mte_tile/layout/landing_points.toml
 
 # The ECO in CI: its layout held to sign-off's layout checks, slack and the frozen table, and
 # its bench on the patched RTL
-.PHONY: eco-gate bench-eco1
+.PHONY: eco-gate bench-eco
 
 eco-gate: eco
-	@echo "sign-off: mte_top_eco1 routed layout, slack and frozen table"
-	signoff run signoff/mte_top_eco1.toml -j $(THREADS) --only placement,macros,grid,routing,slack,frozen \
-	  --out $(BUILD)/signoff/mte_top_eco1.flow
+	@echo "sign-off: mte_top_$(ECO) routed layout, slack and frozen table"
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only placement,macros,grid,routing,slack,frozen \
+	  --out $(BUILD)/signoff/mte_top_$(ECO).flow
 
-bench-eco1: eco-rtl
-	@echo "sign-off: mte_top_eco1 lock, design, bench"
-	signoff run signoff/mte_top_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mte_top_eco1.bench
+bench-eco: eco-rtl
+	@echo "sign-off: mte_top_$(ECO) lock, design, bench"
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mte_top_$(ECO).bench
+
+endif

@@ -1,38 +1,47 @@
-# Formal checks of surviving mutants
+# Formal checks of the job crossing and of surviving mutants
 
 FORMAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
+FORMAL_BUILD ?= $(abspath $(BUILD))/formal
 FORMAL_JOBS ?= 3
 PYTHON ?= python3
 
-.PHONY: formal formal-bad formal-copies
+# The sby files read the edited copies from these folders
+export FORMAL_COPIES := $(FORMAL_BUILD)/copies
+export FORMAL_RELEASE_1_2 := $(FORMAL_BUILD)/release_1_2/rtl
 
-# Crossing tasks that must prove or reach their covers
+.PHONY: formal formal-bad formal-copies formal-release-1-2
+
+# Crossing and job_beta tasks that must prove or reach their covers
 CROSSING_TASKS := free ratio_1 ratio_2 ratio_3 slow plain cover cover_slow
+BETA_TASKS := prove ratio_1 jitter_2 free cover
 
-# Write the edited RTL copies that the checks read, of release 1.2 and of eco1
-formal-copies: eco-rtl
+# Write the edited RTL copies of the job_beta check
+formal-copies:
 	@echo "formal: writing RTL copies"
-	cd $(FORMAL_ROOT) && $(PYTHON) tests/formal/job_beta_copies.py --out build/formal/copies
-	cd $(FORMAL_ROOT) && $(PYTHON) tests/formal/job_beta_copies.py --rtl build/eco1/src/rtl --out build/formal/copies_eco1
+	cd $(FORMAL_ROOT) && $(PYTHON) tests/formal/job_beta_copies.py --out $(FORMAL_COPIES)
 
-# Prove the job_beta mutant harmless and reach its covers, then prove the
-# job crossing of eco1 at every clock ratio and reach its covers
-formal: formal-copies eco-rtl
-	@echo "formal: job_beta capture, proof and covers"
+# Copy rtl/ and put the crossing of release 1.2 back, from its fault patch
+formal-release-1-2:
+	@echo "formal: writing the release 1.2 crossing into $(FORMAL_RELEASE_1_2)"
+	rm -rf $(dir $(FORMAL_RELEASE_1_2))
+	mkdir -p $(dir $(FORMAL_RELEASE_1_2))
+	cp -r $(FORMAL_ROOT)/rtl $(dir $(FORMAL_RELEASE_1_2))
+	patch -p1 --no-backup-if-mismatch -d $(dir $(FORMAL_RELEASE_1_2)) < $(FORMAL_ROOT)/tests/faults/release_1_2_crossing.patch
+
+# Prove the job_beta mutant harmless at every clock ratio and reach its covers, then prove
+# the job crossing at every clock ratio and reach its covers
+formal: formal-copies
+	@echo "formal: job_beta capture, tasks $(BETA_TASKS)"
 	cd $(FORMAL_ROOT) && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_BUILD)/job_beta \
-	  tests/formal/job_beta_capture.sby prove cover
-	@echo "formal: job_beta capture on eco1 at every clock ratio"
-	cd $(FORMAL_ROOT) && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_BUILD)/job_beta_eco1 \
-	  tests/formal/job_beta_capture_eco1.sby prove ratio_1 jitter_2 free
-	@echo "formal: job crossing of eco1, tasks $(CROSSING_TASKS)"
+	  tests/formal/job_beta_capture.sby $(BETA_TASKS)
+	@echo "formal: job crossing, tasks $(CROSSING_TASKS)"
 	cd $(FORMAL_ROOT) && sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL_BUILD)/job_crossing \
 	  tests/formal/job_crossing.sby $(CROSSING_TASKS)
 
 # See the check fail on a START accepted while busy and on a beta compared in every cycle,
-# and the crossing check fail on the release 1.2 RTL with core_clk slower than apb_clk.
+# and the crossing check fail on the release 1.2 crossing with core_clk slower than apb_clk.
 # sby returns 2 for a counterexample, so an error or a timeout does not count as a failure seen.
-formal-bad: formal-copies eco-rtl
+formal-bad: formal-copies formal-release-1-2
 	@mkdir -p $(FORMAL_BUILD)
 	@for task in busy_ignored beta_equal; do \
 	  echo "formal: job_beta capture, $$task must fail"; \
@@ -42,7 +51,7 @@ formal-bad: formal-copies eco-rtl
 	  grep -E 'summary: +failed assertion|DONE' $(FORMAL_BUILD)/job_beta_$$task.log; \
 	  if [ $$status -ne 2 ]; then echo "formal: $$task returned $$status, expected a counterexample (2)"; exit 1; fi; \
 	done
-	@echo "formal: job crossing on release 1.2, a capture or START check must fail"
+	@echo "formal: job crossing of release 1.2, a capture or START check must fail"
 	@status=0; \
 	(cd $(FORMAL_ROOT) && sby -f -d $(FORMAL_BUILD)/job_crossing_release_1_2 tests/formal/job_crossing.sby release_1_2) \
 	  > $(FORMAL_BUILD)/job_crossing_release_1_2.log 2>&1 || status=$$?; \

@@ -1,4 +1,4 @@
-# Top-level settings shared by the frozen top and its ECOs
+# Top-level settings shared by the top and its ECOs
 
 include = "signoff/mte_top.limits.toml"
 
@@ -42,9 +42,9 @@ reason = "scan flops are swapped in and stitched into eight chains in layout, wh
 # Clock-domain crossings between core_clk and apb_clk, in func
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_req"]
+from = ["u_apb_regs.cfg_req", "u_apb_regs.cfg_flush"]
 modes = ["func"]
-reason = "the job request is a level, sampled in the core by a two-flop synchronizer"
+reason = "the job request and the flush after an APB reset are levels, each sampled in the core by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,9 +54,9 @@ reason = "the APB side holds the job configuration from request to acknowledge, 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_job_sync.core_ack", "u_job_sync.core_busy", "u_job_sync.core_in_reset", "u_job_sync.blocks_done_gray"]
+from = ["u_job_sync.core_ack", "u_job_sync.core_flush_ack", "u_job_sync.core_busy", "u_job_sync.core_in_reset", "u_job_sync.blocks_done_gray"]
 modes = ["func"]
-reason = "status levels, each bit through its own synchronizer; the block count crosses in Gray code"
+reason = "status levels and the flush acknowledge, each bit through its own synchronizer; the block count crosses in Gray code"
 
 # Asynchronous reset pins
 [[crossing]]

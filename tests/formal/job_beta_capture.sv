@@ -114,7 +114,7 @@ module job_beta_capture_check #(
   );
 
   // Share one APB side between both core sides
-  // The APB side sees only the core's acknowledge, busy level, reset flag and
+  // The APB side sees only the core's acknowledges, busy level, reset flag and
   // count, which are asserted equal below, so a second copy of it would
   // follow the first in every cycle.
   wire        original_ack;
@@ -139,10 +139,9 @@ module job_beta_capture_check #(
   wire [15:0] mutant_blocks_done_gray;
 
   wire        cfg_req;
-`ifdef ECO1
   wire        cfg_flush;
   wire        original_flush_ack;
-`endif
+  wire        mutant_flush_ack;
   wire [3:0]  cfg_mode;
   wire [15:0] cfg_ksteps;
   wire [15:0] cfg_blocks;
@@ -168,18 +167,14 @@ module job_beta_capture_check #(
     .apb_pready            (apb_pready),
     .apb_pslverr           (apb_pslverr),
     .cfg_req               (cfg_req),
-`ifdef ECO1
     .cfg_flush             (cfg_flush),
-`endif
     .cfg_mode              (cfg_mode),
     .cfg_ksteps            (cfg_ksteps),
     .cfg_blocks            (cfg_blocks),
     .cfg_beta              (cfg_beta),
     .cfg_eta               (cfg_eta),
     .core_ack              (original_ack),
-`ifdef ECO1
     .core_flush_ack        (original_flush_ack),
-`endif
     .core_busy             (original_busy),
     .core_in_reset         (original_in_reset),
     .core_blocks_done_gray (original_blocks_done_gray)
@@ -190,18 +185,14 @@ module job_beta_capture_check #(
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .cfg_req          (cfg_req),
-`ifdef ECO1
     .cfg_flush        (cfg_flush),
-`endif
     .cfg_mode         (cfg_mode),
     .cfg_ksteps       (cfg_ksteps),
     .cfg_blocks       (cfg_blocks),
     .cfg_beta         (cfg_beta),
     .cfg_eta          (cfg_eta),
     .core_ack         (original_ack),
-`ifdef ECO1
     .core_flush_ack   (original_flush_ack),
-`endif
     .job_start        (original_start),
     .job_mode         (original_mode),
     .job_ksteps       (original_ksteps),
@@ -219,15 +210,14 @@ module job_beta_capture_check #(
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .cfg_req          (cfg_req),
-`ifdef ECO1
     .cfg_flush        (cfg_flush),
-`endif
     .cfg_mode         (cfg_mode),
     .cfg_ksteps       (cfg_ksteps),
     .cfg_blocks       (cfg_blocks),
     .cfg_beta         (cfg_beta),
     .cfg_eta          (cfg_eta),
     .core_ack         (mutant_ack),
+    .core_flush_ack   (mutant_flush_ack),
     .job_start        (mutant_start),
     .job_mode         (mutant_mode),
     .job_ksteps       (mutant_ksteps),
@@ -244,6 +234,7 @@ module job_beta_capture_check #(
   // Check the two core sides
   always @* begin
     assert (original_ack == mutant_ack);
+    assert (original_flush_ack == mutant_flush_ack);
     assert (original_start == mutant_start);
     assert (original_mode == mutant_mode);
     assert (original_ksteps == mutant_ksteps);
