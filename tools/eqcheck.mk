@@ -64,16 +64,18 @@ equiv-bad: $(EQUIV_NETLIST_mte_tile) $(EQUIV_SYNTH_mte_tile)
 equiv-bad-top: $(EQUIV_NETLIST_mte_top) $(EQUIV_SYNTH_mte_top)
 	@$(call equiv_bad,mte_top,$<)
 
-# The ECO eco1: its routed netlist against its resynthesized top and the patched RTL
-EQUIV_NETLIST_mte_top_eco1 ?= $(BUILD)/eco1/layout/6_final.v
-EQUIV_SYNTH_mte_top_eco1   ?= $(BUILD)/eco1/synth/mte_top.v
-EQUIV_HINTS_mte_top_eco1   ?= $(BUILD)/eco1/synth/stages
-EQUIV_WORK_mte_top_eco1    ?= $(BUILD)/eco1/equiv
+# The ECO under work: its routed netlist against its resynthesized top and the patched RTL
+ifneq ($(and $(ECO),$(wildcard eco/$(ECO)/*.patch)),)
+EQUIV_NETLIST_mte_top_$(ECO) ?= $(BUILD)/$(ECO)/layout/6_final.v
+EQUIV_SYNTH_mte_top_$(ECO)   ?= $(BUILD)/$(ECO)/synth/mte_top.v
+EQUIV_HINTS_mte_top_$(ECO)   ?= $(BUILD)/$(ECO)/synth/stages
+EQUIV_WORK_mte_top_$(ECO)    ?= $(BUILD)/$(ECO)/equiv
 
-.PHONY: equiv-eco1
+.PHONY: equiv-eco
 
-equiv-eco1: $(EQUIV_NETLIST_mte_top_eco1) $(EQUIV_SYNTH_mte_top_eco1)
-	@$(call equiv_run,mte_top_eco1,$<,$(EQUIV_WORK_mte_top_eco1))
+equiv-eco: $(EQUIV_NETLIST_mte_top_$(ECO)) $(EQUIV_SYNTH_mte_top_$(ECO))
+	@$(call equiv_run,mte_top_$(ECO),$<,$(EQUIV_WORK_mte_top_$(ECO)))
+endif
 
 # Run after the layout steps in continuous integration
-LAYOUT_CI += equiv-tile equiv-top equiv-eco1
+LAYOUT_CI += equiv-tile equiv-top

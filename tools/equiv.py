@@ -2,7 +2,9 @@
 """Equivalence of a netlist with the RTL"""
 
 import argparse
+import fnmatch
 import glob
+import gzip
 import json
 import os
 import re
@@ -100,6 +102,61 @@ def hold_box_pins(text, boxes, holds, widths):
     return "".join(pieces), count
 
 
+def output_pins(libraries, cells):
+    """Output pins of the named cells, from the Liberty files"""
+    outputs = {}
+    for library in libraries:
+        if cells <= set(outputs):
+            break
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as handle:
+            text = handle.read()
+        for found in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+            cell = found.group(1)
+            if cell not in cells or cell in outputs:
+                continue
+            end = text.find("\n  cell", found.end())
+            body = text[found.end():end if end > 0 else len(text)]
+            outputs[cell] = set(re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*\"?output", body))
+    missing = cells - set(outputs)
+    if missing:
+        stop(f"no Liberty cell for {', '.join(sorted(missing))}")
+    return outputs
+
+
+def take_off_spares(text, pattern, libraries):
+    """Remove the spare cells from a netlist, once shown to drive nothing but one another"""
+    instances = read_instances(text)
+    spares = [item for item in instances if fnmatch.fnmatchcase(item[3].lstrip("\\"), pattern)]
+    if not spares:
+        return text, 0
+    names = {item[3] for item in spares}
+    outputs = output_pins(libraries, {item[2] for item in spares})
+    used = set()
+    for _, _, _, name, pins in instances:
+        if name not in names:
+            for nets in pins.values():
+                used.update(nets)
+    for left, right in re.findall(r"\bassign\s+([^=;]+?)\s*=\s*([^;]+?)\s*;", text):
+        used.update(split_bits(left) + split_bits(right))
+    header = text[:text.index(");")]
+    ports = set(re.findall(r"[\w$]+", header.split("(", 1)[1])) if "(" in header else set()
+    for _, _, cell, name, pins in spares:
+        for pin, nets in pins.items():
+            if pin not in outputs[cell]:
+                continue
+            for net in nets:
+                if net in used or re.sub(r"\s*\[\d+\]$", "", net) in ports:
+                    stop(f"spare cell {name.strip()} drives {net}, which other cells or a port use")
+    pieces = []
+    position = 0
+    for start, end, _, _, _ in spares:
+        pieces.append(text[position:start])
+        position = end + 1
+    pieces.append(text[position:])
+    return "".join(pieces), len(spares)
+
+
 def register_names(text):
     """Instance names of the flip-flops of a flat netlist"""
     return {name.lstrip("\\") for _, _, cell, name, _ in read_instances(text) if REGISTER.match(cell)}
@@ -119,6 +176,8 @@ def main():
     parser.add_argument("--synth", help="synthesized netlist that the stages belong to")
     parser.add_argument("--hold-box-pin", action="append", default=[], metavar="PIN=VALUE",
                         help="input pin of every black box, tied in both designs")
+    parser.add_argument("--spare-cells", default="spare_*", metavar="PATTERN",
+                        help="instance names of spare cells, taken off the copy once shown to drive nothing")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -139,6 +198,12 @@ def main():
     cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist, re.M))
     scan = arguments.scan == "yes" or (arguments.scan == "auto" and any(SCAN_FLOP.match(cell) for cell in cells))
     progress(f"{top} netlist {arguments.netlist}, scan {'stitched' if scan else 'absent'}")
+
+    # Take the spare cells off the copy. They are added in layout with their inputs tied and their
+    # outputs open, so they drive nothing, and their flops would count as added registers.
+    netlist, spare_count = take_off_spares(netlist, arguments.spare_cells, arguments.lib)
+    if spare_count:
+        progress(f"{spare_count} spare cells ({arguments.spare_cells}) drive nothing and are taken off the copy")
 
     # Check that the netlist keeps the registers of the synthesis that gave the stages.
     # Without them the stages can't pair the registers, and the search runs to its budget.

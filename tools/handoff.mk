@@ -8,9 +8,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_SCRIPTS  = $(LAYOUT_ROOT)/flow/handoff
 
-# The released database of each level: the top's is its latest ECO's
+# The released database of each level: the top's is that of the ECO under work, if any
 handoff_results = $(or $(HANDOFF_RESULTS_$(1)),$(call pnr_results,$(1)))
-HANDOFF_RESULTS_mte_top ?= $(ECO1_LAYOUT)
+HANDOFF_RESULTS_mte_top ?= $(ECO_LAYOUT)
 
 # The model may differ from flat timing by this much at any port
 HANDOFF_TOLERANCE_PS ?= 1
