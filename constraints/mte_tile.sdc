@@ -44,31 +44,79 @@ set_max_fanout 44 [current_design]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Share each period with the top. Every input is launched by a top register
-# (broadcast launch, stall replica, reset synchronizer) or by the drain register
-# of the tile above, and every output is caught by the top's drain collector or
-# by the drain register of the tile below. The longest top route, a row bus from
-# the strip to tile r3_c3 over about 400 um of repeated wire, needs some 300 ps
-# with clock to output, so inputs may arrive at 50% of the period. drain_out
-# leaves its register at the south edge through one buffer, so outputs must
-# leave by 30%, and a channel of 10 um or the route to the strip gets the rest.
-set input_delay [expr {0.5 * $period}]
-set output_delay [expr {0.7 * $period}]
+# Share each period with the top. A -max budget is what flat timing of
+# release 1.3 gives the port in its worst tile, plus 70.1 ps for a new layout
+# of either level, rounded up to 5 ps. A -min budget is what it gives less
+# 32.9 ps at SS or 16.9 ps at FF, rounded down to 5 ps, and never above 0.
+# That hold margin counts how far a new top moved a top register against the
+# tile it drives or captures, not only the spread of the tile clock pins.
+# Sign-off holds inputs to at least half the period and outputs to at least
+# 70% of it, and those shares stand wherever the figure is lower.
+set input_share [expr {0.5 * $period}]
+set output_share [expr {0.7 * $period}]
 
-# Row and column operands, control, stall and reset
-set operand_inputs [get_ports {row_data* col_data* ctl_* fmt_* stall_in rst_n}]
-set_input_delay {*}$core -max $input_delay $operand_inputs
-set_input_delay {*}$core -min 0 $operand_inputs
+# Choose the latest arrivals. In shift every port but scan_en keeps its share
+# of the 10 ns, and scan_en arrives through the top's own tree behind a 5 ns
+# port budget, so it gets 70%.
+if {$mode eq "func"} {
+    set operand_delay 580
+    set control_delay 460
+    set format_delay 510
+    set stall_delay 450
+    set reset_delay 420
+    set scan_in_delay 600
+    set scan_en_delay $input_share
+} else {
+    set operand_delay $input_share
+    set control_delay $input_share
+    set format_delay $input_share
+    set stall_delay $input_share
+    set reset_delay $input_share
+    set scan_in_delay $input_share
+    set scan_en_delay $output_share
+}
 
-# Drain chain
-set_input_delay {*}$core -max $input_delay [get_ports drain_in*]
+# Row and column operands, repeated from the launch registers in the strip.
+# The maximum is 580 ps rather than 565 ps, because synthesis at 565 and
+# 570 ps sized the tile beyond its frozen outline. Only the column bus arrives
+# early enough at FF to need a negative minimum.
+set_input_delay {*}$core -max $operand_delay [get_ports {row_data* col_data*}]
+set_input_delay {*}$core -min -10 [get_ports col_data*]
+set_input_delay {*}$core -min 0 [get_ports row_data*]
+
+# Row control, launched beside the row bus. ctl_first reaches tile r0_c1
+# early at FF, and the group shares its minimum.
+set_input_delay {*}$core -max $control_delay [get_ports ctl_*]
+set_input_delay {*}$core -min -5 [get_ports ctl_*]
+
+# Format, from the top's registers for the tile column
+set_input_delay {*}$core -max $format_delay [get_ports fmt_*]
+set_input_delay {*}$core -min 0 [get_ports fmt_*]
+
+# Stall, from the replica of the tile column
+set_input_delay {*}$core -max $stall_delay [get_ports stall_in]
+set_input_delay {*}$core -min 0 [get_ports stall_in]
+
+# Reset, from the top's reset register for the tile column
+set_input_delay {*}$core -max $reset_delay [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# Drain chain. The link from the tile to the north takes far less than its
+# share, which keeps the two budgets of a link above a period. The drain
+# collector clocks late against the tiles of row 0, and later still in a new
+# top, so outputs need a negative minimum. At -75 ps, which the top tree's
+# 50 ps bound would ask for, the tile cannot hold them at FF within the 70%
+# share.
+set_input_delay {*}$core -max $input_share [get_ports drain_in*]
 set_input_delay {*}$core -min 0 [get_ports drain_in*]
-set_output_delay {*}$core -max $output_delay [get_ports drain_out*]
-set_output_delay {*}$core -min 0 [get_ports drain_out*]
+set_output_delay {*}$core -max $output_share [get_ports drain_out*]
+set_output_delay {*}$core -min -50 [get_ports drain_out*]
 
-# Scan
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max $input_delay $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max $output_delay [get_ports scan_out*]
+# Scan. In func scan_en is held at 0, and its budget only steers the layout's
+# repair, which times it there.
+set_input_delay {*}$core -max $scan_in_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_en_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_output_delay {*}$core -max $output_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

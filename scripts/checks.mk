@@ -8,11 +8,11 @@ PYTHON ?= python3
 CHECK_TIMER = $(or $(PNR_EXE),openroad)
 check_timer = cd $(CHECKS_ROOT) && $(1) $(CHECK_TIMER) -exit -no_init -threads 1 $(2)
 
-.PHONY: check-vt check-vt-bad check-skew check-skew-bad flat-timing flat-paths check-ir check-ir-bad
+.PHONY: check-vt check-vt-bad check-skew check-skew-bad flat-timing flat-paths flat-paths-bad check-ir check-ir-bad
 .PHONY: fourstate fourstate-bad scan-sim scan-sim-bad checks checks-bad FORCE_CHECKS
 
-checks: check-vt check-skew flat-timing check-ir fourstate scan-sim
-checks-bad: check-vt-bad check-skew-bad check-ir-bad fourstate-bad scan-sim-bad
+checks: check-vt check-skew flat-timing flat-paths check-ir fourstate scan-sim
+checks-bad: check-vt-bad check-skew-bad flat-paths-bad check-ir-bad fourstate-bad scan-sim-bad
 
 # Netlists and parasitics of each stage. Only the placed netlists are made here, so that a
 # check never starts synthesis or layout.
@@ -98,21 +98,64 @@ flat-timing: $(filter $(CHECKS_BUILD)/%,$(FLAT_NETLISTS))
 	done; \
 	test $$failed -eq 0
 
-# Worst flat paths of each group and through each tile port at SS, then the same paths in
-# each level alone: the top with the tile's views, the tile with its own port budgets. A
-# report, with no verdict.
-FLAT_PATHS_ENV = CHECK_OUT=$(CHECKS_BUILD)/flat_paths CHECK_CORNER=slow TILE_VIEWS=$(CHECKS_ROOT)/build/mte_tile/layout \
-  TILE_NETLIST=$(call level_final,mte_tile) TILE_SPEF=$(call level_spef,mte_tile) \
+# The tile's port budgets against flat timing, in each mode at SS and FF, both ways: a
+# budget that lets the tile alone see more slack on a port than flat timing sees there in
+# the worst of the 16 tiles fails. In func at SS the worst flat paths of each group are
+# also timed in each level alone: the top with the tile's views, the tile with its budgets.
+# The four flat sessions run side by side, then the four tile sessions.
+TILE_FINAL_NETLIST ?= $(call level_final,mte_tile)
+TILE_FINAL_SPEF ?= $(call level_spef,mte_tile)
+TILE_FINAL_VIEWS ?= $(CHECKS_ROOT)/build/mte_tile/layout
+TILE_SDC ?= $(CHECKS_ROOT)/constraints/mte_tile.sdc
+FLAT_PATHS_MODES ?= func shift
+FLAT_PATHS_CORNERS ?= slow fast
+FLAT_PATHS_ENV = CHECK_OUT=$(CHECKS_BUILD)/flat_paths TILE_VIEWS=$(TILE_FINAL_VIEWS) TILE_SDC=$(TILE_SDC) \
+  TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_FINAL_SPEF) \
   TOP_NETLIST=$(call level_final,mte_top) TOP_SPEF=$(call level_spef,mte_top)
 
 flat-paths:
 	@mkdir -p $(CHECKS_BUILD)/flat_paths
-	@for scope in flat top tile; do \
-	  log=$(CHECKS_BUILD)/flat_paths/$$scope.log; \
-	  $(call check_timer,$(FLAT_PATHS_ENV) CHECK_SCOPE=$$scope,scripts/flat_paths.tcl) > $$log 2>&1 \
-	    || { grep '^flat paths: FAIL' $$log || tail -5 $$log; exit 1; }; \
-	  grep '^flat paths: ' $$log; \
-	done
+	@rm -f $(CHECKS_BUILD)/flat_paths/*.tsv $(CHECKS_BUILD)/flat_paths/*.out $(CHECKS_BUILD)/flat_paths/*.log
+	@echo "flat paths: tile budgets of $(TILE_SDC)"
+	@echo "flat paths: tile $(TILE_FINAL_NETLIST), top $(call level_final,mte_top)"
+	@start=$$(date +%s); failed=0; \
+	run() { \
+	  log=$(CHECKS_BUILD)/flat_paths/$$1_$$2_$$3.log; \
+	  status=0; \
+	  ($(call check_timer,$(FLAT_PATHS_ENV) CHECK_SCOPE=$$1 CHECK_MODE=$$2 CHECK_CORNER=$$3,scripts/flat_paths.tcl)) \
+	    > $$log 2>&1 || status=$$?; \
+	  grep '^flat paths: ' $$log | grep -v ': \(ASAP7\|constraints\|tile netlist\|top netlist\|parasitics\|tile as\)' \
+	    || tail -5 $$log; \
+	  [ $$status -eq 0 ] || echo "flat paths: $$1 in $$2 at $$3: FAIL, see $$log"; \
+	  echo "flat paths: $$1 in $$2 at $$3 done after $$(( $$(date +%s) - start )) s"; \
+	  return $$status; \
+	}; \
+	for scope in flat tile; do \
+	  pids=""; \
+	  for mode in $(FLAT_PATHS_MODES); do \
+	    for corner in $(FLAT_PATHS_CORNERS); do \
+	      echo "flat paths: $$scope in $$mode at $$corner started"; \
+	      run $$scope $$mode $$corner > $(CHECKS_BUILD)/flat_paths/$${scope}_$${mode}_$$corner.out & pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	  cat $(CHECKS_BUILD)/flat_paths/$${scope}_*.out; \
+	  if [ $$scope = flat ] && [ -f $(CHECKS_BUILD)/flat_paths/flat.tsv ]; then \
+	    echo "flat paths: top in func at slow started"; \
+	    run top func slow || failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "flat paths: $$failed sessions failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+# See it fail in func at SS with the operand buses back at half the period
+flat-paths-bad:
+	@mkdir -p $(CHECKS_BUILD)/flat_paths_bad
+	sed 's/set operand_delay [0-9.]*$$/set operand_delay $$input_share/' $(TILE_SDC) > $(CHECKS_BUILD)/flat_paths_bad/easy_tile.sdc
+	! $(MAKE) --no-print-directory flat-paths CHECKS_BUILD=$(CHECKS_BUILD)/flat_paths_bad \
+	  TILE_SDC=$(CHECKS_BUILD)/flat_paths_bad/easy_tile.sdc FLAT_PATHS_MODES=func FLAT_PATHS_CORNERS=slow \
+	  > $(CHECKS_BUILD)/flat_paths_bad/flat_paths.log 2>&1
+	grep 'flat paths: \(col\|row\)_data max budget easier' $(CHECKS_BUILD)/flat_paths_bad/flat_paths.log
 
 # IR drop shares from both levels' sign-off reports
 check-ir:

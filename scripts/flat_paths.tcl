@@ -8,10 +8,22 @@ if {$scope ni {flat top tile}} {
   fail "CHECK_SCOPE is '$scope', and only flat, top and tile are known"
 }
 set corner [setting CHECK_CORNER slow]
+set mode [setting CHECK_MODE func]
+if {$mode ni {func shift}} {
+  fail "CHECK_MODE is '$mode', and only func and shift are known"
+}
 set out [setting CHECK_OUT build/checks/flat_paths]
 set count [setting PATH_COUNT 4]
 file mkdir $out
-puts "flat paths: $scope at the $corner corner, $count paths a group"
+set table ${mode}_$corner
+puts "flat paths: $scope in $mode at the $corner corner"
+
+# Break the worst paths down by group in func at SS only. The tile's port budgets are
+# compared in every mode and at every corner.
+set path_report [expr {$table eq "func_slow"}]
+if {$scope eq "top" && !$path_report} {
+  fail "the top alone is timed in func at the slow corner only"
+}
 
 set tiles {}
 foreach row {0 1 2 3} {
@@ -19,8 +31,9 @@ foreach row {0 1 2 3} {
     lappend tiles u_tile_r${row}_c${column}
   }
 }
-set port_groups {col_data* row_data* ctl_* fmt_* stall_in rst_n drain_in* scan_in* drain_out* scan_out*}
+set port_groups {col_data* row_data* ctl_* fmt_* stall_in rst_n drain_in* scan_en scan_in* drain_out* scan_out*}
 set columns {slack launch_clock launch_pin external data capture_clock capture_pin uncertainty crpr setup output_external}
+set flat_columns {port delay slack tiles tile start end}
 
 # Load the scope with its own constraints. Parasitics are required, because the tree must
 # be built for the port budgets to count from the mean clock arrival.
@@ -29,7 +42,7 @@ if {$scope eq "flat"} {
   require_file [setting TILE_SPEF] "tile SPEF"
   require_file [setting TOP_SPEF] "top SPEF"
   read_flat $corner
-  read_constraints [setting TOP_SDC constraints/mte_top.sdc] func
+  read_constraints [setting TOP_SDC constraints/mte_top.sdc] $mode
 } elseif {$scope eq "top"} {
   read_kit $corner
   read_tile_view [setting TILE_VIEWS build/mte_tile/layout] $corner
@@ -42,7 +55,7 @@ if {$scope eq "flat"} {
   read_netlist [setting TILE_NETLIST] tile
   link_design mte_tile
   read_parasitics [require_file [setting TILE_SPEF] "tile SPEF"] tile
-  read_constraints [setting TILE_SDC constraints/mte_tile.sdc] func
+  read_constraints [setting TILE_SDC constraints/mte_tile.sdc] $mode
 }
 set_propagated_clock [all_clocks]
 
@@ -253,8 +266,8 @@ proc report_means {} {
 
 report_means
 
-# Find the worst paths of each group, and the worst through each tile port
-if {$scope eq "flat"} {
+# Find the worst paths of each group, and the worst through each group of tile ports
+if {$scope eq "flat" && $path_report} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   puts "flat paths: [llength $ends] endpoints timed"
   set kept {}
@@ -324,122 +337,241 @@ if {$scope eq "flat"} {
   }
   close $handle
   puts "flat paths: wrote $out/flat.tsv, [llength $kept] paths"
+}
 
-  # Keep the worst flat slack through each tile port, over the 16 tiles
+# Time every pin of every tile both ways, and keep the worst of the 16 tiles for each port.
+# The clock pin is timed too and finds no path, and the tile session never asks for it.
+if {$scope eq "flat"} {
   set worst {}
   foreach tile $tiles {
-    foreach pin [get_pins [lmap pattern $port_groups { string cat $tile/ $pattern }]] {
-      set found [find_timing_paths -path_delay max -through $pin -group_path_count 1]
-      if {![llength $found]} {
-        continue
-      }
+    foreach pin [get_pins $tile/*] {
       set port [local_name [get_full_name $pin]]
-      set slack [get_property [lindex $found 0] slack]
-      if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 0]} {
-        dict set worst $port [list $slack $tile]
+      foreach delay {max min} {
+        set key [list $port $delay]
+        if {![dict exists $worst $key]} {
+          dict set worst $key {untimed 0 - - -}
+        }
+        set found [find_timing_paths -path_delay $delay -through $pin -sort_by_slack -group_path_count 1]
+        if {![llength $found]} {
+          continue
+        }
+        set end [lindex $found 0]
+        set slack [get_property $end slack]
+        set entry [dict get $worst $key]
+        lset entry 1 [expr {[lindex $entry 1] + 1}]
+        if {[lindex $entry 0] eq "untimed" || $slack < [lindex $entry 0]} {
+          set entry [list $slack [lindex $entry 1] $tile [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]]]
+        }
+        dict set worst $key $entry
       }
     }
-    puts "flat paths: ports of $tile timed"
+    puts "flat paths: pins of $tile timed, max and min"
   }
-  set handle [open $out/flat_ports.tsv w]
-  dict for {port entry} $worst {
-    puts $handle [join [list $port [format %.1f [lindex $entry 0]] [lindex $entry 1]] \t]
+  set handle [open $out/flat_ports_$table.tsv w]
+  puts $handle [join $flat_columns \t]
+  dict for {key entry} $worst {
+    set slack [lindex $entry 0]
+    lset entry 0 [expr {$slack eq "untimed" ? $slack : [format %.3f $slack]}]
+    puts $handle [join [concat $key $entry] \t]
   }
   close $handle
-  puts "flat paths: wrote $out/flat_ports.tsv, [dict size $worst] tile ports"
+  puts "flat paths: wrote $out/flat_ports_$table.tsv, [dict size $worst] ports and delays"
   exit 0
 }
 
 # Time the flat paths again in this level alone, from the same start to the same end where
 # the level holds both, else to or from the tile's port that the path crosses
-set handle [open [require_file $out/flat.tsv "flat paths (run the flat scope first)"]]
-set rows [lrange [split [string trim [read $handle]] \n] 1 end]
-close $handle
-set handle [open $out/$scope.tsv w]
-puts $handle [join [concat group start end part $columns flat_slack difference] \t]
-foreach row $rows {
-  set fields [split $row \t]
-  lassign $fields group start finish tile_in tile_out
-  set flat_slack [lindex $fields 5]
-  set from [side $start]
-  set to [side $finish]
-  set parts {}
-  if {$scope eq "top"} {
-    if {$group eq "tile"} {
-      puts "flat paths: $group path $start -> $finish lies inside a tile view and is not timed at the top"
-      continue
-    }
-    set arguments {}
-    set launch ""
-    set capture ""
-    if {[string match u_tile_* $from]} {
-      lappend arguments -from [get_pins $from/clk] -through [get_pins $from/$tile_out]
-      set launch $from
-    } else {
-      lappend arguments -from [start_object $start]
-    }
-    if {[string match u_tile_* $to]} {
-      lappend arguments -to [get_pins $to/$tile_in]
-      set capture $to
-    } else {
-      lappend arguments -to [end_object $finish]
-    }
-    lappend parts whole $arguments $launch $capture
-  } else {
-    if {![string match u_tile_* $from] && ![string match u_tile_* $to]} {
-      puts "flat paths: $group path $start -> $finish has no part in a tile"
-      continue
-    }
-    if {$from eq $to} {
-      lappend parts whole [list -from [start_object [local_name $start]] -to [end_object [local_name $finish]]] tile tile
-    }
-    if {$from ne $to && [string match u_tile_* $from]} {
-      lappend parts launch [list -from [start_object [local_name $start]] -to [get_ports $tile_out]] tile ""
-    }
-    if {$from ne $to && [string match u_tile_* $to]} {
-      lappend parts capture [list -from [get_ports $tile_in] -to [end_object [local_name $finish]]] "" tile
-    }
-  }
-  foreach {part arguments launch capture} $parts {
-    set found [terms $arguments $launch $capture]
-    if {![llength $found]} {
-      puts "flat paths: $group path $start -> $finish, $part: no path in the $scope alone"
-      puts $handle [join [list $group $start $finish $part untimed] \t]
-      continue
-    }
-    set difference [expr {[dict get $found slack] - $flat_slack}]
-    puts [format "flat paths: %-14s %-7s %7.1f ps alone, %7.1f ps flat, %+6.1f ps  %s -> %s" \
-      $group $part [dict get $found slack] $flat_slack $difference $start $finish]
-    puts $handle [join [list $group $start $finish $part [format_terms $found] $flat_slack [format %.1f $difference]] \t]
-  }
-}
-close $handle
-puts "flat paths: wrote $out/$scope.tsv"
-
-# Hold each tile port's own budget to what the top gives it: a positive difference means
-# that the tile alone sees more slack on that port than flat timing does
-if {$scope eq "tile"} {
-  set handle [open [require_file $out/flat_ports.tsv "flat slack of the tile ports"]]
-  set lines [split [string trim [read $handle]] \n]
+if {$path_report} {
+  set handle [open [require_file $out/flat.tsv "flat paths (run the flat scope first)"]]
+  set rows [lrange [split [string trim [read $handle]] \n] 1 end]
   close $handle
-  set groups {}
-  foreach line $lines {
-    lassign [split $line \t] name flat_slack tile
-    set port [get_ports $name]
-    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set found [find_timing_paths -path_delay max $direction $port -group_path_count 1]
-    if {![llength $found]} {
-      fail "$name is timed flat but not in the tile alone"
+  set handle [open $out/$scope.tsv w]
+  puts $handle [join [concat group start end part $columns flat_slack difference] \t]
+  foreach row $rows {
+    set fields [split $row \t]
+    lassign $fields group start finish tile_in tile_out
+    set flat_slack [lindex $fields 5]
+    set from [side $start]
+    set to [side $finish]
+    set parts {}
+    if {$scope eq "top"} {
+      if {$group eq "tile"} {
+        puts "flat paths: $group path $start -> $finish lies inside a tile view and is not timed at the top"
+        continue
+      }
+      set arguments {}
+      set launch ""
+      set capture ""
+      if {[string match u_tile_* $from]} {
+        lappend arguments -from [get_pins $from/clk] -through [get_pins $from/$tile_out]
+        set launch $from
+      } else {
+        lappend arguments -from [start_object $start]
+      }
+      if {[string match u_tile_* $to]} {
+        lappend arguments -to [get_pins $to/$tile_in]
+        set capture $to
+      } else {
+        lappend arguments -to [end_object $finish]
+      }
+      lappend parts whole $arguments $launch $capture
+    } else {
+      if {![string match u_tile_* $from] && ![string match u_tile_* $to]} {
+        puts "flat paths: $group path $start -> $finish has no part in a tile"
+        continue
+      }
+      if {$from eq $to} {
+        lappend parts whole [list -from [start_object [local_name $start]] -to [end_object [local_name $finish]]] tile tile
+      }
+      if {$from ne $to && [string match u_tile_* $from]} {
+        lappend parts launch [list -from [start_object [local_name $start]] -to [get_ports $tile_out]] tile ""
+      }
+      if {$from ne $to && [string match u_tile_* $to]} {
+        lappend parts capture [list -from [get_ports $tile_in] -to [end_object [local_name $finish]]] "" tile
+      }
     }
-    set difference [expr {[get_property [lindex $found 0] slack] - $flat_slack}]
-    set group [regsub {\[[0-9]+\]$} $name {}]
-    if {![dict exists $groups $group] || $difference > [lindex [dict get $groups $group] 0]} {
-      dict set groups $group [list $difference $name $tile $flat_slack]
+    foreach {part arguments launch capture} $parts {
+      set found [terms $arguments $launch $capture]
+      if {![llength $found]} {
+        puts "flat paths: $group path $start -> $finish, $part: no path in the $scope alone"
+        puts $handle [join [list $group $start $finish $part untimed] \t]
+        continue
+      }
+      set difference [expr {[dict get $found slack] - $flat_slack}]
+      puts [format "flat paths: %-14s %-7s %7.1f ps alone, %7.1f ps flat, %+6.1f ps  %s -> %s" \
+        $group $part [dict get $found slack] $flat_slack $difference $start $finish]
+      puts $handle [join [list $group $start $finish $part [format_terms $found] $flat_slack [format %.1f $difference]] \t]
     }
   }
-  dict for {group entry} $groups {
-    lassign $entry difference name tile flat_slack
-    puts [format "flat paths: %-16s tile alone %+7.1f ps against flat at worst, %s of %s (flat %.1f ps)" \
-      $group $difference $name $tile $flat_slack]
+  close $handle
+  puts "flat paths: wrote $out/$scope.tsv"
+}
+
+if {$scope ne "tile"} {
+  exit 0
+}
+
+# Compare the budget of every tile port with what flat timing gives that port in its worst
+# tile. The margin is the flat slack less the slack of the tile alone, so a negative margin
+# means that the budget is easier than the top. The delivered figure is the external delay
+# at which the tile alone would see exactly the flat slack.
+set table_file flat_ports_$table.tsv
+set handle [open [require_file $out/$table_file "flat slack of the tile ports in $mode at $corner"]]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+if {[lindex $lines 0] ne [join $flat_columns \t]} {
+  fail "$table_file does not begin with its header"
+}
+set flat {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  lassign $fields port delay slack tiles
+  if {[llength $fields] != [llength $flat_columns] || $delay ni {max min} || ![string is integer -strict $tiles] \
+      || !([string is double -strict $slack] || $slack eq "untimed")} {
+    fail "unparsed line in $table_file: $line"
+  }
+  dict set flat [list $port $delay] [lrange $fields 2 end]
+}
+
+# The external delay of a port, as its worst path's report gives it. The required time of
+# an output counts its external delay negated.
+proc external_delay {delay direction port} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set command [list report_checks -path_delay $delay $option $port -format full -digits 3]
+  with_output_to_variable text $command
+  set number {-?[0-9]+\.[0-9]+}
+  if {![regexp -line "^\\s*($number)\\s+$number\\s+(?:\[v^\]\\s+)?$direction external delay\\s*$" $text -> value]} {
+    fail "the report of [get_full_name $port] ($delay) has no $direction external delay"
+  }
+  expr {$direction eq "input" ? $value : 0.0 - $value}
+}
+
+set rows {}
+set failures {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  set group [regsub {\[[0-9]+\]$} $name {}]
+  foreach delay {max min} {
+    if {![dict exists $flat [list $name $delay]]} {
+      lappend failures "$name ($delay) is missing from the flat table"
+      continue
+    }
+    lassign [dict get $flat [list $name $delay]] flat_slack tiles tile
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set found [find_timing_paths -path_delay $delay $option $port -sort_by_slack -group_path_count 1]
+
+    # A port may go untimed on both sides only where it is constant or read by nothing
+    if {![llength $found] || $flat_slack eq "untimed"} {
+      set status untimed
+      if {![llength $found] && $flat_slack eq "untimed"} {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1}} {
+          set status constant
+        } elseif {$direction eq "input" && ![llength $loads]} {
+          set status unread
+        }
+      }
+      if {$status eq "untimed"} {
+        set where [expr {[llength $found] ? "in the tile alone but in no tile flat" \
+          : $flat_slack eq "untimed" ? "on neither side" : "flat but not in the tile alone"}]
+        lappend failures "$name ($delay) is timed $where"
+      }
+      lappend rows [list $name $group $direction $delay - $flat_slack $tiles $tile - - - $status]
+      continue
+    }
+    set alone_slack [get_property [lindex $found 0] slack]
+    set budget [external_delay $delay $direction $port]
+    set margin [expr {$flat_slack - $alone_slack}]
+    set delivered [expr {$delay eq "max" ? $budget - $margin : $budget + $margin}]
+    set status [expr {[format %.1f $margin] < 0 ? "easier" : "ok"}]
+    lappend rows [list $name $group $direction $delay [format %.1f $budget] [format %.1f $flat_slack] $tiles $tile \
+      [format %.1f $alone_slack] [format %.1f $margin] [format %.1f $delivered] $status]
   }
 }
+puts "flat paths: [llength $rows] port budgets compared in $mode at $corner"
+
+set handle [open $out/ports_$table.tsv w]
+puts $handle [join {port group direction delay budget flat_slack tiles tile alone_slack margin delivered status} \t]
+foreach row $rows {
+  puts $handle [join $row \t]
+}
+close $handle
+puts "flat paths: wrote $out/ports_$table.tsv"
+
+# Print each group by its port with the least margin
+puts "flat paths: budgets in $mode at the $corner corner against the worst tile, ps"
+puts [format "flat paths: %-16s %5s  %-3s  %8s  %10s  %7s  %s" group ports way budget "flat gives" margin "least margin at"]
+foreach group [lsort -unique [lmap row $rows { lindex $row 1 }]] {
+  foreach delay {max min} {
+    set members {}
+    foreach row $rows {
+      if {[lindex $row 1] eq $group && [lindex $row 3] eq $delay} {
+        lappend members $row
+      }
+    }
+    set timed [lsearch -all -inline -exact -not -index 9 $members -]
+    if {![llength $timed]} {
+      puts [format "flat paths: %-16s %5d  %-3s  %s" $group [llength $members] $delay [lindex $members 0 end]]
+      continue
+    }
+    lassign [lindex [lsort -real -index 9 $timed] 0] name - - - budget - - tile - margin delivered status
+    set easier [llength [lsearch -all -exact -index end $timed easier]]
+    puts [format "flat paths: %-16s %5d  %-3s  %8.1f  %10.1f  %+7.1f  %s in %s%s" $group [llength $members] $delay \
+      $budget $delivered $margin $name $tile [expr {$easier ? ", EASIER" : ""}]]
+    if {$easier} {
+      lappend failures [format "%s %s budget easier than flat timing on %d of %d ports, by up to %.1f ps (%s in %s)" \
+        $group $delay $easier [llength $members] [expr {-$margin}] $name $tile]
+    }
+  }
+}
+
+# Judge
+foreach failure $failures {
+  puts "flat paths: $failure"
+}
+if {[llength $failures]} {
+  fail "[llength $failures] budget checks missed in $mode at $corner"
+}
+puts "flat paths: PASS in $mode at $corner, no tile port budget easier than flat timing"

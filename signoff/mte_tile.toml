@@ -18,8 +18,9 @@ sdc = ["constraints/mte_tile.sdc"]
 name = "shift"
 sdc = ["constraints/mte_tile.sdc"]
 
-# Port budgets shared with the top: inputs launched by top registers arrive
-# by half the period, registered outputs leave by 30% of it
+# Least port budgets: inputs arrive no earlier than half the period and
+# outputs leave no later than 30% of it. constraints/mte_tile.sdc takes each
+# group's budget from the top's flat timing, at or beyond these shares.
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
