@@ -150,6 +150,6 @@ signoff: gds-tile views-tile final-tile gds-top final-top handoff
 	echo "sign-off: mte_top, whole run"; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) || status=1; \
 	echo "sign-off: own checks on the top"; \
-	$(MAKE) -k checks latency floorplan-check floorplan-check-final-top || status=1; \
+	$(MAKE) -k checks latency floorplan-check floorplan-check-final-tile floorplan-check-final-top || status=1; \
 	if [ $$status -ne 0 ]; then echo "sign-off: FAIL, see the lines above"; fi; \
 	exit $$status

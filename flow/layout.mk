@@ -11,10 +11,16 @@ include $(LAYOUT_ROOT)/tools/pnr.mk
 .PHONY: floorplan-top place-top timing-place-top cts-top grt-top route-top final-top gds-top pin-order
 .PHONY: timing-cts-top timing-grt-top timing-route-top image-top
 .PHONY: floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad floorplan-check-bad-top
-.PHONY: floorplan-check-swapped-top floorplan-check-final-top
+.PHONY: floorplan-check-swapped-top floorplan-check-final-top floorplan-check-final-tile floorplan-check-nospares
+.PHONY: floorplan-check-bad-spares
 
 floorplan-tile: $(BUILD)/mte_tile/layout/2_floorplan.def
 place-tile: $(BUILD)/mte_tile/layout/3_place.def
+
+# The placement stage adds the spare cells from each level's plan
+$(call pnr_results,mte_tile)/3_place.odb: $(LAYOUT_ROOT)/flow/spares.tcl $(LAYOUT_ROOT)/flow/tile/spares.txt \
+  $(LAYOUT_ROOT)/flow/scan_procs.tcl
+$(call pnr_results,mte_top)/3_place.odb: $(LAYOUT_ROOT)/flow/spares.tcl $(LAYOUT_ROOT)/flow/top/spares.txt
 
 # Time the placed tile at the slow corner
 timing-place-tile: place-tile
@@ -120,6 +126,26 @@ floorplan-check-final-top: $(BUILD)/mte_top/layout/6_final.def $(BUILD)/mte_top/
 	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
 	  --landing $(BUILD)/mte_tile/layout/landing_points.toml
 
+# The same check on the routed tile, where its utilization counts the clock tree, repair
+# buffers and spare cells
+floorplan-check-final-tile: $(BUILD)/mte_tile/layout/6_final.def
+	$(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_tile --def $<
+
+# See the check fail on both placed levels with their spare cells taken out
+floorplan-check-nospares: $(BUILD)/mte_tile/layout/3_place.def $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_top/pin_order.txt
+	awk '/^COMPONENTS/,/^END COMPONENTS/ {if ($$2 ~ /^spare_/) next} {print}' $(BUILD)/mte_tile/layout/3_place.def \
+	  > $(BUILD)/mte_tile/layout/nospares_tile.def
+	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_tile --def $(BUILD)/mte_tile/layout/nospares_tile.def \
+	  | tee $(BUILD)/mte_tile/layout/nospares_tile.log
+	grep 'FAIL spare cells' $(BUILD)/mte_tile/layout/nospares_tile.log
+	awk '/^COMPONENTS/,/^END COMPONENTS/ {if ($$2 ~ /^spare_/) next} {print}' $(BUILD)/mte_top/layout/3_place.def \
+	  > $(BUILD)/mte_top/layout/nospares_top.def
+	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_top --def $(BUILD)/mte_top/layout/nospares_top.def \
+	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
+	  --landing $(BUILD)/mte_tile/layout/landing_points.toml | tee $(BUILD)/mte_top/layout/nospares_top.log
+	grep 'FAIL spare cells' $(BUILD)/mte_top/layout/nospares_top.log
+	grep 'FAIL spare reach' $(BUILD)/mte_top/layout/nospares_top.log
+
 # See the check fail on the placed top widened by 40 um, off its die ratio and margins
 floorplan-check-bad-top: $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_top/pin_order.txt
 	awk '/^DIEAREA/ {$$7 += 40000} {print}' $< > $(BUILD)/mte_top/layout/bad_top.def
@@ -139,3 +165,13 @@ floorplan-check-swapped-top: $(BUILD)/mte_top/layout/3_place.def $(BUILD)/mte_to
 floorplan-check-bad:
 	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_tile \
 	  --def $(LAYOUT_ROOT)/tests/cases/floorplan_check/bad_tile.def
+
+# See the spare checks fail on a tile whose clusters break the plan: a missing gate, an open
+# input and a flop clocked from a logic cell
+floorplan-check-bad-spares:
+	mkdir -p $(BUILD)/mte_tile/layout
+	! $(PYTHON) $(LAYOUT_ROOT)/scripts/floorplan_check.py --level mte_tile \
+	  --def $(LAYOUT_ROOT)/tests/cases/floorplan_check/bad_spares_tile.def | tee $(BUILD)/mte_tile/layout/bad_spares_tile.log
+	grep 'FAIL spare cells: .*accumulate_0 holds' $(BUILD)/mte_tile/layout/bad_spares_tile.log
+	grep 'FAIL spare connections: .*spare_control_0_INVx1_0/A not tied' $(BUILD)/mte_tile/layout/bad_spares_tile.log
+	grep 'FAIL spare clocks: .*control_0' $(BUILD)/mte_tile/layout/bad_spares_tile.log

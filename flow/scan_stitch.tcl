@@ -326,3 +326,6 @@ foreach entry $scan_inputs chain $chains {
   }
 }
 close $report
+
+# Add the spare cells, which the chains leave out
+source [file join [file dirname [info script]] spares.tcl]

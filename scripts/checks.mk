@@ -188,3 +188,15 @@ scan-sim: $(filter $(CHECKS_BUILD)/%,$(SCAN_NETLISTS))
 # See it fail with one link of the tile's first chain tied low
 scan-sim-bad: $(filter $(CHECKS_BUILD)/%,$(SCAN_NETLISTS))
 	cd $(CHECKS_ROOT) && ! $(PYTHON) tests/scan/run_scan.py --bad $(SCAN_ARGUMENTS)
+
+# Setup cost of a spare gate put in front of sampled registers of the routed top, by
+# distance from the register. A report, so it stays out of the checks.
+TOP_FINAL_DEF ?= $(CHECKS_ROOT)/build/mte_top/layout/6_final.def
+
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(CHECKS_BUILD)/spare_reach
+	@log=$(CHECKS_BUILD)/spare_reach/spare_reach.log; \
+	$(call check_timer,TOP_DEF=$(TOP_FINAL_DEF) TILE_VIEWS=$(TILE_FINAL_VIEWS),scripts/spare_reach.tcl) \
+	  > $$log 2>&1 || { grep '^spare reach: FAIL' $$log || tail -5 $$log; exit 1; }; \
+	grep '^spare reach: ' $$log

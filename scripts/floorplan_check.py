@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check"""
+"""Floorplan, scan and spare cell check"""
 
 import argparse
 import glob
@@ -21,6 +21,7 @@ TOP_WEST = [r"apb_\w+(\[\d+\])?", r"core_clk", r"core_rst_n", r"scan_en", r"scan
 LAYERS = {"mte_tile": ("M2", "M5"), "mte_top": ("M2", "M7")}
 SCAN_END_DISTANCE = 80.0
 SITE = (0.054, 0.27)
+SPARE_SPREAD = 10.0
 
 
 def read_make_settings(paths):
@@ -34,10 +35,11 @@ def read_make_settings(paths):
     return settings
 
 
-def read_lef_sizes(paths):
+def read_lef_sizes(paths, pins=None):
     sizes = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -45,7 +47,16 @@ def read_lef_sizes(paths):
                     macro = words[1]
                 elif macro and words[:1] == ["SIZE"]:
                     sizes[macro] = (float(words[1]), float(words[3]))
-                    macro = None
+                elif macro and words[:1] == ["PIN"] and pins is not None:
+                    pin = words[1]
+                    pins.setdefault(macro, {})[pin] = ["", ""]
+                elif pin and words[:1] in (["DIRECTION"], ["USE"]):
+                    pins[macro][pin][0 if words[0] == "DIRECTION" else 1] = words[1]
+                elif words[:1] == ["END"] and len(words) == 2 and words[1] in (macro, pin):
+                    if words[1] == pin:
+                        pin = None
+                    else:
+                        macro = None
     return sizes
 
 
@@ -126,6 +137,7 @@ def check_utilization(check, design, sizes, settings):
         count = int(row[row.index("DO") + 1]) * int(row[row.index("DO") + 3])
         core += count * site_width * site_height
     area = 0.0
+    spares = 0.0
     for name, component in design["components"].items():
         master = component["master"]
         if master not in sizes:
@@ -134,11 +146,14 @@ def check_utilization(check, design, sizes, settings):
             continue
         width, height = sizes[master]
         area += width * height
+        if name.startswith("spare_"):
+            spares += width * height
     target = float(settings["TILE_UTILIZATION"])
     utilization = area / core
     passed = target - 0.05 <= utilization <= target + 0.02
     check.result("utilization", passed,
-                 f"{100 * utilization:.1f}% of {core:.1f} um2 (cells and taps), target {100 * target:.0f}%, "
+                 f"{100 * utilization:.1f}% of {core:.1f} um2 (cells, taps and {spares:.1f} um2 of spares, "
+                 f"{100 * (area - spares) / core:.1f}% without them), target {100 * target:.0f}%, "
                  f"allowed {100 * (target - 0.05):.0f} to {100 * (target + 0.02):.0f}%")
 
 
@@ -223,14 +238,17 @@ def check_top(check, design, sizes, settings, pin_file, landing):
         row_y = int(row[4]) / units
         if row_y + sizes["site"][1] <= strip_top:
             strip_rows += int(row[row.index("DO") + 1]) * sizes["site"][0] * sizes["site"][1]
-    area = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
-               for name, component in design["components"].items()
-               if name not in tiles and not component["master"].startswith(("FILLER", "DECAP")))
+    areas = {name: sizes[component["master"]][0] * sizes[component["master"]][1]
+             for name, component in design["components"].items()
+             if name not in tiles and not component["master"].startswith(("FILLER", "DECAP"))}
+    area = sum(areas.values())
+    spares = sum(value for name, value in areas.items() if name.startswith("spare_"))
     target = float(settings["TOP_UTILIZATION"])
     utilization = area / strip_rows if strip_rows else float("inf")
     check.result("strip utilization", abs(utilization - target) <= 0.05,
-                 f"{area:.1f} um2 of top cells and taps against {strip_rows:.1f} um2 of strip rows "
-                 f"below {strip_top:.3f} um, {100 * utilization:.1f}%, target {100 * target:.0f}% +- 5")
+                 f"{area:.1f} um2 of top cells and taps, {spares:.1f} um2 of them spares, against {strip_rows:.1f} um2 "
+                 f"of strip rows below {strip_top:.3f} um, {100 * utilization:.1f}% "
+                 f"({100 * (area - spares) / strip_rows if strip_rows else 0:.1f}% without spares), target {100 * target:.0f}% +- 5")
 
     # Keep-outs around the tiles
     halo = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
@@ -295,6 +313,176 @@ def check_top(check, design, sizes, settings, pin_file, landing):
             if any(re.fullmatch(pattern, name) for pattern in TOP_WEST)]
     wrong = [name for name in west if pin_side(design, name) != "west"]
     check.result("west pins", bool(west) and not wrong, f"{len(west)} pins, wrong side: {' '.join(wrong[:8]) or 'none'}")
+
+
+def read_spare_plan(path):
+    plan = {"kinds": {}, "shares": {}, "regions": [], "reach": None, "reach_kind": None}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "cell":
+            plan["kinds"].setdefault(words[1], {})[words[2]] = int(words[3])
+        elif words[0] == "share":
+            plan["shares"][words[1]] = int(words[2])
+        elif words[0] == "tie":
+            plan["tie"], plan["fanout"] = words[1], int(words[2])
+        elif words[0] == "clock":
+            plan["clock"] = words[1]
+        elif words[0] == "region":
+            plan["regions"].append((words[1], words[2], int(words[3]), words[4]))
+        elif words[0] == "reach":
+            plan["reach_kind"], plan["reach"] = words[1], float(words[2])
+        else:
+            raise SystemExit(f"floorplan_check: FAIL unreadable line {number} of {path}: {line.strip()}")
+    return plan
+
+
+def centre(design, sizes, name):
+    component = design["components"][name]
+    width, height = sizes[component["master"]]
+    return (component["location"][0] / design["units"] + width / 2, component["location"][1] / design["units"] + height / 2)
+
+
+def clock_source(design, net, drivers, net_of):
+    """Port that a clock net comes from, through buffers and clock gates"""
+    for _ in range(100):
+        terms = design["nets"].get(net, [])
+        ports = [pin for component, pin in terms if component == "PIN"]
+        if ports:
+            return ports[0]
+        driver = drivers.get(net)
+        if driver is None:
+            return "undriven"
+        master = design["components"][driver[0]]["master"]
+        if master.startswith("ICG"):
+            net = net_of.get((driver[0], "CLK"))
+        elif master.startswith(("BUF", "CLKBUF", "HB")):
+            net = net_of.get((driver[0], "A"))
+        else:
+            return f"cell {driver[0]}"
+    return "loop"
+
+
+def check_spares(check, design, sizes, pins, plan):
+    net_of = {}
+    drivers = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component == "PIN":
+                continue
+            net_of[(component, pin)] = net
+            master = design["components"].get(component, {}).get("master")
+            if pins.get(master, {}).get(pin, [""])[0] == "OUTPUT":
+                drivers[net] = (component, pin)
+
+    # Group the spare cells by cluster, and the registers by name
+    clusters = {}
+    for name, component in design["components"].items():
+        found = re.fullmatch(r"spare_([a-z]+_\d+)_[A-Za-z0-9]+_\d+", name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(name)
+    registers = [name for name, component in design["components"].items()
+                 if component["master"].startswith("SDFH") and not name.startswith("spare_")]
+    region_kinds = {name: kind for name, kind, _, _ in plan["regions"]}
+    region_kinds.update({"strip": plan["reach_kind"], "channel": plan["reach_kind"]})
+
+    # Count every cluster's cells by type against its kind
+    wrong = []
+    totals = {}
+    for cluster, names in sorted(clusters.items()):
+        kind = region_kinds.get(cluster.rsplit("_", 1)[0])
+        if kind is None:
+            wrong.append(f"{cluster} is in no region of the plan")
+            continue
+        counts = {}
+        for name in names:
+            counts[design["components"][name]["master"]] = counts.get(design["components"][name]["master"], 0) + 1
+        ties = counts.pop(plan["tie"], 0)
+        if counts != plan["kinds"][kind]:
+            wrong.append(f"{cluster} holds {sum(counts.values())} cells, not its kind {kind}")
+        for master, count in counts.items():
+            totals[master] = totals.get(master, 0) + count
+        totals[plan["tie"]] = totals.get(plan["tie"], 0) + ties
+    missing = [f"{name}_{index}" for name, _, count, _ in plan["regions"] for index in range(count)
+               if f"{name}_{index}" not in clusters]
+    summary = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(totals.items()))
+    check.result("spare cells", bool(clusters) and not missing and not wrong,
+                 f"{sum(totals.values())} in {len(clusters)} clusters ({summary or 'none'}), "
+                 f"missing: {' '.join(missing[:8]) or 'none'}, wrong: {'; '.join(wrong[:4]) or 'none'}")
+
+    # Tie every input low from the cluster's own tie cells, and leave every output open
+    faults = []
+    for cluster, names in clusters.items():
+        for name in names:
+            master = design["components"][name]["master"]
+            for pin, (direction, use) in pins.get(master, {}).items():
+                net = net_of.get((name, pin))
+                if use != "SIGNAL":
+                    continue
+                if direction == "INPUT":
+                    driver = drivers.get(net)
+                    if driver is None or not driver[0].startswith(f"spare_{cluster}_") or \
+                            design["components"][driver[0]]["master"] != plan["tie"]:
+                        faults.append(f"{name}/{pin} not tied")
+                elif master == plan["tie"]:
+                    loads = len(design["nets"].get(net, [])) - 1
+                    if loads > plan["fanout"]:
+                        faults.append(f"{name} drives {loads} pins")
+                elif net is not None and len(design["nets"].get(net, [])) > 1:
+                    faults.append(f"{name}/{pin} drives {net}")
+    check.result("spare connections", bool(clusters) and not faults,
+                 f"inputs tied low within each cluster, at most {plan['fanout']} on a tie, outputs open, "
+                 f"faults: {'; '.join(faults[:4]) or 'none'}" if clusters else "no spare cells")
+
+    # Clock every spare flop from its region's clock, or from both in the planned shares
+    faults = []
+    for name, kind, count, pattern in plan["regions"]:
+        members = [register for register in registers if re.search(pattern, register.replace("\\", ""))]
+        clocks = sorted({clock_source(design, net_of.get((register, "CLK")), drivers, net_of) for register in members})
+        flop_count = sum(number for master, number in plan["kinds"][kind].items() if master.startswith("SDFH"))
+        expected = dict(plan["shares"]) if len(clocks) > 1 else {clock: flop_count for clock in clocks}
+        for index in range(count):
+            found = {}
+            for cell in clusters.get(f"{name}_{index}", []):
+                if design["components"][cell]["master"].startswith("SDFH"):
+                    clock = clock_source(design, net_of.get((cell, "CLK")), drivers, net_of)
+                    found[clock] = found.get(clock, 0) + 1
+            if found != expected:
+                faults.append(f"{name}_{index} {found or 'none'}, planned {expected}")
+    regions = [name for name, _, _, _ in plan["regions"]]
+    others = [cell for cluster, names in clusters.items() if cluster.rsplit("_", 1)[0] not in regions
+              for cell in names if design["components"][cell]["master"].startswith("SDFH")]
+    astray = [cell for cell in others if clock_source(design, net_of.get((cell, "CLK")), drivers, net_of) != plan["clock"]]
+    check.result("spare clocks", not faults and not astray,
+                 f"region flops on their region's clocks, {len(others)} others on {plan['clock']}, "
+                 f"faults: {'; '.join(faults[:3] + astray[:3]) or 'none'}")
+
+    # Keep each cluster together around its centre
+    centres = {}
+    spread = 0.0
+    for cluster, names in clusters.items():
+        points = [centre(design, sizes, name) for name in names]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        centres[cluster] = middle
+        spread = max([spread] + [abs(x - middle[0]) + abs(y - middle[1]) for x, y in points])
+    check.result("spare clusters", bool(clusters) and spread <= SPARE_SPREAD,
+                 f"every spare within {spread:.1f} um of its cluster's centre, limit {SPARE_SPREAD} um"
+                 if clusters else "no spare cells")
+
+    # Reach every register from a cluster
+    if plan["reach"] is not None:
+        far = []
+        worst = 0.0
+        for register in registers:
+            x, y = centre(design, sizes, register)
+            nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=float("inf"))
+            worst = max(worst, nearest)
+            if nearest > plan["reach"]:
+                far.append(register)
+        check.result("spare reach", bool(registers) and not far,
+                     f"{len(registers)} registers, the farthest {worst:.1f} um from a cluster, limit {plan['reach']:.0f} um, "
+                     f"{len(far)} beyond: {' '.join(far[:4]) or 'none'}")
 
 
 def buffer_tree(design, net, drivers, loads):
@@ -400,8 +588,14 @@ def main():
             return 1
     settings = read_make_settings([os.path.join(ROOT, "flow", "floorplan.mk"), config])
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")) + args.lef
-    sizes = read_lef_sizes(lefs)
+    pins = {}
+    sizes = read_lef_sizes(lefs, pins)
     sizes["site"] = SITE
+    plan_file = settings.get("SPARE_PLAN", "").replace("$(PROJECT_DIR)", ROOT)
+    if not os.path.exists(plan_file):
+        print(f"floorplan_check: FAIL missing spare plan {plan_file}")
+        return 1
+    plan = read_spare_plan(plan_file)
     print(f"floorplan_check: {args.level} from {args.def_file}")
     design = read_def(args.def_file)
 
@@ -417,6 +611,7 @@ def main():
                 return 1
         check_top(check, design, sizes, settings, args.pin_order, args.landing)
     check_scan(check, design, args.level)
+    check_spares(check, design, sizes, pins, plan)
 
     print(f"floorplan_check: {'FAIL' if check.failures else 'PASS'}, {check.failures} checks failed")
     return 1 if check.failures else 0

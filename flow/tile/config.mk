@@ -33,6 +33,7 @@ export POST_PDN_TCL       = $(PROJECT_DIR)/flow/tile/landing.tcl
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SPARE_PLAN             = $(PROJECT_DIR)/flow/tile/spares.txt
 
 # clock tree
 # A tree of LVT buffers, with the router's own bound on skew across gated and

@@ -45,6 +45,7 @@ export TILE_LANDING_FILE  = $(TILE_VIEWS)/landing_points.toml
 # placement
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/top/scan_stitch.tcl
+export SPARE_PLAN             = $(PROJECT_DIR)/flow/top/spares.txt
 
 # clock tree
 # One tree to the top's registers and the tiles' clock pins, balanced with each tile's internal

@@ -428,3 +428,6 @@ foreach entry $scan_inputs head $heads tail $tails {
   }
 }
 close $report
+
+# Add the spare cells, which the chains leave out
+source [file join [file dirname [info script]] .. spares.tcl]
