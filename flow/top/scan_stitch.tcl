@@ -1,6 +1,7 @@
 # Top scan chain stitch
 
 source [file join [file dirname [info script]] .. scan_procs.tcl]
+source [file join [file dirname [info script]] operand_branch.tcl]
 set block [ord::get_db_block]
 
 # Group the flops by clock
@@ -267,6 +268,35 @@ foreach entry $scan_inputs {
     set head [concat $out $back_east]
     set tail $back_west
   }
+  # Where the sweep starts or ends far from the scan pins, step out to the chain's flop nearest
+  # each pin, so that neither pin's wire crosses the strip. A synchronizer's first stage never
+  # ends a chain.
+  set pin [$scan_in getBBox]
+  set out_pin [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set first {}
+  set last {}
+  foreach inst [concat $head $tail] {
+    lassign [$inst getLocation] x y
+    set to_in [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    set to_out [expr {abs($x - [$out_pin xMin]) + abs($y - [$out_pin yMin])}]
+    if {$first eq {} || $to_in < [lindex $first 1]} {
+      set first [list $inst $to_in]
+    }
+    if {![dict exists $stages $inst] && ($last eq {} || $to_out < [lindex $last 1])} {
+      set last [list $inst $to_out]
+    }
+  }
+  set first [lindex $first 0]
+  set last [lindex $last 0]
+  if {$first ne {} && $first ne $last} {
+    set head [lsearch -all -inline -not -exact $head $first]
+    set head [lsearch -all -inline -not -exact $head $last]
+    set tail [lsearch -all -inline -not -exact $tail $first]
+    set tail [lsearch -all -inline -not -exact $tail $last]
+    set head [linsert $head 0 $first]
+    lappend tail $last
+  }
+
   if {$index == 0} {
     set apb_order [lmap item [lsort -integer -index 1 \
       [lmap inst $apb_flops {list $inst [lindex [$inst getLocation] 0]}]] {lindex $item 0}]
@@ -274,6 +304,47 @@ foreach entry $scan_inputs {
   }
   lappend heads $head
   lappend tails $tail
+}
+
+# Start each chain on the nearest flop that the operand branch does not clock, taken from
+# any chain in exchange for the chain's own first flop. That branch runs ahead of the mean, and
+# a first flop on it would take its lead out of the scan input's setup in func.
+set operand_branch [lmap gate [operand_gates] {$gate getName}]
+set ends {}
+foreach head $heads tail $tails {
+  lappend ends [lindex $head 0] [lindex $tail end]
+}
+foreach entry $scan_inputs {
+  lassign $entry index scan_in
+  set pin [$scan_in getBBox]
+  set best {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach part {heads tails} {
+      set position 0
+      foreach inst [lindex [set $part] $chain] {
+        if {[dict exists $branch_of $inst] && [dict get $branch_of $inst] ni $operand_branch
+            && ![dict exists $stages $inst] && $inst ni $ends} {
+          lassign [$inst getLocation] x y
+          set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $chain $part $position]
+          }
+        }
+        incr position
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no flop off the operand branch to start chain $index"
+  }
+  lassign $best distance chain part position
+  set own [lindex $heads $index 0]
+  set taken [lindex [set $part] $chain $position]
+  lset $part $chain $position $own
+  lset heads $index 0 $taken
+  lappend ends $taken
+  puts [format "Scan stitch: chain %d starts on %s, %.1f um from its scan input" $index [$taken getName] \
+    [ord::dbu_to_microns $distance]]
 }
 
 # Put each synchronizer's second stage right behind its first, so that no chain ends on a
