@@ -217,16 +217,17 @@ run records in ``runs/``.
 Review of functional ECO eco1
 =============================
 
-The change to the configuration crossing in ``eco/eco1/rtl.patch`` was
-reviewed before its layout by a reviewer who had no part in it and had the
-requirements, the specification and the change. The reviewer worked an APB
-reset at each phase of the handshake, a core reset at each phase, both
-resets in either order, a ``START`` while busy, power-up with unknown flop
-values, and ``core_clk`` periods from 0.833 ns to 40 ns with a first
-synchronizer stage that takes a change one edge late, by hand and in a small
-simulation of ``mte_apb_regs`` and ``mte_job_sync``. E1 and E2 are its
-faults. E3 was found by ``make formal`` on the second form of the change,
-and E4 by the bench on the third, which is the released form.
+The change to the configuration crossing, the functional ECO ``eco1`` of
+release 1.3 and part of the RTL since release 2.0, was reviewed before its
+layout by a reviewer who had no part in it and had the requirements, the
+specification and the change. The reviewer worked an APB reset at each phase
+of the handshake, a core reset at each phase, both resets in either order, a
+``START`` while busy, power-up with unknown flop values, and ``core_clk``
+periods from 0.833 ns to 40 ns with a first synchronizer stage that takes a
+change one edge late, by hand and in a small simulation of ``mte_apb_regs``
+and ``mte_job_sync``. E1 and E2 are its faults. E3 was found by ``make
+formal`` on the second form of the change, and E4 by the bench on the third,
+which is the released form.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,112 @@ and E4 by the bench on the third, which is the released form.
      - Bench runs ``resets`` and ``slow_core`` (second APB reset during the
        flush); ``make formal`` (property ``flush_ends``).
      - passes, specified
+
+Review of the release 2.0 budgets and spare cells
+=================================================
+
+Before the layout of release 2.0, a reviewer who had no part in them worked
+cases through the tile's port budgets and the spare-cell plan: a change of
+``eco1``'s size placed metal-only from the spares near the APB registers and
+the job synchronizer, a fix in the tile's accumulate control, hold on a new
+connection to a spare flip-flop, the scan chains with spares, and the budgets
+recomputed from their figures with the flat check's sign conventions. The
+reviewer timed cases on the trial layouts of the plan. F1 to F7 are its
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The first trial tile in the first trial top of release 2.0. The
+       drain collector came to clock 20.7 ps after tile r0_c1's mean arrival
+       at SS, against 4.7 ps before it in release 1.3, so the delivered
+       ``drain_out`` minimum moved from -12.6 ps to -41.0 ps and the budget
+       of -35 ps was easier than flat timing on 6 ports by up to 6.0 ps. The
+       hold margin (22.2 ps at SS) counted only the spread among the tile
+       clock pins.
+     - serious
+     - The hold margin's clock term is the largest move of a top register's
+       clock against the tile that it drives or captures, measured between
+       the release 1.3 top and the first release 2.0 top: 32.9 ps at SS and
+       16.9 ps at FF with the tile's own term. ``drain_out`` takes -50 ps and
+       ``col_data`` -10 ps. The specification, *Tile port budgets*, gives the
+       derivation and what it leaves out.
+     - ``make flat-paths`` on every layout (runs ``tile_budgets_f1`` and
+       ``respin_final``).
+     - passes
+   * - F2
+     - The reach D = 20 um was derived from one wire driven by an ``INVx1``
+       (38.8 ps). A change puts a spare gate into a path, with a wire to the
+       spare and one back, driven by the existing cell. An ``XOR2x1`` of the
+       nearest cluster put in front of sampled registers cost 50.3 to 98.4 ps
+       at 6.5 to 19.3 um, and 173 ps behind an ``FAx1``, while 649 top
+       registers keep less than 100 ps of setup slack.
+     - serious
+     - D is kept as a bound on the wire to the nearest cluster, and the
+       specification says what it does not bound. The integration notes ask
+       for every change to be timed with its spares at their places before a
+       cluster is chosen.
+     - Run ``spare_reach`` (``make spare-reach``): 37.5 to 107.2 ps for an
+       ``XOR2x1`` at 0.3 to 19.5 um, 30 registers.
+     - specified
+   * - F3
+     - A spare flip-flop hangs on the ungated clock root, while the
+       registers that it would extend in the tile's control and
+       accumulators and in the crossbar's control stop on stall behind clock
+       gates. A pipeline stage taken from a spare would keep clocking in a
+       stall and break the freeze of every tile in the same cycle.
+     - serious
+     - The integration notes give two ways: move the spare's clock pin onto
+       the gated clock net of its neighbours (one cut, one connection, then
+       skew and hold checked on that leaf), preferred, or hold its value
+       with a feedback of three or four spare gates.
+     - Integration notes, *Taking spares in a metal-only ECO*. No spare has
+       been taken by an ECO, so no bench run covers it yet.
+     - specified
+   * - F4
+     - On a trial top the reach check failed: one register in a channel lay
+       20.0 um (placed) and 20.2 um (routed) from its nearest cluster,
+       because the channel clusters were placed at register positions after
+       global placement and the registers moved.
+     - serious
+     - The strip's grid is planned for 18 um, leaving 2 um for
+       legalization, and channel clusters are added until no register lies
+       beyond 18 um.
+     - ``make floorplan-check`` and ``make floorplan-check-final-top``
+       (farthest register 17.8 um routed, run ``respin_final``).
+     - passes
+   * - F5
+     - A change of ``eco1``'s size with two new crossings between the
+       clocks needs three or four ``HB1xp67`` for the 10 ps hold margin in
+       ``shift`` at FF (one adds about 12.5 ps, and ``eco1``'s flush
+       crossing read -13.8 ps), and a region cluster held two.
+     - minor
+     - Every region cluster holds four ``HB1xp67``.
+     - The floorplan check's count by type and cluster.
+     - passes
+   * - F6
+     - The spare gates, ties and tie nets are ``dont_touch``, so the first
+       reconnection of an ECO stops on the database's refusal to disconnect
+       a ``dont_touch`` cell.
+     - minor
+     - The integration notes clear ``dont_touch`` on each cell and tie net
+       that a change takes, as their second step.
+     - Seen on the routed top of run ``spare_reach``: the disconnection is
+       refused before and accepted after.
+     - specified
+   * - F7
+     - The specification counted 19 tied inputs in a small cluster (21) and
+       called ``eco1``'s cells RVT (its flip-flops, inverters and delay cells
+       were LVT).
+     - minor
+     - Both corrected, with the reason for RVT spares.
+     - Specification, *Spare cells*.
+     - passes

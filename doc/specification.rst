@@ -1070,6 +1070,257 @@ A ``BUFx8_ASAP7_75t_R`` reaches 256 ps at 133.2 fF, so a net at the limit
 loads it to about half of that, and the LVT and SLVT buffers drive more
 still.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. The placement stage adds them right after global placement and
+scan stitching (``flow/spares.tcl``), in clusters that it places by querying
+the registers by name. Each level has a plan (``flow/tile/spares.txt`` and
+``flow/top/spares.txt``) that gives the cells of each kind of cluster, the
+regions and the reach, and the floorplan check reads the same plan.
+
+A region cluster holds the cells of one change the size of ``eco1``, which
+took 21 cells (see *Kayes-MTE integration notes*, section *Functional ECO
+eco1*), four general gates and two more delay cells. A small cluster holds two
+flip-flops and seven gates. Every spare is RVT, because most spares stay idle
+in most dies and RVT leaks less than LVT. An RVT cell has the footprint of its
+LVT twin, but a change of threshold voltage changes the base layers, so a
+metal-only fix takes each spare as it is. Note that ``eco1`` took its
+flip-flops, inverter and delay cells in LVT (``SDFHx1_L``, ``INVx1_L``,
+``HB1xp67_L``) and only its four gates in RVT, so a change of that kind made
+from spares is slower and must be timed with the RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``*_ASAP7_75t_R``)
+     - Region cluster
+     - Small cluster
+     - Use
+   * - ``SDFHx1``
+     - 7
+     - 2
+     - register
+   * - ``INVx1``
+     - 8
+     - 2
+     - the D input of a flip-flop that gives only QN, and polarity
+   * - ``AOI21x1``, ``OA211x2``, ``AND2x2``, ``AND4x1``
+     - 1 each
+     - 1 ``AOI21x1``
+     - the gates of ``eco1``
+   * - ``NAND2x1``, ``NOR2x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     - any small function
+   * - ``XOR2x1``
+     - 1
+     - 1
+     - compares, parity and sign, which take three or four other gates
+   * - ``HB1xp67``
+     - 4
+     - 1
+     - hold delay on a new short path
+   * - ``TIELOx1``
+     - 2
+     - 1
+     - ties the inputs
+   * - Cells
+     - 29
+     - 11
+     -
+
+Clusters are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Kind
+     - Placed at the registers of
+     - Flip-flops on
+   * - Top
+     - ``apb_0``, ``apb_1``
+     - region
+     - ``u_apb_regs`` (278 registers)
+     - ``apb_clk``
+   * - Top
+     - ``sync_0``, ``sync_1``
+     - region
+     - ``u_job_sync`` and the synchronizers of ``u_apb_regs`` (182)
+     - 4 ``apb_clk``, 3 ``core_clk``
+   * - Top
+     - ``update_0``, ``update_1``
+     - region
+     - ``u_update_pipe`` (3,057)
+     - ``core_clk``
+   * - Top
+     - ``crossbar_0``, ``crossbar_1``
+     - region
+     - ``run_enable_q`` and ``ctl_*_q`` of the four crossbar slices (24)
+     - ``core_clk``
+   * - Top
+     - ``strip_00`` and on
+     - small
+     - a grid over the south strip
+     - ``core_clk``
+   * - Top
+     - ``channel_00`` and on
+     - small
+     - registers that the grid leaves beyond the reach
+     - ``core_clk``
+   * - Tile
+     - ``control_0``
+     - small
+     - ``array_enable_q``, ``load_acc*_pipe_q``, ``start_pipe_q``,
+       ``ctl_*_q``, ``stall_q`` and ``fmt_*_q`` (48)
+     - ``clk``
+   * - Tile
+     - ``accumulate_0``
+     - small
+     - the accumulators of both columns (152)
+     - ``clk``
+
+The registers of a region with two clusters are cut at their median along the
+longer side of their spread, and each half gets a cluster at its centroid, so
+that each cluster can take one change near its half. The crossbar's control
+registers stand in the channel between tile columns 0 and 1, from the strip up
+to tile row 3, so both crossbar clusters stand in that channel. The job
+synchronizer is taken with both ends of its crossing, because a change there
+needs flip-flops on both clocks, as ``eco1`` did, and its clusters carry them
+in ``eco1``'s proportion. A new crossing between the two clocks gets no credit
+for a common clock path, so it can start below the hold margin of 10 ps. The
+flush crossing of ``eco1`` read -13.8 ps in ``shift`` at global route (run
+``eco1``). An ``HB1xp67`` adds about 12.5 ps at FF in front of a flip-flop
+input (RVT FF library), so such a crossing takes two and then keeps about 11
+ps. The four delay cells of a region cluster cover two crossings. Each spare
+is named ``spare_<cluster>_<cell>_<n>`` (for example
+``spare_sync_1_SDFHx1_4``), and each tie net ``spare_<cluster>_tie_<n>``. In
+the routed layouts that run ``spare_reach`` read, the top holds 848 spares in
+64 clusters (8 region, 42 grid and 14 channel clusters, 168 flip-flops) and
+the tile 22 in 2.
+
+Every register of the top has a cluster within the reach D = 20 um, measured
+along the routing grid from the register's centre to the mean of the
+cluster's cells. D bounds the wire from a register to its nearest cluster.
+It is the length at which one wire driven by an x1 spare costs what nearly
+every register of the top keeps in setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Driver
+     - ``INVx1_ASAP7_75t_R`` at SS, 40 ps input transition, rising output
+       (the slower edge)
+     - RVT INVBUF SS library
+   * - Load
+     - one ``INVx1`` input, 0.58 fF
+     - same
+   * - Wire
+     - 32.3 ohm/um and 0.173 fF/um
+     - the platform's signal wire
+   * - Delay added at 20 um
+     - 25.4 ps at the driver for 3.47 fF, 1.5 ps in the wire (Elmore), 11.8
+       ps in the load for its transition of 64.7 ps against 21.9 ps, 38.8 ps
+       in all (21.2 ps at 10 um, 56.1 ps at 30 um)
+     - the same tables, linear between points
+   * - Setup slack of the top's registers at SS
+     - at least 40 ps at every register input but 36 of 12,379, which are 33
+       in the update pipe's two FMAs and 3 in the first entry of the operand
+       B buffer
+     - run ``spare_cells_base``, routed top without spares
+   * - Reach D
+     - 20 um
+     -
+
+D bounds that wire and nothing else. A change puts a spare gate into a path,
+so the path gains a wire to the spare driven by the existing cell, the gate's
+own delay and a wire back to the register, and the gate's input adds its load
+to the existing net. Run ``spare_reach`` put the ``XOR2x1`` of the nearest
+cluster in front of the D pins of 30 registers of the routed top, 0.3 to 19.5
+um away, and timed them at SS. It cost 37.5 to 82.7 ps within 10 um and 67.6
+to 107.2 ps beyond, against 38.8 ps for the wire alone, and even an ``INVx1``
+cost up to 70.9 ps. In the same top 656 of the 12,375 registers keep less than
+100 ps of setup slack. The reach therefore does not tell whether a change
+meets timing, and every change is timed with its spares at their places before
+a cluster is chosen (see *Kayes-MTE integration notes*, section *Taking spares
+in a metal-only ECO*).
+
+The strip gets a grid of small clusters planned for 18 um, so that
+legalization has 2 um of the reach. Rows and columns are chosen so that half
+the row pitch and half the column pitch add up to 18 um with the fewest
+clusters, 14 x 3 over the strip's 260.1 x 51.9 um. Registers beyond 18 um of
+every cluster, which all stand in the channels, then get a small cluster at
+the centroid of the largest group of them within 18 um of one, until none is
+left. Global placement can leave a register or a centroid over a tile, so both
+are taken at the nearest point of a row, where legalization puts them. The
+tile has no reach of its own, and in run ``spare_cells_2`` every register of
+the tile is within 53.0 um of one of its two clusters.
+
+The inputs of every spare are tied low by the cluster's own ``TIELOx1`` cells,
+with at most 44 inputs on a tie cell (the fanout limit), so a region cluster
+with 55 inputs has two and a small cluster with 21 has one. A tied input never
+floats, so no spare draws short-circuit current and none reads unknown in
+simulation. The outputs are left open. A fix then cuts a spare's inputs off
+the tie net and draws new wires, and no output connection has to be cut.
+
+The clock pins of the spare flip-flops are on the root net of their clock
+(``core_clk``, ``apb_clk`` or the tile's ``clk``) before the clock tree is
+built, so the tree builder balances them with the other registers. A fix in
+the metal layers cannot add clock buffers, so a flip-flop that it takes must
+already have its balanced clock. The root is not gated, while many registers
+that a spare flip-flop would extend stop on stall behind a clock gate: in the
+tile the ``g_gate[k]`` gates of ``load_acc*_pipe_q``, ``start_pipe_q``,
+``fmt_*_q`` and the accumulators, and at the top the crossbar's ``ctl_*_q``. A
+spare flip-flop that must stop with such registers has its clock pin moved
+onto their gated clock net, or holds its value through a feedback built from
+spare gates. Moving the clock is preferred, because it costs no gate and stops
+the flip-flop on the same enable as its neighbours. The integration notes give
+both ways. In run ``spare_cells_2`` the top's spare flip-flops on ``core_clk``
+see the clock 319.7 to 345.4 ps after the pin at SS, within the 197.8 to 347.1
+ps of the top's registers (mean 327.1 ps), and the tile's at 135.7 ps, within
+its 134.5 to 149.5 ps.
+
+The spare flip-flops are not in the scan chains, since the stitcher runs
+before they exist. A flip-flop whose D is tied captures a constant, so in a
+chain it would add a shift cycle and cover no fault. Its SE is tied low too. A
+fix that takes one connects SE to ``scan_en`` and stitches it into the nearest
+chain, as ``eco1`` stitched its new flip-flops.
+
+The gates, delay cells, tie cells and tie nets are set ``dont_touch``, so that
+the repair steps never resize, buffer or remove them. A fix must clear it on
+each cell and tie net that it takes. The flip-flops stay free, because a
+``dont_touch`` flip-flop stops the clock tree builder. With constant inputs
+and an open output a spare flip-flop lies on no path that repair works on, and
+the floorplan check finds every one still ``SDFHx1_ASAP7_75t_R`` in the routed
+layouts.
+
+The tile's core is sized from the netlist, which does not hold the spares, and
+its outline is frozen. The spares take 3.0 um2 of it, 0.1 point. The routed
+tile of run ``spare_cells_2`` fills 68.6% of its core, 68.5% without the
+spares, and 68.6% in run ``spare_cells_base_2`` from the same netlist without
+spares. The repair after the clock tree and at global route varies by a few
+tenths of a point from one placement to another, and in the first pair of
+runs it added 0.5 point more with the spares (runs ``spare_cells`` and
+``spare_cells_base``). At the top the spares take 117.6 um2, 0.9 point of the
+strip's rows, which are filled 61.6% placed and 64.9% routed in run
+``spare_cells_2``, against 60.6% and 64.1% without them.
+
+The floorplan check counts every cluster's cells by type against its kind,
+requires every region cluster, checks that each input is tied within its
+cluster with at most 44 on a tie and that no output drives anything, traces
+each spare flip-flop's clock to its port, keeps each spare within 10 um of its
+cluster's mean, and measures the reach from every register of the top. It
+runs on the placed and the routed layouts of both levels, and ``make
+floorplan-check-nospares`` and ``make floorplan-check-bad-spares`` see it
+fail. The equivalence check takes the spares off its copy of a routed netlist
+once it has shown that they drive nothing.
+
 Tile interface
 ==============
 
@@ -1161,3 +1412,210 @@ them when you drive a tile alone.
        beat. ``drain_out_valid`` stays 0 until a ``drain_in`` beat or the
        pair of a last slot, taken after the reset, reaches ``drain_out``. A
        block whose slots all come after the reset drains its own values.
+
+Tile port budgets
+-----------------
+
+The tile is closed alone, against a budget at each port that stands for the
+top's side of the path. Like the top's own budgets, each one counts from the
+mean clock arrival at the tile's registers. An input's maximum is the latest
+arrival that the tile must still capture, and an output's maximum is the part
+of the period that the top takes after the port. The minimums bound the
+earliest arrival and the latest capture for hold.
+
+Every budget is taken from what the top delivers in flat timing of the
+release 1.3 layout, which is the routed tile in all 16 positions of the routed
+top with ``eco1``. For each port, mode and corner, ``make flat-paths`` finds
+the worst path through the port in each tile and keeps the worst tile. The
+delivered figure is the external delay at which the tile alone would see
+exactly that flat slack. A maximum is the delivered figure plus the setup
+margin, rounded up to 5 ps, and a minimum is the delivered figure less the
+hold margin, rounded down to 5 ps. Sign-off holds every input maximum to at
+least half the period, every output maximum to at least 70% of it and every
+minimum to at most 0, and those limits stand wherever the derived figure is
+easier. Note that they keep the two budgets of a drain link 166.6 ps above
+the period in ``func``, so a link between two tiles closes when each tile
+meets its own budget and the channel between them takes less than that.
+
+The margin is the sum of what a new layout of either level can move the
+delivered figures by. Each term is measured on this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Setup, SS
+     - Hold, SS and FF
+     - Measured as
+   * - The top's clock tree
+     - 16.6 ps
+     - 27.3 ps, 12.8 ps
+     - for setup, spread of the clock arrival at the 16 tile clock pins, flat,
+       release 1.3; for hold, largest move of a top register's clock against
+       the mean clock arrival of the tile that it drives or captures, between
+       the release 1.3 top and the first release 2.0 top (run
+       ``tile_budgets_f1``)
+   * - The tile's own layout
+     - 4.8 ps
+     - 5.6 ps, 4.1 ps
+     - largest move of the delivered figure of a group that the top drives
+       or captures, when the trial tile of run ``tile_budgets`` replaces the
+       release 1.3 tile in the same top
+   * - The top's routes
+     - 48.7 ps
+     - none
+     - median repeater stage on the latest operand route (``col_data[12]``
+       into tile r3_c2, seven repeaters of 41.8 to 73.1 ps)
+   * - Margin
+     - 70.1 ps
+     - 32.9 ps, 16.9 ps
+     -
+
+The top's clock tree balances each tile clock pin against the latency in the
+tile's timing view, but a new tree can put any tile anywhere within the spread
+that the present one leaves. A new tile layout moves its own tree and the
+load at its pins. Its mean clock arrival at SS was 1.9 ps earlier in the
+trial than in release 1.3, and 4.0 ps later in a control layout with the
+release 1.3 budgets. ``drain_in`` moved further, by 61.3 ps, because the
+tile to the north changed too, and it stays 205 ps inside its share. A new
+top keeps the die, the tile positions, the pins and the bus layers, so each
+route keeps its length, and placement and repair change where its repeaters
+stand and add or drop about one of them. The routed tops of releases 1.2 and
+1.3 deliver the same figures within 0.1 ps, because ``eco1`` touched no path
+to a tile.
+
+The hold margin's clock term is not the spread among the tile clock pins,
+because a hold path to or from the top has a top register at its other end.
+The top's tree balances that register against each tile clock pin plus the
+tile's latency, and a new tree can put it elsewhere within its bound. The
+drain collector's ``beat_data_q[93]`` came to clock 20.7 ps after the mean
+arrival of tile r0_c1 at SS, where in release 1.3 the worst drain path ended
+at ``beat_data_q[92]``, 4.7 ps before it. That moved the delivered ``drain_out`` minimum from -12.6 ps to
+-41.0 ps, beyond the first margin of 22.2 ps. In the same new top the
+launch registers of every input group moved later against their tiles, which
+helps hold, so the largest move of a top register against a tile came from
+the collector: 27.3 ps at SS and 12.8 ps at FF.
+
+The top's tree is built to a skew bound of 50 ps, so a register can in
+principle move up to 50 ps less its present offset. For ``drain_out`` that
+asks for -75 ps. A trial tile laid out with -75 ps missed hold by 25.1 ps on
+``drain_out``, because the repair gives back the hold buffers that the
+output's 70% share cannot pay for, and it kept only 10.8 ps of setup at
+69.5% utilization. The margin therefore takes the move measured on a whole
+new top, which is under the bound, and the check below measures it again on
+every new top. Inputs and outputs take the same term. A top whose tree puts
+the collector more than 31.8 ps later against the tiles of row 0 than
+release 1.3 does must pad the drain routes itself, and ``make flat-paths``
+shows it.
+
+The setup margin keeps its terms. In the same new top the largest move of a
+maximum was 40.9 ps (``stall_in``), which left it 32.3 ps, and it came from
+the route, since the stall replica's clock moved 1.6 ps earlier against its
+tile.
+
+The hold margin has no route term. The top's hold repair times every route
+into a tile through the tile's timing view and pads the top's side, so a
+route that comes out faster in a new top is the top's to fix. A route term
+would make each of the 16 tiles pad for it as well, and that padding lengthens
+the setup path of the same port. With the minimums below, the tile of run
+``tile_budgets_f1`` holds 720 hold buffers, against 586 with the first
+minimums, at 69.0% utilization.
+
+The margin does not cover a change of the floorplan, the pin order, the bus
+layers or the clock tree's structure (such as the lead of the operand
+branch). It does not cover a route that is buffered afresh with many more,
+smaller repeaters either: ``row_data[41]`` and ``row_data[42]`` run the same
+length into tile r2_c3 with 7 and 13 repeaters and arrive 130 ps apart.
+Crosstalk is not timed, and the check uses the router's timer on the flow's
+parasitics, not sign-off's.
+
+Ports share a budget where they share a source and a route. The delivered
+figures below are those of ``func``, the maximum at SS and the minimum at its
+worst corner. ``ctl_pass`` is read by nothing at ``LANES`` = 8 and is not
+timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Source
+     - Latest, delivered
+     - Maximum
+     - Earliest, delivered
+     - Minimum
+   * - ``row_data``, ``col_data``
+     - launch registers in the strip
+     - 493.5 ps, ``col_data[12]`` of r3_c2 (``row_data[42]`` of r2_c3
+       488.9 ps)
+     - 580 ps
+     - 11.4 ps at FF, ``col_data`` of r0_c1 (``row_data`` 30.1 ps)
+     - -10 ps (``row_data`` 0)
+   * - ``ctl_*``
+     - beside the row launch registers
+     - 386.8 ps, ``ctl_first`` of r3_c3
+     - 460 ps
+     - 13.4 ps at FF, ``ctl_first`` of r0_c1
+     - -5 ps
+   * - ``fmt_row``, ``fmt_col``
+     - the top's registers for the tile column
+     - 437.5 ps, ``fmt_col`` of r3_c2
+     - 510 ps
+     - 42.4 ps at FF, ``fmt_row`` of r0_c2
+     - 0
+   * - ``stall_in``
+     - stall replica of the tile column
+     - 376.8 ps, r3_c0
+     - 450 ps
+     - 37.8 ps at FF, r0_c3
+     - 0
+   * - ``rst_n``
+     - the top's reset register for the tile column
+     - 349.1 ps, r3_c2
+     - 420 ps
+     - 48.4 ps at FF, r0_c1
+     - 0
+   * - ``drain_in``, ``drain_in_valid``
+     - drain register of the tile to the north
+     - 149.8 ps, ``drain_in[54]`` of r1_c1
+     - 416.5 ps (50%)
+     - 35.3 ps at FF, r0_c1
+     - 0
+   * - ``scan_in``
+     - scan chain, a top flop or another tile
+     - 528.2 ps, ``scan_in[0]`` of r3_c2
+     - 600 ps
+     - 67.5 ps at FF, r1_c3
+     - 0
+   * - ``drain_out``, ``drain_out_valid``
+     - drain collector, or the tile to the south
+     - 236.7 ps, ``drain_out_valid`` of r0_c0
+     - 583.1 ps (70%)
+     - -12.6 ps at SS, ``drain_out[28]`` of r0_c1
+     - -50 ps
+   * - ``scan_out``
+     - scan chain, a top flop or another tile
+     - 502.5 ps, ``scan_out[1]`` of r0_c3
+     - 583.1 ps (70%)
+     - 47.0 ps at FF, r1_c2
+     - 0
+
+The operand buses take 580 ps rather than the 565 ps derived, because
+synthesis at 565 and 570 ps sized the tile to 1,454.7 um2, beyond its frozen
+outline. The drain collector clocks late against the tiles of row 0, so
+``drain_out`` needs the only large negative minimum. ``scan_en`` is held at 0
+in ``func``, where its 416.5 ps only steers the layout's repair.
+
+In ``shift`` every delivered figure but that of ``scan_en`` equals its
+``func`` figure, and every maximum but that of ``scan_en`` is its share of
+the 10 ns: 5 ns for inputs and 7 ns for outputs. ``scan_en`` arrives through
+the top's own buffer tree behind the top's 5 ns budget, at 6,038.5 ps in tile
+r2_c0 at SS, and gets 7 ns. The minimums are those of ``func``, and
+``scan_en``'s is 0 (delivered 218.5 ps at FF).
+
+``make flat-paths`` measures all of this again on any layout and any tile
+constraints (``TILE_SDC``, ``TILE_FINAL_NETLIST``, ``TILE_FINAL_SPEF``,
+``TOP_FINAL_NETLIST``, ``TOP_FINAL_SPEF``), prints the table of groups for
+each mode and corner, and fails where a budget is easier than what flat
+timing gives, on a port that cannot be timed, on a missing file and on an
+unparsed line. Run it on every new layout of either level. It is part of
+``make checks`` and takes about 25 s.

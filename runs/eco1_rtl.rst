@@ -43,7 +43,7 @@ took over what the ECO's held:
   ``rtl/`` back into the crossing of release 1.2. The bench must then fail.
 
 The make rules of an ECO (``scripts/eco.mk``, ``tools/eco.mk``, the
-equivalence rule in ``tools/eqcheck.mk``) now serve any ECO named by the
+equivalence rule in ``tools/``) now serve any ECO named by the
 folder ``eco/NAME/`` that holds its patches. With no such folder none of
 them exists, so CI and ``make signoff`` run the top alone, and the hand-off
 views come from the top's own database.
