@@ -374,7 +374,8 @@ faults.
        legalization, and channel clusters are added until no register lies
        beyond 18 um.
      - ``make floorplan-check`` and ``make floorplan-check-final-top``
-       (farthest register 17.8 um routed, run ``respin_final``).
+       (farthest register 17.8 um placed and 17.9 um routed, run
+       ``respin_final``).
      - passes
    * - F5
      - A change of ``eco1``'s size with two new crossings between the

@@ -10,90 +10,69 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-These notes describe release 1.3. Its top is ``mte_top_eco1``: the routed top
-of releases 1.1 and 1.2 (``mte_top``, frozen) with the functional ECO
-``eco1``, which changes the configuration crossing between ``apb_clk`` and
-``core_clk``. The tile is that of release 1.1. All three configurations are
-signed off in the clean ``make signoff`` of run ``release_1_3``, which builds
-the frozen levels from an empty build, applies the ECO to the routed top and
-writes the hand-off views from the ECO's database. Most layout figures below
-come from run ``release_1_1``, whose layout the frozen top still is, and hold
-for the ECO's layout unless a section says otherwise. Every figure that comes
-from a layout names the run that gave it, and the last section says what each
-run is.
+These notes describe release 2.0. Its top is ``mte_top`` again, with no ECO
+on it. Release 2.0 lays out the tile and the top anew, in the outline, tile
+array and pins of release 1.3, with the configuration crossing fix ``eco1``
+now part of the RTL. Run ``release_2_0``, the clean ``make signoff`` of
+release 2.0, rebuilds both levels from an empty build, runs the whole
+sign-off of ``mte_tile`` and ``mte_top`` and the project's own checks, and
+writes the hand-off views from the top's own database. Every figure that
+comes from a layout names the run that gave it, and the last section says
+what each run is.
+
+Changes in release 2.0
+======================
+
+What changes for you against release 1.3:
+
+* Every view but the LEF abstracts and the pin order is new: the GDS, the
+  routed netlists, the SPEF and the Liberty models of both levels, and the
+  SDC and timing reports written from the routed databases. Read the timing
+  models again, since the tile's clock-to-output and the top's arcs have
+  moved (see *Hand-off views*).
+* Nothing changes at the top's boundary. The top's LEF is byte for byte that
+  of release 1.3, and so is the pin order file. The top's constraints have
+  not changed either (``git diff v1.3 -- constraints/mte_top.sdc`` shows no
+  difference), so every port budget stands. The same holds back to release
+  1.1 for the LEF of both levels and for the top's constraints.
+* The clock comes later at the top's registers, by 13.8 ps at SS and 8.3 ps
+  at FF on the mean (see *Clocks*). Balance your side of each port against
+  the new mean arrival.
+* Both levels hold spare cells for a fix in the metal layers alone, 848 at
+  the top and 22 in each tile (see *Spare cells*).
+* The tile is closed against port budgets taken from the top (see *Tile port
+  budgets*). They matter only if you place the tile in a top of your own.
+* The scan chains are stitched anew. Their lengths, first and last flops and
+  inversions have changed, and chain 4 is now the chain without an inversion
+  (see *Scan*). Generate the test patterns again.
+* ``eco1`` is part of the RTL, with the function of release 1.3 (see below).
 
 Functional ECO eco1
 ===================
 
-In release 1.2, at a bring-up ``core_clk`` of 13.4 ns or slower, an APB reset
-right after a ``START`` could leave ``BUSY`` at 0 while the job ran, and a
-second ``START`` could then restart the core in the middle of the job. The
-ECO fixes this. The core takes a request only while no job runs, and after an
-APB reset the APB side holds ``BUSY`` at 1 and refuses ``START`` until a flush
-handshake has crossed to the core and back. The bring-up rule of release 1.2
-(wait three ``core_clk`` periods and two ``apb_clk`` cycles after an APB reset)
-is no longer needed. The specification, *Configuration and status crossing*,
-gives the behaviour, and the interface description gives the outcome of each
-access.
-
-What changes for you:
-
-* ``BUSY`` reads 1 for a short time after every APB reset, at the latest 12
-  ``core_clk`` periods and 15 ``apb_clk`` cycles after ``apb_rst_n`` rises, and a
-  ``START`` in that time is refused. Software that writes ``START`` right after
-  an APB reset must poll ``BUSY`` first.
-* A core reset no longer drops a pending request. A ``START`` accepted just
-  before ``CORE_RESET`` reads 1 runs if its request reaches the core after the
-  reset.
-* The top's LEF and pin order are unchanged. Its netlist, parasitics, GDS and
-  Liberty views are written from the ECO's database, and the SDC is unchanged.
-
-The ECO adds 21 cells to the routed top and moves or removes none. The base
-layers therefore change, and a metal-only form of the same change would need
-spare cells, which the frozen layout does not have. It would have taken these
-cells from spares:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Use
-   * - ``SDFHx1`` scan flip-flop
-     - 7
-     - flush and its handshake state, the flush synchronizer in the core, the
-       core's flush acknowledge and its synchronizer on the APB side
-   * - ``INVx1``
-     - 8
-     - the D inputs of those flip-flops and of ``core_ack``, whose scan cells
-       give only QN, and the true levels of the flush state
-   * - ``AOI21x1``
-     - 1
-     - next state of the handshake state
-   * - ``OA211x2``
-     - 1
-     - next state of the flush
-   * - ``AND2x2``
-     - 1
-     - no request taken while busy
-   * - ``AND4x1``
-     - 1
-     - the flush in ``BUSY`` and the ``START`` decision
-   * - ``HB1xp67`` delay cell
-     - 2
-     - hold in ``shift`` on the flush's and the flush acknowledge's crossings
-
-Release 1.1 changed the layout of both levels but not the RTL. If you
-integrated release 1.0, note that the tile origins, the west pins and the
-lower ends of some M9 straps have moved, and that the top's LEF and every
-Liberty view have changed. The die, the south pins and the tile's LEF are as
-before.
+Release 1.3 shipped ``eco1`` as a functional ECO that added 21 cells to the
+routed top of release 1.2. Release 2.0 has the same change in its RTL, and
+the top is laid out from it. In release 1.2, at a bring-up ``core_clk`` of
+13.4 ns or slower, an APB reset right after a ``START`` could leave ``BUSY``
+at 0 while the job ran, and a second ``START`` could then restart the core in
+the middle of the job. Since ``eco1`` the core takes a request only while no
+job runs, and after an APB reset the APB side holds ``BUSY`` at 1 and
+refuses ``START`` until a flush handshake has crossed to the core and back.
+``BUSY`` then reads 1 for a short time after every APB reset, at the latest
+12 ``core_clk`` periods and 15 ``apb_clk`` cycles after ``apb_rst_n`` rises,
+so software that writes ``START`` right after an APB reset must poll
+``BUSY`` first. A core reset no longer drops a pending request: a ``START``
+accepted just before ``CORE_RESET`` reads 1 runs if its request reaches the
+core after the reset. The specification, *Configuration and status
+crossing*, gives the behaviour, and the interface description gives the
+outcome of each access.
 
 Outline
 =======
 
 The outline of both levels is fixed. The die and core below are read from
-the routed DEFs of ``release_1_1``. The core is the die less a margin of
+the routed DEFs of ``release_2_0``, and they have not changed since release
+1.1. The core is the die less a margin of
 1.08 um on every side, in rows of 0.27 um on a site of 0.054 um.
 
 .. list-table::
@@ -156,6 +135,7 @@ the data bits ascend, and the valid and ready pins sit between the two halves
 of the data, because they enable every data bit's input register and the
 farthest bit is then half the group away. The table gives the centre of each
 pin from the die's west edge, read from the routed DEF of ``release_1_1``.
+The pins of the routed DEF of ``release_2_0`` are the same, line for line.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +180,10 @@ The pin order file lists the same 1,163 pins from west to east, one a line
 with its edge, layer and centre. The top's floorplan writes it from the
 memory partition's bus order into ``build/mte_top/pin_order.txt`` (``make
 pin-order``) and places the pins from it, and it is part of the hand-off.
-Written for this die, it gives the position of every pin in the routed DEF
-of ``release_1_1``. The memory partition must use the same order and
-pitch, so that every bus wire runs straight across the boundary.
+Written for this die, it gives the position of every pin in the routed DEF,
+and the file of ``release_2_0`` is that of release 1.3 byte for byte. The
+memory partition must use the same order and pitch, so that every bus wire
+runs straight across the boundary.
 
 West edge
 ---------
@@ -210,7 +191,7 @@ West edge
 The 102 west pins are on M4, at a pitch of 0.480 um, each 0.192 um long from
 the die edge and 0.024 um wide. They sit beside the strip, from y = 2.796 um
 to 51.276 um, south to north in this order. The positions are those of the
-routed DEF of ``release_1_1``.
+routed DEFs of ``release_1_1`` and ``release_2_0``.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +243,11 @@ Insertion delay
 The table gives the clock arrival at the register clock pins, from a rising
 edge at the pin, as the latest arrival without the 5% derates. The project's
 skew check (``make check-skew``) timed the routed netlists and parasitics of
-``release_1_1`` in one session for each corner: the top with the tiles as
-their timing views, the tile alone, and both levels flat. The row of the tile
-clock pins comes from the growth report of ``top_recovery_5``, whose routed
-DEF equals that of ``release_1_1``.
+``release_2_0`` in one session for each corner: the top with the tiles as
+their timing views, the tile alone, and both levels flat. The tile clock pins
+are the top's session's arrival at each tile less the tile's mean internal
+delay. The counts include the spare flip-flops on ``core_clk``, 146 at the
+top and 4 in each tile.
 
 .. list-table::
    :header-rows: 1
@@ -276,36 +258,37 @@ DEF equals that of ``release_1_1``.
      - FF min, mean, max
      - Run
    * - ``core_clk``, the top's own
-     - 12,096
-     - 296.7, 322.1, 347.2 ps
-     - 173.1, 191.8, 207.0 ps
-     - ``release_1_1``
+     - 12,245
+     - 305.5, 336.8, 358.3 ps
+     - 184.0, 200.5, 211.8 ps
+     - ``release_2_0``
    * - ``core_clk``, tile clock pins
      - 16
-     - 190.6, 198.9, 206.0 ps
-     - 115.3, 122.1, 126.5 ps
-     - ``top_recovery_5``
+     - 212.6, 218.5, 224.6 ps
+     - 128.3, 131.6, 133.2 ps
+     - ``release_2_0``
    * - ``core_clk``, tile pin to the tile's registers
-     - 1,914
-     - 141.3, 146.0, 150.9 ps
-     - 82.2, 85.4, 88.7 ps
-     - ``release_1_1``
+     - 1,918
+     - 134.0, 144.7, 150.0 ps
+     - 79.5, 84.7, 88.6 ps
+     - ``release_2_0``
    * - ``core_clk``, every register, flat
-     - 42,720
-     - 296.7, 332.6, 348.9 ps
-     - 173.1, 200.2, 211.0 ps
-     - ``release_1_1``
+     - 42,933
+     - 305.5, 348.2, 363.3 ps
+     - 184.0, 208.2, 216.6 ps
+     - ``release_2_0``
 
 The earliest of the top's registers are those of the operand branch of the
 tree, which is led ahead of the others (see Skew below).
 
 Sign-off counts the port budgets from the mean arrival at the top's own
 registers, taken midway between the early and late arrival with the derates.
-In ``release_1_1`` sign-off's clocks check put that mean at 314.8 ps at SS
-and 188.9 ps at FF for ``core_clk``, and at 335.0 ps and 195.2 ps for
-``apb_clk``. The 276 ``apb_clk`` registers lie within 3.6 ps of their mean
-at SS and 3.0 ps at FF. Balance your clock at the registers on the other side
-of each stream, and at the APB master, against these means.
+In ``release_2_0`` sign-off's clocks check put that mean at 328.6 ps at SS
+and 197.2 ps at FF for ``core_clk``, and at 358.7 ps and 208.6 ps for
+``apb_clk`` (release 1.3: 314.8, 188.9, 335.2 and 195.3 ps). The 280
+``apb_clk`` registers that the check counts lie within 3.5 ps of their mean
+at SS and 3.8 ps at FF. Balance your clock at the registers on the other
+side of each stream, and at the APB master, against these means.
 
 Skew
 ----
@@ -327,38 +310,47 @@ your side of the port budget.
      - Run
    * - Across one tile's registers
      - 50 ps
-     - 9.6 ps
-     - 6.6 ps
-     - ``release_1_1``
+     - 16.0 ps
+     - 9.1 ps
+     - ``release_2_0``
    * - Top's registers against each tile's pin arrival plus its mean internal
        delay
      - 70 ps
-     - 55.3 ps
-     - 38.8 ps
-     - ``release_1_1``
+     - 63.7 ps
+     - 33.8 ps
+     - ``release_2_0``
    * - Every ``core_clk`` register, flat
      - 120 ps
-     - 52.2 ps
-     - 37.9 ps
-     - ``release_1_1``
+     - 57.7 ps
+     - 32.5 ps
+     - ``release_2_0``
 
 The specification shares the 120 ps across the hierarchy out between the
-levels. At TT the top's skew is 44.0 ps and the flat skew 42.5 ps.
+levels. At TT the tile's skew is 10.8 ps, the top's 43.9 ps and the flat skew
+40.8 ps. At SS the top's skew runs from the crossbar's registers at 305.5 ps
+to tile ``u_tile_r0_c2`` at 369.3 ps (its pin's arrival plus the tile's mean
+of 144.7 ps), and the tile's from ``array_enable_q`` and ``stall_q`` at
+134.0 ps to 150.0 ps.
 
 The tree gives the registers on the operand path, from the operand ports to
 the tile inputs, a branch of their own, led ahead of the other registers.
 The hold checks of the operand port paths pay the 5% derates on the whole
 insertion delay, and with the lead the top needed 3,701 hold buffers in place
-of 7,077 (run ``top_clock_gates``). Release 1.1 builds the lead from finer
-delay steps, and its top holds 3,935 hold buffers (run ``top_recovery_5``).
-The lead is why the top's skew is about twice that of earlier layouts, within
-its 70 ps.
+of 7,077 (run ``top_clock_gates``). The layout step that builds the branch
+moves it up the tree until the median operand port path meets hold with the
+repair's margin of 10 ps, then adds delay steps while the port registers
+lead the mean by more than three quarters of the bound below (31.2 ps) or the
+top's registers spread over more than 60 ps. In ``release_2_0`` it moved the branch 2 levels up with 4 delay
+steps (release 1.3: 3 levels and 10 steps), and the top holds 2,828 hold
+buffers (release 1.3: 3,935). The lead is why the top's skew is about twice
+that of earlier layouts, within its 70 ps.
 
 Sign-off also holds every ``core_clk`` register on a port path within
 41.65 ps (5% of the period) of the mean arrival in ``func``. In
-``release_1_1`` the largest distance from the mean was 5.6 ps at SS over the
-tile's 371 port registers, and 24.4 ps at SS and 19.1 ps at FF over the top's
-2,327 port registers, at an operand B entry register.
+``release_2_0`` the largest distance from the mean was 9.2 ps at SS over the
+tile's 370 port registers, at ``array_enable_q[10]``, and 21.5 ps at SS and
+12.0 ps at FF over the top's 2,329 port registers, at an operand B entry
+register.
 
 Port budgets
 ============
@@ -418,25 +410,49 @@ reset synchronizer, the path from the pin to that stage is bounded to
 together in ``shift``.
 
 Sign-off's slack check, port paths included, passed in both modes at SS, TT
-and FF in ``release_1_1``. Its worst setup slack was +19.9 ps (``func`` at
-SS, from ``scan_in[7]`` to the scan input of a crossbar register) and its
-worst hold slack +8.5 ps (FF, from ``apb_pwdata[24]``). Flat timing of both
-levels together gave +6.2 ps setup at SS, on the same path from
-``scan_in[7]``, and +5.3 ps hold at FF, to ``scan_out[3]``.
+and FF in ``release_2_0``. Its worst setup slack was +17.7 ps (``func`` at
+SS, from ``scan_in[7]`` to the scan input of the first flop of chain 7 in the
+column launch) and its worst hold slack +1.9 ps (FF, from ``opa_data[37]``
+to an entry of the operand A buffer). The operand A inputs thus keep the
+least hold margin of the partition, with your side's minimum delay at 0.
+Flat timing of both levels together gave +3.1 ps setup at SS, on the same
+path from ``scan_in[7]``, and +6.1 ps hold at FF.
 
-Both flat figures are port paths, and the flat check counts their budgets
+The flat setup figure is a port path, and the flat check counts its budget
 from another clock arrival than the one above. Read flat, the constraints
-take the mean over all 42,720 ``core_clk`` registers, the tiles' included,
-which is 324.2 ps at SS in the flat check's timer against 313.7 ps over the
-top's own registers. Each input budget therefore starts 13.1 ps later in the
-flat check and each output budget ends 8.5 ps later, so ``scan_in[7]`` has
-+6.2 ps there and +19.4 ps in the top alone in the same timer. Your side of
-every port is counted from the top's own mean, as above. Counted so, flat
-timing gives +14.8 ps setup at SS, inside the weight-update pipe, and +6.8 ps
-hold at FF, inside a tile, the same as each level alone in that timer. Note
-that the flat check times in the router's timer with the layout flow's
-parasitics, which together put the worst paths 10.0 ps below sign-off inside
-the tile and 5.8 ps below inside the top (run ``flat_timing``).
+take the mean over all 42,933 ``core_clk`` registers, the tiles' included,
+which is 339.6 ps at SS in the flat check's timer against 328.4 ps over the
+top's own registers. Each input budget therefore starts 15.1 ps later in the
+flat check and each output budget ends 5.3 ps later, so ``scan_in[7]`` has
++3.0 ps there and +18.1 ps in the top alone in the same timer (``make
+flat-paths``). Your side of every port is counted from the top's own mean,
+as above. Counted so, flat timing gives +16.2 ps setup at SS, inside the
+weight-update pipe, the same as the top alone in that timer. Note that the
+flat check times in the router's timer with the layout flow's parasitics,
+which in run ``flat_timing`` put the worst paths 10.0 ps below sign-off
+inside the tile and 5.8 ps below inside the top.
+
+Tile port budgets
+-----------------
+
+Inside the partition, each tile is closed alone against budgets that stand
+for the top, counted from the mean clock arrival at the tile's own registers
+(*Kayes-MTE specification*, section *Tile port budgets*). From release 2.0
+the tile assumes that the top delivers each row and column operand bit within
+580 ps of that arrival at SS, the row control within 460 ps, the format bits
+within 510 ps, ``stall_in`` within 450 ps, ``rst_n`` within 420 ps and the
+scan inputs within 600 ps. It assumes that no column operand bit changes
+earlier than 10 ps before that arrival, no row control bit earlier than 5 ps
+before it, no other input before it, and that whatever captures
+``drain_out`` needs it held no more than 50 ps after it. These are what flat
+timing of release 1.3 gives, with 70.1 ps of setup margin and 32.9 ps (SS)
+or 16.9 ps (FF) of hold margin for a new layout. The hold margin covers a
+drain collector that clocks up to 31.8 ps later against the tiles of row 0
+than in release 1.3. If your top's tree puts it later than that, pad the
+drain routes in the top. If you build a new top, run ``make flat-paths``
+with ``TOP_FINAL_NETLIST`` and ``TOP_FINAL_SPEF`` set to it, because the
+top's own sign-off sees a tile only through its timing view and will not
+show a route that leaves a tile less than its budget.
 
 Resets
 ======
@@ -485,8 +501,8 @@ Power
 
 The partition has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and
 0.63 V at the slow corner. Its supply pins are vertical M9 straps over its
-height, as in the routed DEF of ``release_1_1``. Land your grid on every one
-of them.
+height, as in the top's LEF, which is that of release 1.1 byte for byte.
+Land your grid on every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -534,13 +550,15 @@ nothing from you.
 The M8 straps over a tile are placed from that tile's own origin, so that
 each lands exactly on the points where the tile's sign-off takes its supply.
 The stacked via at each M5 to M8 crossing has 6 rows of cuts, so that its M6
-pad (0.624 um) stays within rule M6.W.2, and ``release_1_1`` holds no
-taller stack. Sign-off's DRC in ``release_1_1`` found no M6.W.2 marker and no
-rule beyond a stock block's. Note that in that run the deck covered
-sign-off's sample of 157 of the top's 783 windows. Fifteen further draws on
-the same layout (``runs/top_drc_draws.rst``) brought the count to 466 windows,
-with no marker. The other 317 windows, 192 of them wholly inside a tile, were
-not judged at the top. The tile's DRC covered the whole tile.
+pad (0.624 um) stays within rule M6.W.2. The grid scripts have not changed
+since release 1.1, whose layout holds no taller stack, and sign-off's DRC in
+``release_1_1`` found no M6.W.2 marker and no rule beyond a stock block's.
+Note that sign-off's DRC judges a sample of 157 of the top's 783 windows in
+each run. On the layout of release 1.1, fifteen further draws
+(``runs/top_drc_draws.rst``) brought the count to 466 windows, with no
+marker. Run ``release_2_0`` judges its own sample of the release 2.0 layout.
+The tile's DRC covers the whole tile, and found no marker beyond a stock
+block's in run ``respin_final``.
 
 IR drop
 -------
@@ -562,19 +580,26 @@ every rail.
      - Run
    * - ``mte_tile``
      - 1.0%
-     - 0.53% (3.73 mV)
-     - 0.65% (4.58 mV)
-     - ``release_1_1``
+     - 0.57% (4.01 mV)
+     - 0.68% (4.73 mV)
+     - ``release_2_0``
    * - ``mte_top``
      - 2.0%
      - 1.44% (10.1 mV)
      - 1.79% (12.6 mV)
-     - ``release_1_1``
+     - ``release_1_3``
    * - Sum
      - 3.0%
-     - 1.97%
-     - 2.45%
-     - ``release_1_1``
+     - 2.01%
+     - 2.47%
+     - both
+
+The tile's figures are those of the release 2.0 layout. The top's are those
+of release 1.3, because the top's sign-off on the layout of release 2.0 (run
+``respin_final``) left out the tiles' current and gave only 0.78% (VDD) and
+1.41% (VSS), while release 1.3 with that current had its worst point at a
+tile. The whole sign-off of run ``release_2_0`` gives the top's figure for
+release 2.0 with the tiles' current.
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -589,9 +614,8 @@ is 1. Chain k runs from ``scan_in[k]`` through flops of the top, then both
 chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
 top, to ``scan_out[k]``. The lengths and inversions below were counted by
 tracing every scan input back to its driver in the routed netlists of
-``release_1_1`` (the scan simulation and the floorplan check on the routed
-DEF), with the seven flops that ``eco1`` stitches into chains 0 and 2 (run
-``release_1_3``). Each tile chain holds 957 flops.
+``release_2_0`` (the scan simulation and the floorplan check on the routed
+DEF). Each tile chain holds 957 flops. The spare flip-flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +629,8 @@ DEF), with the seven flops that ``eco1`` stitches into chains 0 and 2 (run
    * - 0
      - 5.196, 5.676 um
      - ``u_tile_r0_c0``, ``u_tile_r0_c1``
-     - 1,385, 164
-     - 5,377
+     - 1,366, 181
+     - 5,375
      - 1
    * - 1
      - 11.436, 11.916 um
@@ -617,53 +641,273 @@ DEF), with the seven flops that ``eco1`` stitches into chains 0 and 2 (run
    * - 2
      - 17.196, 17.676 um
      - ``u_tile_r1_c0``, ``u_tile_r1_c1``
-     - 1,242, 307
-     - 5,377
+     - 1,225, 322
+     - 5,375
      - 1
    * - 3
      - 23.436, 23.916 um
      - ``u_tile_r1_c2``, ``u_tile_r1_c3``
-     - 772, 775
-     - 5,375
+     - 772, 777
+     - 5,377
      - 1
    * - 4
      - 29.676, 30.156 um
      - ``u_tile_r2_c0``, ``u_tile_r2_c1``
-     - 1,244, 303
-     - 5,375
-     - 1
+     - 1,225, 321
+     - 5,374
+     - 0
    * - 5
      - 35.916, 36.396 um
      - ``u_tile_r2_c2``, ``u_tile_r2_c3``
-     - 772, 774
-     - 5,374
-     - 0
+     - 773, 774
+     - 5,375
+     - 1
    * - 6
      - 41.676, 42.156 um
      - ``u_tile_r3_c0``, ``u_tile_r3_c1``
-     - 1,244, 303
+     - 1,223, 324
      - 5,375
      - 1
    * - 7
      - 47.916, 48.396 um
      - ``u_tile_r3_c2``, ``u_tile_r3_c3``
-     - 770, 777
-     - 5,375
+     - 771, 778
+     - 5,377
      - 1
 
-The chains hold 43,003 flops in all, every flop of the partition, so a load
-takes 5,377 shift cycles (53.77 us at 100 MHz). A bit that you shift in at
-``scan_in[k]`` leaves ``scan_out[k]`` complemented on the chains with one
-inversion and unchanged on chain 5. Note that this differs from release 1.2,
-in which chain 2 did not invert either, and from release 1.0, in which every
-chain inverted once (run ``release_build``).
-Chain 0 also holds the ``apb_clk`` registers, which is why both clock pins
-take the scan clock in ``shift``. The ``shift`` mode times shift and capture
-at 10 ns, including the change of ``scan_en`` at every flop and clock gate.
+The chains hold 43,003 flops in all, every flop of the partition but the
+spares, so a load takes 5,377 shift cycles (53.77 us at 100 MHz). A bit that
+you shift in at ``scan_in[k]`` leaves ``scan_out[k]`` complemented on the
+chains with one inversion and unchanged on chain 4. Note that this differs
+from release 1.3, in which chain 5 did not invert, and from release 1.0, in
+which every chain inverted once (run ``release_build``). Chain 0 also holds
+the ``apb_clk`` registers, which is why both clock pins take the scan clock
+in ``shift``. The ``shift`` mode times shift and capture at 10 ns, including
+the change of ``scan_en`` at every flop and clock gate.
+
+Each chain starts on a top flop near its ``scan_in`` that is not on the
+operand branch of the clock tree, and ends on a top flop near its
+``scan_out``. A chain that starts on the operand branch, which clocks ahead
+of the mean, leaves little setup to the path from the scan input pin. The
+floorplan check holds both ends within 80 um of their pins. The distances
+below are its figures on the routed DEF of ``release_2_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - First flop
+     - From ``scan_in``
+     - Last flop
+     - To ``scan_out``
+   * - 0
+     - ``u_job_sync.blocks_done_count[0]``
+     - 53.6 um
+     - ``u_opb_buffer.g_entry[1].value_q[42]``
+     - 35.9 um
+   * - 1
+     - ``u_job_sync.blocks_done_count[3]``
+     - 47.6 um
+     - ``u_opb_buffer.g_entry[1].value_q[48]``
+     - 38.1 um
+   * - 2
+     - ``u_job_sync.blocks_done_gray[0]``
+     - 43.6 um
+     - ``u_opb_buffer.g_entry[0].value_q[139]``
+     - 64.1 um
+   * - 3
+     - ``u_job_sync.core_flush_ack``
+     - 45.9 um
+     - ``u_job_sync.blocks_done_count[1]``
+     - 49.0 um
+   * - 4
+     - ``u_job_sync.blocks_done_gray[1]``
+     - 52.0 um
+     - ``u_job_sync.core_ack``
+     - 51.6 um
+   * - 5
+     - ``u_issue.ksteps_left_q[13]``
+     - 58.5 um
+     - ``u_opa_buffer.g_entry[0].value_q[16]``
+     - 66.1 um
+   * - 6
+     - ``g_row_launch[0].u_row_launch.run_enable_q``
+     - 63.4 um
+     - ``g_col_launch[0].u_col_launch.q[57]``
+     - 47.7 um
+   * - 7
+     - ``g_col_launch[0].u_col_launch.run_enable_q``
+     - 65.3 um
+     - ``g_row_launch[0].u_row_launch.q[9]``
+     - 70.8 um
 
 The project's scan simulation shifts a flush pattern through all 8 chains of
 the routed netlists, captures and unloads, and passed on the netlists of
-``release_1_1`` and on the ECO's netlist in run ``release_1_3``.
+``release_2_0``.
+
+Spare cells
+===========
+
+Both levels hold spare cells, so that a later fix can be made in the metal
+layers alone. They stand in clusters near the control logic and on a grid
+over the south strip, with their inputs tied low and their outputs open. The
+specification, section *Spare cells*, gives the plan and the reasons for it.
+The tables count them in the routed layouts that run ``spare_reach`` read.
+Each tile instance holds the tile's 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``*_ASAP7_75t_R``)
+     - ``mte_top``
+     - ``mte_tile``
+   * - ``SDFHx1``
+     - 168 (22 on ``apb_clk``, 146 on ``core_clk``)
+     - 4
+   * - ``INVx1``
+     - 176
+     - 4
+   * - ``AOI21x1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``, ``XOR2x1``
+     - 64 each
+     - 2 each
+   * - ``OA211x2``, ``AND2x2``, ``AND4x1``
+     - 8 each
+     - none
+   * - ``HB1xp67``
+     - 88
+     - 2
+   * - ``TIELOx1``
+     - 72
+     - 2
+   * - All
+     - 848
+     - 22
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cells
+     - Flip-flops
+   * - APB registers
+     - ``apb_0``, ``apb_1``
+     - 58
+     - 14 on ``apb_clk``
+   * - Job synchronizer, both ends
+     - ``sync_0``, ``sync_1``
+     - 58
+     - 8 on ``apb_clk``, 6 on ``core_clk``
+   * - Weight-update pipe
+     - ``update_0``, ``update_1``
+     - 58
+     - 14 on ``core_clk``
+   * - Crossbar control
+     - ``crossbar_0``, ``crossbar_1``
+     - 58
+     - 14 on ``core_clk``
+   * - South strip
+     - ``strip_00`` to ``strip_41``
+     - 462
+     - 84 on ``core_clk``
+   * - Channels
+     - ``channel_00`` to ``channel_13``
+     - 154
+     - 28 on ``core_clk``
+   * - Tile control
+     - ``control_0``
+     - 11
+     - 2 on ``clk``
+   * - Tile accumulators
+     - ``accumulate_0``
+     - 11
+     - 2 on ``clk``
+
+A cell is named ``spare_<cluster>_<cell>_<n>`` and a tie net
+``spare_<cluster>_tie_<n>``. The placement step lists every cluster with its
+location in ``spares.rpt`` among each level's layout reports. The number of
+channel clusters follows the placement. Every register of the top has a
+cluster within 20 um, and ``sync_0`` alone holds what ``eco1`` took: 7
+flip-flops, 4 of them on ``apb_clk``, 8 inverters, the ``AOI21x1``,
+``OA211x2``, ``AND2x2`` and ``AND4x1`` and two ``HB1xp67``, and it holds
+two delay cells more for a second crossing.
+
+Taking spares in a metal-only ECO
+---------------------------------
+
+Such an ECO changes only signal wires and vias, M1 to M7 at the top and M1 to
+M5 in the tile. The cells, their places, the fill and every layer below M1
+stay as they are. Take it as follows.
+
+1. Choose the cluster by timing the change. Connect the spares of the
+   nearest cluster in a scratch copy of the routed database, where they stand,
+   estimate the wires from placement and time every changed path at SS in
+   ``func`` and ``shift``. If a path misses setup, try the next cluster, and
+   if none will do, the change needs the base layers. The reach bounds only
+   the wire to the nearest cluster. A spare gate in a path costs far more,
+   because the existing cell drives the wire to the spare and the spare
+   drives the wire back. Run ``spare_reach`` measured 37.5 to 107.2 ps of
+   setup at SS for one ``XOR2x1`` put in front of a register 0.3 to 19.5 um
+   away, while 656 registers of the top keep less than 100 ps. ``make
+   spare-reach`` runs that measurement on the routed top, and
+   ``scripts/spare_reach.tcl`` shows the reconnection in the router's timer.
+2. Clear ``dont_touch`` on each spare cell and tie net that the change takes
+   (``unset_dont_touch``). The database holds the spare gates, delay cells,
+   tie cells and tie nets as ``dont_touch``, and the router refuses to
+   disconnect their pins otherwise (ODB-0370). Then, for each cell taken, cut
+   its inputs off the cluster's tie net and connect them to the nets of the
+   new logic, and connect its output to its loads, cutting those loads off
+   their old drivers. Inputs that the new function does not use stay on the
+   tie net, and so does the tie cell while any input is on it.
+3. A spare flip-flop is clocked from the ungated root of its clock, which the
+   tree already balances, and that suits a register that runs in every
+   cycle. Many registers that a change would extend stop on stall behind a
+   clock gate: in the tile the ``g_gate[k]`` gates of ``load_acc*_pipe_q``,
+   ``start_pipe_q``, ``fmt_*_q`` and the accumulators, at the top the
+   crossbar's ``ctl_*_q``. A spare flip-flop that extends them must stop
+   with them, or a stall no longer freezes every tile in the same cycle.
+   There are two ways:
+
+   * Move its clock. Cut CLK off the root leaf net and connect it to the
+     gated clock net of those registers, which is one cut and one connection
+     in metal. Then check skew and hold on that leaf, since the flop now sees
+     the gated leaf's arrival and the leaf's driver takes one more pin and
+     its wire.
+   * Hold its value. Keep CLK on the root and build a hold multiplexer in
+     front of D from spare gates and the flop's own QN: ``D = OAI21(en, QN,
+     NAND2(en, d))`` passes ``d`` while the clock gate's enable ``en`` is high
+     and keeps the value while it is low. The flop gives only QN, so an
+     ``INVx1`` on QN makes the output, and the flop takes three gates, one or
+     two more with a synchronous reset. The other form, ``AOI21(en, INV(d),
+     NOR2(en, INV(QN)))``, takes four gates. A small cluster (one ``NAND2x1``,
+     ``OAI21x1``, ``NOR2x1`` and ``AOI21x1`` and two ``INVx1``) can thus
+     hold one such flop, or two when one of them may pass its value on
+     inverted.
+
+   Move the clock wherever a gated net of those registers runs within the
+   reach of the cluster. It costs no gate and no delay in front of D, and the
+   flop stops on the clock gate's own enable and latch, exactly as its
+   neighbours do in every mode, without clocking through the stalls. Take the
+   feedback only where no such net is near, since a long clock wire adds
+   skew.
+
+   Connect its SE to ``scan_en`` and stitch it into the nearest chain of its
+   clock: cut one link, and connect the previous flop's QN to its SI and its
+   QN to the next flop's SI. The chain gains one flop and one inversion, so
+   write them into the chain report that the scan simulation reads, as the
+   script of ``eco1`` did. Keep a synchronizer's second stage right behind its
+   first, and end no chain on a first stage.
+4. Rename each cell taken after the logic it becomes. The equivalence check
+   takes every ``spare_*`` cell off its copy of the netlist and stops when one
+   of them drives anything, and the floorplan check holds each cluster to its
+   full set, so the ECO's own floorplan check needs a plan without the cells
+   taken.
+5. Route the changed nets again in the router's incremental mode, extract,
+   and check setup and hold through every new connection in ``func`` and
+   ``shift`` at SS and FF with the flow's hold margin of 10 ps, as the script
+   of ``eco1`` did. Where hold falls short, put an ``HB1xp67`` of the same
+   cluster in front of the endpoint. One adds about 12.5 ps at FF, and a new
+   crossing between ``apb_clk`` and ``core_clk`` can take two.
 
 Hand-off views
 ==============
@@ -672,10 +916,10 @@ Hand-off views
 into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
 ``views/``, so that you can read them without a build. The views there are
-those that ``make handoff`` wrote in ``release_1_1``, byte for byte. Against
-release 1.0 the tile's LEF is unchanged, while the top's LEF and every
-Liberty view of both levels differ. In the file names, ``LEVEL`` is
-``mte_tile`` or ``mte_top``.
+those that ``make handoff`` wrote in ``release_2_0``, byte for byte. Against
+release 1.3 the LEF of both levels is unchanged, while every Liberty view of
+both levels differs. In the file names, ``LEVEL`` is ``mte_tile`` or
+``mte_top``.
 
 .. list-table::
    :header-rows: 1
@@ -717,57 +961,57 @@ Liberty view of both levels differ. In the file names, ``LEVEL`` is
      - ``manifest.csv``
      - every view with its checksum and source commit
 
-In ``release_1_1`` the models differed from flat timing by at most 0.9 ps
-at any port of the top and 0.4 ps at any port of the tile, against the 1 ps
-that the comparison allows. Each model keeps its own corner's delays: the
-tile's ``drain_out_valid``, for one, follows the clock pin by 128.4 ps in
-the FF model and 226.2 ps in the SS model, at the smallest input slew and
-load of the committed views' tables. The two reset pins are the exception. Their bound
-of 833 ps can't be expressed in a Liberty arc, so the top's models gave them
-279.5 ps (``core_rst_n``) and 309.1 ps (``apb_rst_n``) more slack at SS than
-the routed top has. The models also leave out the bounds between ``core_clk``
-and ``apb_clk``, on which no port path depends.
+In ``release_2_0`` the models differed from flat timing by at most 1.0 ps
+at any port of the top (``res_data[122]`` at SS) and 0.5 ps at any port of
+the tile (``scan_out[1]`` at SS), against the 1 ps that the comparison
+allows. Each model keeps its own corner's delays: the tile's
+``drain_out_valid``, for one, follows the clock pin by 146.4 ps in the FF
+model and 259.0 ps in the SS model, at the smallest input slew and load of
+the committed views' tables (128.4 ps and 226.2 ps in release 1.3, before the
+tile padded its drain outputs for hold). The two reset pins are the
+exception. Their bound of 833 ps can't be expressed in a Liberty arc, so the
+top's models gave them 291.0 ps (``core_rst_n``) and 330.8 ps
+(``apb_rst_n``) more slack at SS than the routed top has. The models also
+leave out the bounds between ``core_clk`` and ``apb_clk``, on which no port
+path depends.
 
-The tile's SS model also agrees with flat timing of both levels. Every path
-that crosses a tile pin, the worst through each group of tile ports
-included, had the same setup slack at SS within 1.1 ps with the top timed
-through the model as with both levels flat (run ``flat_timing``). The model
-carries the tile's own clock arrival in its arcs (the ``drain_out_valid``
-figures above), and the top times each tile from the arrival at its own clock
-pin, which spreads from 201.4 to 217.9 ps (late) over the 16 tiles at SS.
+The tile's SS model also agrees with flat timing of both levels. In
+``release_2_0`` the worst path through each group of tile ports had the same
+setup slack at SS within 1.1 ps with the top timed through the model as with
+both levels flat, and within 2.3 ps on ``rst_n`` (``make flat-paths``). The
+model carries the tile's own clock arrival in its arcs (the
+``drain_out_valid`` figures above), and the top times each tile from the
+arrival at its own clock pin, which spreads from 212.6 to 224.6 ps over the
+16 tiles at SS without the derates.
 
 The top's GDS holds the tile without a second copy of its standard cells'
 shapes (run ``top_gds_merge``), and the merge check passed on both levels'
-GDS in ``release_1_1``.
+GDS when ``make handoff`` wrote them in ``release_2_0``.
 
 To rebuild the views, run ``make handoff`` in a checkout. It first builds
 each level from synthesis through routing and GDS where its database is
 missing or older than its inputs, so from a clean checkout it runs the whole
 layout flow of both levels. From a clean checkout of release 1.0 (commit
 ``775cd45``) the layout flow took 632 s with 8 threads (run
-``release_build``). The time of the release 1.1 layout flow alone was not
+``release_build``). The time of the later layout flows alone was not
 measured.
 
 Sign-off status
 ===============
 
-Release 1.3 is signed off in the clean ``make signoff`` of commit
-``4db5804`` (run ``release_1_3``): SIGNOFF PASS for ``mte_tile`` (29 checks),
-for the frozen ``mte_top`` (30 checks) and for the released
-``mte_top_eco1`` (33 checks, with its frozen table and goals), and the
-project's own checks passed on both tops. The ECO changed none of the
-figures in the table below. Its own figures are 21 cells added, none moved
-or removed, 41 nets rerouted, 50,740 of the top's own cells and 8,425.7 um2
-of cell area, and 107.9 mW of power (run ``release_1_3``).
-
-The layout of the frozen levels is that of release 1.1. The clean ``make signoff`` of commit ``86fa9e8``
-(run ``release_1_1``) rebuilt both levels from an empty build and gave
-SIGNOFF PASS for ``mte_tile`` (29 checks) and for ``mte_top`` (31 checks),
-among them DRC, LVS, IR drop, equivalence with the RTL, gate-level
-simulation, crossings, timing in both modes at SS and FF, and the committed
-views against the rebuilt ones. The project's own checks passed in the same
-run, the floorplan check on the routed top included. Every figure in the
-table comes from ``release_1_1``.
+Release 2.0 is signed off by run ``release_2_0``, the clean ``make signoff``
+of release 2.0. It rebuilds both levels from an empty build and runs the
+whole sign-off of ``mte_tile`` and ``mte_top``, among them DRC, LVS, IR drop,
+equivalence with the RTL, gate-level simulation, crossings, timing in both
+modes at SS, TT and FF, and the committed views against the rebuilt ones,
+and then the project's own checks, the floorplan check on both routed levels
+included. The flow gives the same layout at 8 router threads, and the
+figures below were read on that layout in the working build of commit
+``5696295`` (run ``respin_final``). There the tile's whole sign-off gave
+SIGNOFF PASS (28 checks). The top's sign-off ran without the bench,
+coverage, mutants, gate-level simulation, DRC, the views, ``levels`` and the
+fault, and its other checks passed but ``goals``, which found no bench
+figure. Every own check passed.
 
 .. list-table::
    :header-rows: 1
@@ -778,20 +1022,20 @@ table comes from ``release_1_1``.
      - ``mte_top``
    * - Setup slack, ``func``, SS
      - 0
-     - +28.6 ps
-     - +19.9 ps, flat +6.2 ps
+     - +21.9 ps
+     - +17.7 ps, flat +3.1 ps
    * - Hold slack, FF
      - 0
-     - +6.8 ps
-     - +8.5 ps, flat +5.3 ps
+     - +5.8 ps
+     - +1.9 ps, flat +6.1 ps
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
-     - 0.65%
-     - 1.79%
+     - 0.68%
+     - from run ``release_2_0`` (see *IR drop*)
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0, on 157 of 783 windows (466 with the further draws)
+     - from run ``release_2_0``, on its sample of windows
    * - LVS, opens and shorts
      - 0
      - 0
@@ -802,19 +1046,25 @@ table comes from ``release_1_1``.
      - 0
    * - Utilization
      - 68% (tile), 60 to 70% (strip)
-     - 68.0%
-     - strip 60.6% placed, 64.6% routed
+     - 69.0% (68.9% without spares)
+     - strip 61.5% placed, 64.2% routed
+   * - Spare cells
+     -
+     - 22 in 2 clusters
+     - 848 in 64 clusters
    * - Power, workload, TT
      -
-     - 5.7 mW
-     - 107.9 mW, of which 16.9 mW in the top's own cells
+     - 5.8 mW
+     - 109.7 mW, of which 17.4 mW in the top's own cells
 
-Sign-off counts each tile at the 5.688 mW of its own run, so 91.0 mW of the
+Sign-off counts each tile at the 5.771 mW of its own run, so 92.3 mW of the
 top's power is in the tiles. The strip's utilization counts every cell and
 tap of the top against the strip's rows, and in release 1.0 it had reached
-73.5% after routing (run ``release_build``). No item of the layout is open.
-The project's list of open items holds only mutants that survive the
-testbench, each with its reason.
+73.5% after routing (run ``release_build``). The tile's utilization is 1.0
+point above its target of 68%, from the hold padding that its new port
+minimums ask for and 0.1 point of spare cells, within the floorplan check's
+63 to 70% (``runs/respin_2_0.rst``). The project's list of open items holds only
+mutants that survive the testbench, each with its reason.
 
 Runs behind the figures
 =======================
@@ -828,37 +1078,51 @@ detail.
    * - Run
      - Level
      - What it is
-   * - ``release_1_1``
+   * - ``release_2_0``
      - both
-     - The clean ``make signoff`` of commit ``86fa9e8`` from an empty build.
-       Both levels gave SIGNOFF PASS and the project's own checks passed.
-       Its build holds both levels' routed databases, DEFs, netlists, SPEF
-       and hand-off views, and most figures in these notes were measured on
-       it.
+     - The clean ``make signoff`` of release 2.0 from an empty build: both
+       levels laid out anew, the whole sign-off of ``mte_tile`` and
+       ``mte_top``, the project's own checks and the hand-off views. Its
+       layout is that of ``respin_final``.
+   * - ``respin_final``
+     - both
+     - The layout of release 2.0 in the working build of commit ``5696295``,
+       with the flow on 8 router threads, the design files of release 2.0,
+       the tile's whole sign-off, most of the top's, the top's power with
+       the tiles counted, and every own check (``runs/respin_2_0.rst``).
+   * - ``tile_budgets``
+     - both
+     - The tile's port budgets taken from flat timing of the release 1.3
+       layout, with the margins for a new layout, and ``make flat-paths``
+       made to fail on a budget easier than flat timing.
+   * - ``spare_cells``
+     - both
+     - The spare cells at both levels, their plan and the floorplan check's
+       count, ties, clocks and reach.
+   * - ``spare_reach``
+     - ``mte_top``
+     - The setup cost of a spare gate put in front of 30 registers of a
+       routed top with its spares.
+   * - ``eco1_rtl``
+     - ``mte_top``
+     - ``eco1`` folded into the RTL and bench, shown equal to the patched copy
+       of release 1.3, with its bench, fault, formal and mutant runs.
    * - ``release_1_3``
      - both
      - The clean ``make signoff`` of commit ``4db5804`` from an empty build:
-       both frozen levels, the ECO ``eco1`` on the routed top and the views
-       from its database. All three configurations gave SIGNOFF PASS and the
-       project's own checks passed on both tops.
-   * - ``eco1``
-     - ``mte_top``
-     - The ECO on the routed top in the working build, with its review, its
-       proof and the failing test on release 1.2.
-   * - ``release_1_2``
+       both levels of release 1.2, the ECO ``eco1`` on the routed top and
+       the views from its database. All three configurations gave SIGNOFF
+       PASS. These notes take from it the figures of release 1.3 that they
+       compare with.
+   * - ``release_1_1``
      - both
-     - The clean ``make signoff`` of commit ``a03ef87`` from an empty build.
-       Both levels gave SIGNOFF PASS on the same layout as ``release_1_1``.
+     - The clean ``make signoff`` of commit ``86fa9e8`` from an empty build.
+       Both levels gave SIGNOFF PASS. Its DEF gives the pin positions and its
+       DRC the grid's figures, which release 2.0 keeps.
    * - ``flat_timing``
      - both
      - Flat timing at SS broken down by path group and tile port, against
        each level alone, on a rebuild of the release 1.1 design files.
-   * - ``top_recovery_5``
-     - ``mte_top``
-     - The top of release 1.1, with the strip sized for the routed design
-       and the operand clock branch led in finer steps. Its routed DEF equals
-       that of ``release_1_1``, and its growth report gives the tile clock
-       pins' arrival and the hold buffer count.
    * - ``release_build``
      - both
      - Release 1.0 (commit ``775cd45``) built from a clean checkout by

@@ -71,3 +71,27 @@ release_1_3_first,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean m
 ci_clean_9,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4db5804 with an empty HOME: failed after 575 s in the top's layout: under make -j the flow's fill step (do-5_3_fillcell) started before its detailed route had written 5_2_route.odb (ORD-0007); fixed in 1bca867, which runs the three steps as separate calls
 ci_clean_10,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1bca867 with an empty HOME: all 21 steps passed in 928 s (15.5 min), with make signoff of release_1_3 running beside it; flow at full size through GDS at both levels, the ECO through detailed routing with its layout gate (placement macros grid routing slack frozen), its bench, equiv-eco1, make formal and formal-bad
 release_1_3,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean make signoff of 4db5804 (4671 s with CI beside it): SIGNOFF PASS mte_tile (29) mte_top (30) mte_top_eco1 (33; frozen 21 added 0 moved 0 removed 41 nets; faults: bench fails on release 1.2; mutants 29/30 20/20); own checks pass on both tops (flat +6.3/+5.3 ps on the ECO top; IR sum 2.45%; scan 8 chains; four-state; floorplan strip 64.6%); exit 0
+tile_budgets_1_3,2026-12-23,both,detailed route,,,,,,,,make flat-paths on the release 1.3 layout (eco1 top) with the tile constraints of release 1.3 (d6d331e): FAIL in all four sessions; func SS col_data max easier by 77.0 ps (r3_c2) row_data 72.4 (r2_c3) scan_in 111.7 fmt_col 21.0 fmt_row 0.9 and drain_out min 12.6 (r0_c1); func FF drain_out min 7.2; shift scan_en max 1038.5 ps SS and 516.1 FF and drain_out min; the frozen top of release 1.2 gives the same delivered figures within 0.1 ps
+tile_budgets_new,2026-12-23,both,detailed route,,,,,,,,make flat-paths on the release 1.3 layout (eco1 top) with the new tile budgets (operands 580 ps; control 460; format 510; stall 450; reset 420; scan_in 600; min -5 on col_data and ctl_* and -35 on drain_out; margin 70.1 ps setup and 22.2/16.3 ps hold): PASS in func and shift at SS and FF in 21 s; least margin 70.9 ps setup (rst_n r3_c2) and 16.4 ps hold (col_data[74] r0_c1 FF); flat-paths-bad fails as it should
+tile_budgets_control,2026-12-23,mte_tile,detailed route,23.2,0.0,5.9,,0,1720.1,11785,control for the trial: the release 1.3 netlist and tile constraints through the working tree's flow (spare cells included); router's timer on the flow's parasitics; 506 hold buffers; utilization 68.65%; mean clock arrival 144.6 ps SS 84.8 ps FF
+tile_budgets_trial,2026-12-23,mte_tile,detailed route,19.2,0.0,5.6,,0,1718.6,11787,trial with the new tile budgets through the same flow (resynthesized: 10392 cells; 565 and 570 ps operand budgets sized the tile beyond its frozen outline); worst setup drain_out[22] (+22.9 ps inside) and hold drain_out[58] (+7.1 ps inside) at FF; 586 hold buffers; utilization 68.59%; shift setup +2702.3 ps; in the release 1.3 top make flat-paths passes
+eco1_rtl_fold,2026-12-23,mte_top,RTL,,,,,,,,eco/eco1/rtl.patch and test.patch applied to rtl/ and tb/ with git apply; make eco-rtl in a clean worktree of d6d331e (tag v1.3) with its own BUILD; diff -r of its build/eco1/src/rtl and src/tb against rtl/ and tb/: equal (exit 0)
+eco1_rtl_bench,2026-12-23,both,RTL simulation,,,,,,,,signoff --only lock design bench coverage on mte_top with eco1 in rtl/ and tb/: bench 16/16 in 9.6 s of simulation; lines 100% branches 100%; mte_tile --only lock design bench: 14/14 in 8.6 s
+eco1_rtl_faults,2026-12-23,mte_top,RTL simulation,,,,,,,,signoff --only faults on mte_top: tests/faults/release_1_2_crossing.patch (the crossing of release 1.2 put back into rtl/) fails the bench in runs resets and slow_core (14/16); 100 s
+eco1_rtl_formal,2026-12-23,mte_top,formal,,,,,,,,make formal on rtl/ (FORMAL_JOBS=4; 2 min 39 s): job_beta prove ratio_1 jitter_2 free cover and job crossing free ratio_1 ratio_2 ratio_3 slow plain cover cover_slow pass; make formal-bad (1 min 28 s): busy_ignored and beta_equal fail; release_1_2 (rtl/ with the fault patch) fails on capture_when_idle capture_from_start start_when_idle busy_shown hold_stable
+eco1_rtl_mutants,2026-12-23,mte_top,sign-off,,,,,,,,signoff --only mutants on mte_top with eco1 in rtl/ (release draw; 9 min 16 s on 4 threads): all 29/30 control 19/20; survivors 20 (row mutants_top_operand_a_shift) and 104 (load_acc1_pipe_q of u_tile_r3_c2 without reset; row mutants_tile_load_pipe1_reset)
+eco1_rtl_mutants_s17,2026-12-23,mte_top,sign-off,,,,,,,,signoff --only mutants --seed 17 on mte_top with eco1 in rtl/ (7 min 13 s): all 30/30 control 19/20; survivor 94 (row mutants_top_input_gate_reset)
+eco1_rtl_mutants_s41,2026-12-23,mte_top,sign-off,,,,,,,,signoff --only mutants --seed 41 on mte_top with eco1 in rtl/ (6 min 51 s): all 30/30 control 19/20; one of each draw proved equal; survivor 90 (job_beta capture; row mutants_top_job_beta_capture)
+spare_cells_base,2026-12-23,both,detailed route,25.3,0.0,3.2,,,8335.9,49765,flow without spares on the RTL with eco1 and the constraints of release 1.3 (PNR_THREADS=4); sign-off slack setup SS / hold FF: tile +28.6/+6.8 ps top +25.3/+3.2 ps; tile 68.0% routed; strip 60.7% placed 64.0% routed; top registers below 40 ps setup at SS: 36 of 12379 (FMA stages and operand B entry 0); top scan chain 4 ends 125.6 um from its pin (limit 80)
+spare_cells,2026-12-23,both,detailed route,21.0,0.0,8.0,,,8514.8,51609,spares at both levels: tile 22 in 2 clusters; top 843 in 65 (8 region 42 grid 15 channel); counts unchanged from 3_place to 6_final; tile +31.4/+5.9 ps top +21.0/+8.0 ps; tile 68.7% routed (68.5% without spares); strip 61.5% placed 65.3% routed; reach 17.7 um of 20; spare checks pass and fail without spares; equiv-tile equiv-top scan-sim fourstate check-vt check-skew pass; top scan chain 4 ends 124.1 um from its pin
+spare_cells_wide,2026-12-23,mte_tile,detailed route,,,,,,,,tile of spare_cells with each cluster laid out in blocks 10.8 um wide: 68.5% routed (68.4% without spares)
+spare_cells_corner,2026-12-23,mte_tile,detailed route,,,,,,1711.9,11758,tile of spare_cells with both clusters in the core's south-west corner: 68.3% routed (68.2% without spares)
+tile_budgets_f1_moves,2026-12-23,both,detailed route,,,,,,,,make flat-paths with the tile budgets of run tile_budgets on four pairs (release 1.3 tile and top; trial tile in release 1.3 top; trial pair of release 2.0; release 1.3 tile in trial top): trial pair FAIL func and shift at SS on drain_out min (-41.0 ps against -35; release 1.3 -12.6); release 1.3 tile in trial top -45.1 ps; every input minimum moved up; largest move of a top register's clock against its tile that hurts hold 27.3 ps SS 12.8 ps FF (drain collector beat_data_q[93] +20.7 ps after r0_c1 at SS; release 1.3 -4.7 ps)
+tile_budgets_f1_bound,2026-12-23,mte_tile,detailed route,10.8,0.0,-25.1,,0,1740.3,12047,trial tile with minimums from the top tree's 50 ps bound (drain_out -75 col_data -25 ctl/fmt -15 stall_in/scan_out -10); hold repair stopped on drain_out[13] and gave back what the 70% share could not pay for; 854 hold buffers; utilization 69.5%; rejected
+tile_budgets_f1,2026-12-23,mte_tile,detailed route,19.4,0.0,1.5,,0,1729.2,11942,hold margin 32.9 ps SS 16.9 ps FF (register move 27.3/12.8 plus tile 5.6/4.1): col_data min -10 and drain_out min -50; flow hold worst drain_out[28] at FF; own session func SS setup +22.5 FF hold +5.7 shift SS setup +2702.9; 720 hold buffers; utilization 69.0%; make flat-paths passes on the trial pair (least drain_out min +9.0 ps SS; stall_in max +32.3) and with this tile in the trial top (drain_out +4.4)
+spare_cells_base_2,2026-12-23,both,detailed route,12.9,0.0,9.0,,,8353.7,50648,flow without spares on the RTL with eco1 and the new tile port budgets (tile 10392 cells synthesized); sign-off slack setup SS / hold FF: tile +28.6/+6.5 ps top +12.9/+9.0 ps; tile 68.6% routed; strip 60.6% placed 64.1% routed; skew SS tile 13.6 top 51.8 flat 51.8 ps
+spare_cells_2,2026-12-23,both,detailed route,1.7,0.0,6.4,,,8457.1,50400,spares with the final placement script (registers and centroids off the rows taken at the nearest row; a first try failed the reach at 20.2 um); tile 22 in 2 clusters; top 843 in 65; counts unchanged from 3_place to 6_final; tile +29.3/+5.3 ps top +1.7/+6.4 ps (worst: scan_in[3] through hold delay cells into u_job_sync); tile 68.6% routed (68.5% without spares); strip 61.6% placed 64.9% routed; reach 17.9 um of 20; equiv-tile equiv-top scan-sim fourstate check-vt check-skew pass
+spare_reach,2026-12-23,mte_top,detailed route,,,,,,,,make spare-reach on the routed top with 4 HB1xp67 in each region cluster (848 spares in 64 clusters: 8 region 42 grid 14 channel; floorplan spare checks pass): XOR2x1 of the nearest cluster put in front of D of 30 registers (5 per group of clusters; 0.3 to 19.5 um) in func at SS with wires from placement: setup cost 37.5 to 82.7 ps within 10 um (mean 58.0) and 67.6 to 107.2 ps at 10 to 20 um; INVx1 4.3 to 70.9 ps; 656 of 12375 registers below 100 ps; 8 s; fails on a missing DEF
+respin_trial1,2026-12-23,both,detailed route,13.3,0.0,9.2,,,,,first integrated layout of release 2.0 (eco1 in rtl/; tile budgets of run tile_budgets with drain_out min -35 ps; spares at both levels); sign-off slack setup SS / hold FF: tile +29.3/+5.3 ps top +13.3/+9.2 ps; make flat-paths FAIL in func and shift at SS: drain_out min delivered -41.0 ps against -35 on 6 ports (by up to 6.0 ps at drain_out[29] of r0_c1; finding F1); flat timing +4.1/+7.1 ps
+respin_chain_end,2026-12-23,both,detailed route,3.5,0.0,5.5,,,,,top with eco1's flops in the netlist: floorplan check fails scan chain 4 ends (last flop 116.6 um from scan_out[4]; limit 80); a chain starts on an operand B entry register on the operand clock branch: scan_in[1] keeps +3.5 ps of setup at SS in sign-off (flow's own report +7.99 ps) and -8.9 ps in flat timing; sign-off hold at FF +5.5 ps; fixed in 5696295
+respin_final,2026-12-23,both,sign-off,17.7,0.0,1.9,,0,8365.3,49785,working build of 5696295 on 8 router threads (design files of release 2.0): mte_tile whole sign-off PASS (28 checks; +21.9/+5.8 ps; 69.0% routed; 11942 cells with 22 spares); mte_top 22 checks pass without bench coverage mutants gatesim drc rebuilt levels frozen faults (goals stops for want of the bench figure; hold worst opa_data[37] at FF); power 109.7 mW with each tile at 5.771 mW; own checks pass: flat +3.1/+6.1 ps; flat-paths least margins +15.0 ps setup (stall_in) and +18.8 ps hold (scan_out); skew at SS tile 16.0 top 63.7 flat 57.7 ps; chain ends within 70.8 um of their pins; top 848 spares in 64 clusters; top DRC and IR with tile currents not run
