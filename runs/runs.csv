@@ -95,3 +95,4 @@ spare_reach,2026-12-23,mte_top,detailed route,,,,,,,,make spare-reach on the rou
 respin_trial1,2026-12-23,both,detailed route,13.3,0.0,9.2,,,,,first integrated layout of release 2.0 (eco1 in rtl/; tile budgets of run tile_budgets with drain_out min -35 ps; spares at both levels); sign-off slack setup SS / hold FF: tile +29.3/+5.3 ps top +13.3/+9.2 ps; make flat-paths FAIL in func and shift at SS: drain_out min delivered -41.0 ps against -35 on 6 ports (by up to 6.0 ps at drain_out[29] of r0_c1; finding F1); flat timing +4.1/+7.1 ps
 respin_chain_end,2026-12-23,both,detailed route,3.5,0.0,5.5,,,,,top with eco1's flops in the netlist: floorplan check fails scan chain 4 ends (last flop 116.6 um from scan_out[4]; limit 80); a chain starts on an operand B entry register on the operand clock branch: scan_in[1] keeps +3.5 ps of setup at SS in sign-off (flow's own report +7.99 ps) and -8.9 ps in flat timing; sign-off hold at FF +5.5 ps; fixed in 5696295
 respin_final,2026-12-23,both,sign-off,17.7,0.0,1.9,,0,8365.3,49785,working build of 5696295 on 8 router threads (design files of release 2.0): mte_tile whole sign-off PASS (28 checks; +21.9/+5.8 ps; 69.0% routed; 11942 cells with 22 spares); mte_top 22 checks pass without bench coverage mutants gatesim drc rebuilt levels frozen faults (goals stops for want of the bench figure; hold worst opa_data[37] at FF); power 109.7 mW with each tile at 5.771 mW; own checks pass: flat +3.1/+6.1 ps; flat-paths least margins +15.0 ps setup (stall_in) and +18.8 ps hold (scan_out); skew at SS tile 16.0 top 63.7 flat 57.7 ps; chain ends within 70.8 um of their pins; top 848 spares in 64 clusters; top DRC and IR with tile currents not run
+release_2_0,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make signoff of fb543fd from an empty build (2864 s with three DRC draws beside it): SIGNOFF PASS mte_tile (29 checks) and mte_top (32 checks; faults: bench fails with the release 1.2 crossing; mutants 29/30 20/20; DRC 157 windows no marker); own checks all pass (skew 16.0/63.7/57.7 ps; flat +3.1 ps SS +6.1 ps FF hold; flat-paths no budget easier; IR VSS 0.676% + 1.82% = 2.50%; scan; four-state; latency; floorplan checks both levels placed and routed with spares); DEFs and netlists equal the working build's; GDS same shapes
