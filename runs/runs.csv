@@ -63,13 +63,13 @@ apb_reset_sweep,2026-12-22,mte_top,RTL simulation,,,,,,,,a copy of the top bench
 ci_clean_7,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of d053433 (release 1.2 design with the formal check of the seed-41 mutant) with an empty HOME: all 18 steps passed in 650 s (10.8 min); make formal proved and reached its covers and make formal-bad saw both bad inputs fail
 eco1_review,2026-12-22,mte_top,RTL simulation,,,,,,,,review of the first form of eco1 by hand and in a simulation of mte_apb_regs and mte_job_sync (14 clock ranges 0.833 to 40 ns with and without late first stages; 25 seeds of 1500 operations with random resets; a directed sweep): a second APB reset during the flush ends it on the old acknowledge at 20 ns and slower (E1); BLOCKS_DONE after a START lost to a core reset (E2); nothing up to 15 ns
 eco1_formal,2026-12-22,mte_top,formal,,,,,,,,job crossing proof (tests/formal/job_crossing.sby): on the second form of eco1 tasks ratio_1 ratio_2 ratio_3 prove and slow free plain fail (a flush cleared by a late acknowledge of the flush before it; E3); on the third form all tasks prove and all covers are reached; on release 1.2 the proof fails (formal-bad); make formal and make formal-bad 230 s on 4 jobs
-eco1,2026-12-22,mte_top,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,flow/eco/eco1.tcl on the routed release 1.2 top in the working build: 19 cells and 2 delay cells for hold in shift (one at global route -13.8 ps, one on extracted wires -0.4 ps), 0 moved or resized or removed, 41 nets rerouted, router violations 11 then 0; make eco 28 s on 8 threads; sign-off slack frozen goals equiv crossings structure routing placement pass (out check2); a first run without the shift hold check passed sign-off with hold +1.0 ps at FF in shift on the new crossing
-mutants_eco1_s17,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only mutants --seed 17 on the eco1 bench of 4c99870: all 30/30 control 18/20; survivors 90 (capture reads req_previous, not its complement) and 94 (the input gate of u_tile_r0_c1 shut in reset; row mutants_top_input_gate_reset)
-mutants_eco1_s17_after,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only bench,mutants --seed 17 with the trial of a START into a core reset (d178962): bench 16/16; all 30/30 control 19/20; 90 caught by run resets; 94 survives (row mutants_top_input_gate_reset)
+eco1,2026-12-22,mte_top,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,flow/eco/eco1.tcl on the routed release 1.2 top in the working build: 19 cells and 2 delay cells for hold in shift (one at global route -13.8 ps; one on extracted wires -0.4 ps); 0 moved or resized or removed; 41 nets rerouted; router violations 11 then 0; make eco 28 s on 8 threads; sign-off slack frozen goals equiv crossings structure routing placement pass (out check2); a first run without the shift hold check passed sign-off with hold +1.0 ps at FF in shift on the new crossing
+mutants_eco1_s17,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only mutants --seed 17 on the eco1 bench of 4c99870: all 30/30 control 18/20; survivors 90 (capture reads req_previous; not its complement) and 94 (the input gate of u_tile_r0_c1 shut in reset; row mutants_top_input_gate_reset)
+mutants_eco1_s17_after,2026-12-22,mte_top,sign-off,,,,,,,,signoff run signoff/mte_top_eco1.toml --only bench;mutants --seed 17 with the trial of a START into a core reset (d178962): bench 16/16; all 30/30 control 19/20; 90 caught by run resets; 94 survives (row mutants_top_input_gate_reset)
 ci_clean_8,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of cf36fa6 (the eco1 design with the core-reset trial and the ECO's copy rules) with an empty HOME: all 21 steps passed in 870 s (14.5 min) with make signoff of release_1_3 running beside it; a first try on d178962 stopped at once on a missing make rule for the ECO's netlist under make -j
 release_1_3_first,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean make signoff of 49bb544 (4511 s): SIGNOFF PASS mte_tile (29) mte_top (30) mte_top_eco1 (33); own checks pass but the IR split check on the ECO top refused its report for its name (mte_top_eco1); exit 2; fixed in 4db5804
-ci_clean_9,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4db5804 with an empty HOME: failed after 575 s in the top's layout: under make -j the flow's fill step (do-5_3_fillcell) started before its detailed route had written 5_2_route.odb (ORD-0007); fixed in 1bca867, which runs the three steps as separate calls
-ci_clean_10,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1bca867 with an empty HOME: all 21 steps passed in 928 s (15.5 min), with make signoff of release_1_3 running beside it; flow at full size through GDS at both levels, the ECO through detailed routing with its layout gate (placement macros grid routing slack frozen), its bench, equiv-eco1, make formal and formal-bad
+ci_clean_9,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 4db5804 with an empty HOME: failed after 575 s in the top's layout: under make -j the flow's fill step (do-5_3_fillcell) started before its detailed route had written 5_2_route.odb (ORD-0007); fixed in 1bca867; which runs the three steps as separate calls
+ci_clean_10,2026-12-22,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1bca867 with an empty HOME: all 21 steps passed in 928 s (15.5 min); with make signoff of release_1_3 running beside it; flow at full size through GDS at both levels; the ECO through detailed routing with its layout gate (placement macros grid routing slack frozen); its bench; equiv-eco1; make formal and formal-bad
 release_1_3,2026-12-22,both,sign-off,19.9,0.0,8.5,0,0,8425.7,50740,clean make signoff of 4db5804 (4671 s with CI beside it): SIGNOFF PASS mte_tile (29) mte_top (30) mte_top_eco1 (33; frozen 21 added 0 moved 0 removed 41 nets; faults: bench fails on release 1.2; mutants 29/30 20/20); own checks pass on both tops (flat +6.3/+5.3 ps on the ECO top; IR sum 2.45%; scan 8 chains; four-state; floorplan strip 64.6%); exit 0
 tile_budgets_1_3,2026-12-23,both,detailed route,,,,,,,,make flat-paths on the release 1.3 layout (eco1 top) with the tile constraints of release 1.3 (d6d331e): FAIL in all four sessions; func SS col_data max easier by 77.0 ps (r3_c2) row_data 72.4 (r2_c3) scan_in 111.7 fmt_col 21.0 fmt_row 0.9 and drain_out min 12.6 (r0_c1); func FF drain_out min 7.2; shift scan_en max 1038.5 ps SS and 516.1 FF and drain_out min; the frozen top of release 1.2 gives the same delivered figures within 0.1 ps
 tile_budgets_new,2026-12-23,both,detailed route,,,,,,,,make flat-paths on the release 1.3 layout (eco1 top) with the new tile budgets (operands 580 ps; control 460; format 510; stall 450; reset 420; scan_in 600; min -5 on col_data and ctl_* and -35 on drain_out; margin 70.1 ps setup and 22.2/16.3 ps hold): PASS in func and shift at SS and FF in 21 s; least margin 70.9 ps setup (rst_n r3_c2) and 16.4 ps hold (col_data[74] r0_c1 FF); flat-paths-bad fails as it should
@@ -96,3 +96,4 @@ respin_trial1,2026-12-23,both,detailed route,13.3,0.0,9.2,,,,,first integrated l
 respin_chain_end,2026-12-23,both,detailed route,3.5,0.0,5.5,,,,,top with eco1's flops in the netlist: floorplan check fails scan chain 4 ends (last flop 116.6 um from scan_out[4]; limit 80); a chain starts on an operand B entry register on the operand clock branch: scan_in[1] keeps +3.5 ps of setup at SS in sign-off (flow's own report +7.99 ps) and -8.9 ps in flat timing; sign-off hold at FF +5.5 ps; fixed in 5696295
 respin_final,2026-12-23,both,sign-off,17.7,0.0,1.9,,0,8365.3,49785,working build of 5696295 on 8 router threads (design files of release 2.0): mte_tile whole sign-off PASS (28 checks; +21.9/+5.8 ps; 69.0% routed; 11942 cells with 22 spares); mte_top 22 checks pass without bench coverage mutants gatesim drc rebuilt levels frozen faults (goals stops for want of the bench figure; hold worst opa_data[37] at FF); power 109.7 mW with each tile at 5.771 mW; own checks pass: flat +3.1/+6.1 ps; flat-paths least margins +15.0 ps setup (stall_in) and +18.8 ps hold (scan_out); skew at SS tile 16.0 top 63.7 flat 57.7 ps; chain ends within 70.8 um of their pins; top 848 spares in 64 clusters; top DRC and IR with tile currents not run
 release_2_0,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make signoff of fb543fd from an empty build (2864 s with three DRC draws beside it): SIGNOFF PASS mte_tile (29 checks) and mte_top (32 checks; faults: bench fails with the release 1.2 crossing; mutants 29/30 20/20; DRC 157 windows no marker); own checks all pass (skew 16.0/63.7/57.7 ps; flat +3.1 ps SS +6.1 ps FF hold; flat-paths no budget easier; IR VSS 0.676% + 1.82% = 2.50%; scan; four-state; latency; floorplan checks both levels placed and routed with spares); DEFs and netlists equal the working build's; GDS same shapes
+ci_clean_11,2026-12-23,both,synthesis,,,,,,,,bash .ci/run on a clean clone of b519c43 with an empty HOME: failed after 608 s in make unit: the APB and job handshake unit bench still instantiated mte_apb_regs and mte_job_sync without the flush ports of eco1 and timed out after 300 s waiting for BUSY to fall; fixed by connecting cfg_flush and core_flush_ack in tests/unit/mte_job_handshake_tb.sv (bench PASS: 5 jobs 31 blocks)

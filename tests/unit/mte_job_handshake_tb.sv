@@ -43,12 +43,14 @@ module mte_job_handshake_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        cfg_req;
+  logic        cfg_flush;
   logic [3:0]  cfg_mode;
   logic [15:0] cfg_ksteps;
   logic [15:0] cfg_blocks;
   logic [31:0] cfg_beta;
   logic [31:0] cfg_eta;
   logic        core_ack;
+  logic        core_flush_ack;
   logic        core_busy;
   logic        core_in_reset;
   logic [15:0] blocks_done_gray;
@@ -73,12 +75,14 @@ module mte_job_handshake_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .cfg_req(cfg_req),
+    .cfg_flush(cfg_flush),
     .cfg_mode(cfg_mode),
     .cfg_ksteps(cfg_ksteps),
     .cfg_blocks(cfg_blocks),
     .cfg_beta(cfg_beta),
     .cfg_eta(cfg_eta),
     .core_ack(core_ack),
+    .core_flush_ack(core_flush_ack),
     .core_busy(core_busy),
     .core_in_reset(core_in_reset),
     .core_blocks_done_gray(blocks_done_gray)
@@ -88,12 +92,14 @@ module mte_job_handshake_tb;
     .clk(core_clk),
     .rst_n(core_rst_n),
     .cfg_req(cfg_req),
+    .cfg_flush(cfg_flush),
     .cfg_mode(cfg_mode),
     .cfg_ksteps(cfg_ksteps),
     .cfg_blocks(cfg_blocks),
     .cfg_beta(cfg_beta),
     .cfg_eta(cfg_eta),
     .core_ack(core_ack),
+    .core_flush_ack(core_flush_ack),
     .job_start(job_start),
     .job_mode(job_mode),
     .job_ksteps(job_ksteps),
