@@ -19,6 +19,11 @@ The release is tagged ``v2.0``. A clean ``make signoff`` of commit
 wrote the hand-off views, ran the whole sign-off of ``mte_tile`` and
 ``mte_top``, and then the project's own checks. The tag's commit holds these
 notes and the run records, and its design files equal those of ``fb543fd``.
+After that run, CI on a clean clone of ``b519c43`` failed in the unit bench
+of the APB registers and job handshake, which lacked the flush ports that
+``eco1`` added to both modules (run ``ci_clean_11``). Commit ``1911342``
+connects them and changes no design file, and CI on it passed all 18 steps
+in 850 s without an ECO stage (run ``ci_clean_12``).
 
 Verdict
 =======
@@ -171,7 +176,7 @@ Other open items and weaknesses:
   ``spare_reach``), so every metal-only change must be timed with its spares
   in place. No spare has been taken by an ECO yet.
 - Sign-off's DRC judges a sample of 157 of the top's 783 windows a draw.
-  The whole run and five further draws on the same layout judged 326
+  The whole run and nine further draws on the same layout judged 394
   windows with no marker in a judged rule when these notes were written.
   ``runs/top_drc_draws.rst`` records every draw of the release 2.0 top.
 - E2 and E4 stay as specified. The formal proof takes every flop at 0 at

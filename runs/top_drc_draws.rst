@@ -127,3 +127,50 @@ die                           514     783     66%
 The twenty draws together judged 514 of the 783 windows and found no marker
 in a judged rule. 269 windows, 170 of them wholly inside a tile, have not
 been judged at the top.
+
+
+Release 2.0 draws
+-----------------
+
+Release 2.0 has a new top layout, so its windows are judged afresh. The
+draws ran on a copy of the working build's GDS and DEF, which have the same
+cells and shapes as those of the clean run ``release_2_0`` (KLayout's layout
+comparison) and the same DEF byte for byte. Three to five draws ran side by
+side, each with 3 cores and its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/mte_top.toml --only drc --seed N -j 3 --out DRC_FOLDER
+
+The whole run of ``release_2_0`` is the first row. Every draw passed:
+``gds/wires`` and ``gds/cells`` found nothing missing or different, and the
+deck found no marker in a judged rule. ``scripts/drc_windows.py`` counted the
+windows on the same 27 by 29 grid as before.
+
+=============  ========  ===========================  =================  =====================
+draw           time, s   windows no earlier draw ran  judged in all      stock markers, rules
+=============  ========  ===========================  =================  =====================
+whole run         1,851  157                          157                76,380 in 15
+``--seed 2``      1,790  50                           207                78,833 in 15
+``--seed 3``      1,719  45                           252                77,422 in 15
+``--seed 4``      1,883  26                           278                78,107 in 15
+``--seed 5``      1,937  27                           305                76,839 in 15
+``--seed 6``      1,954  21                           326                77,982 in 15
+``--seed 7``      1,882  23                           349                78,057 in 15
+``--seed 8``      1,867  13                           362                77,110 in 15
+``--seed 9``      1,923  20                           382                78,376 in 15
+``--seed 10``     1,852  12                           394                77,697 in 15
+=============  ========  ===========================  =================  =====================
+
+============================  ======  ======  =====
+region of the window          judged  of      share
+============================  ======  ======  =====
+wholly inside a tile          90      306     29%
+across a tile's edge          170     294     58%
+outside every tile            134     183     73%
+die                           394     783     50%
+============================  ======  ======  =====
+
+These ten draws judged 394 of the 783 windows of the release 2.0 top and
+found no marker in a judged rule. The draws from ``--seed 11`` on were still
+running when release 2.0 was tagged, and this record grows with them.

@@ -20,7 +20,8 @@ The figures below come from commit `fb543fd`, whose clean `make signoff`
 levels from an empty build and ran the whole sign-off of `mte_tile` and
 `mte_top` and the project's own checks. Release 2.0 is tagged `v2.0` on the
 commit that adds its notes ([doc/release-2.0.rst](doc/release-2.0.rst)), whose
-design files equal those of `fb543fd`. Releases 1.3, 1.2, 1.1 and 1.0 are
+design files equal those of `fb543fd`; only records, documents and the unit
+bench of the job handshake changed after it. Releases 1.3, 1.2, 1.1 and 1.0 are
 tagged `v1.3` (`d6d331e`), `v1.2` (`085dd18`), `v1.1` (`07a971e`) and `v1.0`
 (`42c768d`). Every run is named in [runs/runs.csv](runs/runs.csv). The layout
 is built at full size with `LANES` = 8.
@@ -47,8 +48,10 @@ is built at full size with `LANES` = 8.
   spare cells included.
 - **The design as a whole is signed off** at release 2.0.
 - **DRC draws.** Sign-off's DRC judges a sample of 157 of the top's 783
-  windows a draw. The draws of the new top are recorded in
-  [runs/top_drc_draws.rst](runs/top_drc_draws.rst).
+  windows a draw. The whole run and nine further draws on the release 2.0
+  top judged 394 windows with no marker in a judged rule; the draws from
+  `--seed 11` on are running and are recorded in
+  [runs/top_drc_draws.rst](runs/top_drc_draws.rst) as they end.
 - **RTL freeze** is declared at commit `227fac3`. The RTL in `rtl/` is that of
   release 1.2 with `eco1`, which release 1.3 applied as a patch. The limits
   are locked. Release 1.3 rebuilds its ECO from its own checkout: check out
@@ -87,8 +90,13 @@ is built at full size with `LANES` = 8.
   only. The message of one early commit of `tools/` (`b64e1b5`) names the
   router's product, against the project's rule that only files in `tools/`
   do; the history is kept as it stands.
-- **CI** (`bash .ci/run`) runs the flow at full size through detailed
-  routing and GDS at both levels without an ECO stage (run `ci_clean_11`).
+- **CI** (`bash .ci/run`) took 850 s (14.2 min) on a clean clone of
+  `1911342` with an empty HOME and passed all 18 steps: the flow at full size
+  through detailed routing and GDS at both levels, with no ECO stage, and
+  every check listed below (run `ci_clean_12`). A run on `b519c43` failed in
+  the unit bench of the APB registers and job handshake, which lacked the
+  flush ports that `eco1` added (run `ci_clean_11`); `1911342` connects them
+  and changes no design file.
 
 ## Targets and results
 
