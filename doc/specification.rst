@@ -29,22 +29,24 @@ Levels and names
      - ``mte_tile``
      - 16, ``u_tile_r{R}_c{C}`` with R = 0 (south) to 3 and C = 0 (west) to 3
      - 11,800
-     - 10,398
+     - 10,392
    * - Top
      - ``mte_top``
      - 1
      - 32,000 of its own
-     - 32,104 of its own
+     - 31,704 of its own
 
 The first synthesis (run record ``runs/synthesis.rst``) gave 10,369 cells for
 the tile at ``LANES`` = 8 and 7,615 at ``LANES`` = 4, against the early
 estimate of 17,000. ``LANES`` = 8 comes nearest to the planned size, so it is
 the size that is built. The engine is therefore smaller than the first
 estimate of 300,000 cells. It has about 200,000 synthesized cells. Once
-routed, the 16 tiles hold 187,376 cells (11,711 each, run ``release_1_1``) and
-the top's own cells, hold buffers included, are given in the top's run
-records. The synthesized counts are those of release 1.1, which synthesizes
-against the fanout limit (release 1.0 had 10,369 and 32,167). The planned
+routed, the 16 tiles hold 191,072 cells (11,942 each, 22 of them spares) and
+the top 49,785 of its own, hold buffers and 848 spares included (run
+``release_2_0``). The synthesized counts are those of release 2.0, whose
+tile synthesizes against the port budgets taken from the top and whose top
+holds the crossing fix ``eco1`` (release 1.1 had 10,398 and 32,104, release
+1.0 10,369 and 32,167). The planned
 cells above are the routed tile and the synthesized top. The locked ``cells``
 limits (34,000 and 60,000) were set from the early estimate and are not
 changed.
@@ -817,9 +819,9 @@ site grid and an even number of rows.
    * - Item
      - Value
    * - Synthesized cells
-     - 10,398 cells, 1,586.1 um2 with scan flip-flops
+     - 10,392 cells, 1,585.5 um2 with scan flip-flops
    * - Expected once routed
-     - 1,701.9 um2
+     - 1,701.2 um2
    * - Taps
      - 551 estimated, 548 placed
    * - Core
@@ -827,10 +829,15 @@ site grid and an even number of rows.
    * - Tile
      - 53.622 x 51.300 um, 2,750.8 um2 (locked at 2,751 um2 or less)
    * - Utilization
-     - 63.4% at the floorplan, 65.3% placed, 68.0% routed
+     - 63.3% at the floorplan, 65.4% placed, 69.0% routed (68.9% without the
+       spare cells)
 
-These figures come from run ``release_1_1`` (see the run table), in which
-the routed tile holds 11,711 cells. The outline is frozen with the top's
+These figures come from run ``release_2_0`` (see the run table), in which
+the routed tile holds 11,942 cells. The routed tile fills a point more than
+the 68% that the core is sized for, because the tile's port budgets from the
+top (see *Tile port budgets*) call for hold padding on the column inputs and
+the drain outputs, 215 cells more than in release 1.3 (run ``respin_2_0``),
+and the spare cells take 0.1 point. The outline is frozen with the top's
 floorplan, so the floorplan script stops if a netlist no longer fits it.
 
 Tile pins are placed by data flow. The column bus, control, ``stall_in``,
@@ -885,9 +892,9 @@ only widen the side margins.
    * - Tile pitch
      - 61.632 x 57.840 um (channels 8.010 and 6.540 um)
    * - Top's cells in the netlist
-     - 32,104 cells, 6,452.1 um2 with scan flip-flops
+     - 31,704 cells, 6,453.1 um2 with scan flip-flops
    * - Top's cells and taps expected once routed
-     - 8,774.9 um2
+     - 8,776.2 um2
    * - South strip
      - 52.980 um high, 13,497.3 um2 of rows, 65.0% utilization
    * - Margins beside the array
@@ -898,9 +905,11 @@ only widen the side margins.
    * - Core
      - 260.064 x 286.200 um, 74,430.3 um2
 
-These figures come from the floorplan of run ``release_1_1`` (see
+These figures come from the floorplan of run ``release_2_0`` (see
 *Kayes-MTE integration notes*, section *Runs behind the figures*), on the
-synthesized top and the LEF of its tile. The routed DEF gives the same die,
+synthesized top and the LEF of its tile. Every size equals that of release
+1.1, since the top's netlist comes within 0.1% of release 1.1's area and the
+die stands at its locked area. The routed DEF gives the same die,
 core and tile origins. The placer puts the port registers along their pins,
 the APB registers in the western 100 um of the strip from their pins on the
 west edge, and the weight-update pipe in the east end under its ports. The
@@ -909,8 +918,9 @@ operand pins and the west half of the array.
 
 The floorplan check divides all of the top's cells and taps, wherever they
 stand, by the strip's rows, and holds the result within 5 points of 65% both
-placed and routed. In ``release_1_1`` the top fills 60.6% of the strip's rows
-placed and 64.6% routed. Hold repair builds its buffers mostly from the kit's
+placed and routed. In ``release_2_0`` the top fills 61.5% of the strip's rows
+placed and 64.2% routed, spare cells included (60.6% and 64.6% in
+``release_1_1``). Hold repair builds its buffers mostly from the kit's
 delay cells (``HB1xp67`` to ``HB4xp67``), which give more delay for their area
 than plain buffers.
 
