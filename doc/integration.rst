@@ -585,21 +585,18 @@ every rail.
      - ``release_2_0``
    * - ``mte_top``
      - 2.0%
-     - 1.44% (10.1 mV)
-     - 1.79% (12.6 mV)
-     - ``release_1_3``
+     - 1.46% (10.2 mV)
+     - 1.82% (12.7 mV)
+     - ``release_2_0``
    * - Sum
      - 3.0%
-     - 2.01%
-     - 2.47%
-     - both
+     - 2.03%
+     - 2.50%
+     - ``release_2_0``
 
-The tile's figures are those of the release 2.0 layout. The top's are those
-of release 1.3, because the top's sign-off on the layout of release 2.0 (run
-``respin_final``) left out the tiles' current and gave only 0.78% (VDD) and
-1.41% (VSS), while release 1.3 with that current had its worst point at a
-tile. The whole sign-off of run ``release_2_0`` gives the top's figure for
-release 2.0 with the tiles' current.
+The top's worst point lies in tile ``u_tile_r0_c0`` on both rails, where the
+tiles' current meets the strip's. In release 1.3 the top read 1.44% and
+1.79%, and the sums were 2.01% and 2.45%.
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -1005,13 +1002,10 @@ whole sign-off of ``mte_tile`` and ``mte_top``, among them DRC, LVS, IR drop,
 equivalence with the RTL, gate-level simulation, crossings, timing in both
 modes at SS, TT and FF, and the committed views against the rebuilt ones,
 and then the project's own checks, the floorplan check on both routed levels
-included. The flow gives the same layout at 8 router threads, and the
-figures below were read on that layout in the working build of commit
-``5696295`` (run ``respin_final``). There the tile's whole sign-off gave
-SIGNOFF PASS (28 checks). The top's sign-off ran without the bench,
-coverage, mutants, gate-level simulation, DRC, the views, ``levels`` and the
-fault, and its other checks passed but ``goals``, which found no bench
-figure. Every own check passed.
+included. It gave SIGNOFF PASS for ``mte_tile`` (29 checks) and for
+``mte_top`` (32 checks), and every own check passed. Its routed DEFs and
+netlists equal those of the working build of commit ``5696295`` (run
+``respin_final``), on which most figures in these notes were read.
 
 .. list-table::
    :header-rows: 1
@@ -1031,11 +1025,12 @@ figure. Every own check passed.
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
      - 0.68%
-     - from run ``release_2_0`` (see *IR drop*)
+     - 1.82%, sum 2.50%
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - from run ``release_2_0``, on its sample of windows
+     - 0, on 157 of 783 windows (394 with the further draws of
+       ``runs/top_drc_draws.rst`` at the time of tagging)
    * - LVS, opens and shorts
      - 0
      - 0

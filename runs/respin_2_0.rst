@@ -148,10 +148,12 @@ flat                   52.2, 42.5, 37.9     57.7, 40.8, 32.5     120
 
 Static IR drop: the tile's rose from 0.53% to 0.57% on VDD and from 0.65% to
 0.68% on VSS. The top's sign-off on ``respin_final`` gave 0.78% (VDD) and
-1.41% (VSS), 2.09% with the tile's VSS, against 1.44%, 1.79% and 2.45% in
-release 1.3. The two are not comparable: that run left out the tiles'
-current (the tile's power was not counted in it), and release 1.3's worst
-point lay at a tile. The whole run of ``release_2_0`` gives the figure.
+1.41% (VSS), but that run left out the tiles' current, since the tile's own
+run had not yet written its report. The whole run of ``release_2_0``, with
+that current, gave 1.46% (VDD) and 1.82% (VSS) at the top, worst in tile
+``u_tile_r0_c0``, and 2.03% and 2.50% with the tile's, against 1.44%, 1.79%,
+2.01% and 2.45% in release 1.3. The tiles draw 92.3 mW in all, against
+91.0 mW in release 1.3.
 
 The tile's boundary, from ``make flat-paths``: each group's least margin,
 release 1.3 on its own budgets against release 2.0 on the new ones. The
@@ -261,9 +263,11 @@ Not checked
 On ``respin_final``, the top's bench, coverage, mutants, gate-level
 simulation and DRC did not run, and neither did the check of the committed
 views against the rebuilt ones. Draws of the top's DRC run separately. The
-top's IR drop with the tiles' current was not measured, and ``make
-check-ir`` passed on the figure without it. The SLVT share was checked on the
-synthesized netlists only (14.9% of 197,976 cells), not on the routed ones.
+top's IR drop with the tiles' current was measured only by the whole run
+``release_2_0`` (above). The SLVT share in ``make checks`` reads the
+synthesized netlists (14.9% of 197,976 cells). ``make check-vt
+VT_STAGE=final`` on the routed netlists of the working build gave 15.0% of
+240,857 cells (tile 18.0%, top 3.5%).
 Crosstalk and the typical corner in flat timing were not timed. The whole
 run ``release_2_0`` gives the verdicts and its own figures, and is recorded
 apart.
