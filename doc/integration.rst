@@ -1029,8 +1029,8 @@ netlists equal those of the working build of commit ``5696295`` (run
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0, on 157 of 783 windows (394 with the further draws of
-       ``runs/top_drc_draws.rst`` at the time of tagging)
+     - 0, on 157 of 783 windows (544 with the twenty further draws of
+       ``runs/top_drc_draws.rst``)
    * - LVS, opens and shorts
      - 0
      - 0

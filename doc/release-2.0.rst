@@ -176,9 +176,10 @@ Other open items and weaknesses:
   ``spare_reach``), so every metal-only change must be timed with its spares
   in place. No spare has been taken by an ECO yet.
 - Sign-off's DRC judges a sample of 157 of the top's 783 windows a draw.
-  The whole run and nine further draws on the same layout judged 394
-  windows with no marker in a judged rule when these notes were written.
-  ``runs/top_drc_draws.rst`` records every draw of the release 2.0 top.
+  The whole run and twenty further draws (``--seed 2`` to ``--seed 21``) on
+  the same layout judged 544 of the 783 windows with no marker in a judged
+  rule (``runs/top_drc_draws.rst``). 239 windows, 154 of them wholly inside
+  a tile, have not been judged at the top.
 - E2 and E4 stay as specified. The formal proof takes every flop at 0 at
   power-up and a late first stage of at most one edge.
 - Crosstalk is not timed, the late-bit crossing run is simulator-only, and

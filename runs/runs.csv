@@ -98,4 +98,4 @@ respin_final,2026-12-23,both,sign-off,17.7,0.0,1.9,,0,8365.3,49785,working build
 release_2_0,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make signoff of fb543fd from an empty build (2864 s with three DRC draws beside it): SIGNOFF PASS mte_tile (29 checks) and mte_top (32 checks; faults: bench fails with the release 1.2 crossing; mutants 29/30 20/20; DRC 157 windows no marker); own checks all pass (skew 16.0/63.7/57.7 ps; flat +3.1 ps SS +6.1 ps FF hold; flat-paths no budget easier; IR VSS 0.676% + 1.82% = 2.50%; scan; four-state; latency; floorplan checks both levels placed and routed with spares); DEFs and netlists equal the working build's; GDS same shapes
 ci_clean_11,2026-12-23,both,synthesis,,,,,,,,bash .ci/run on a clean clone of b519c43 with an empty HOME: failed after 608 s in make unit: the APB and job handshake unit bench still instantiated mte_apb_regs and mte_job_sync without the flush ports of eco1 and timed out after 300 s waiting for BUSY to fall; fixed by connecting cfg_flush and core_flush_ack in tests/unit/mte_job_handshake_tb.sv (bench PASS: 5 jobs 31 blocks)
 ci_clean_12,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1911342 with an empty HOME: all 18 steps passed in 850 s (14.2 min): flow at full size through detailed routing and GDS at both levels with no ECO stage; flow gates; equivalence of both routed netlists; early runs; bench coverage and mutants of both levels; unit benches and their bad inputs; formal and formal-bad; crossing-sim; latency; four-state; floorplan check with spares; scan simulation and SLVT share of the routed netlists
-drc_draws_2_0,2026-12-23,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 to 10 on the release 2.0 top (copy of the working build equal to release_2_0): every draw PASS with no marker in a judged rule; with the whole run 394 of 783 windows judged (scripts/drc_windows.py); seeds 11 to 21 running
+drc_draws_2_0,2026-12-23,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 to 21 on the release 2.0 top (a copy of the working build whose GDS has the same cells and shapes as release_2_0): all twenty draws PASS with no marker in a judged rule (76380 to 79853 stock markers in 15 rules each); with the whole run 544 of 783 windows judged (scripts/drc_windows.py; 152 of 306 inside a tile)

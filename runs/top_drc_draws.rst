@@ -160,17 +160,31 @@ whole run         1,851  157                          157                76,380 
 ``--seed 8``      1,867  13                           362                77,110 in 15
 ``--seed 9``      1,923  20                           382                78,376 in 15
 ``--seed 10``     1,852  12                           394                77,697 in 15
+``--seed 11``     1,794  15                           409                76,932 in 15
+``--seed 12``     1,771  16                           425                76,733 in 15
+``--seed 13``     1,838  9                            434                78,364 in 15
+``--seed 14``     1,931  18                           452                79,853 in 15
+``--seed 15``     1,854  17                           469                77,633 in 15
+``--seed 16``     1,886  14                           483                77,602 in 15
+``--seed 17``     1,873  16                           499                78,491 in 15
+``--seed 18``     1,828  12                           511                76,607 in 15
+``--seed 19``     1,819  10                           521                77,132 in 15
+``--seed 20``     1,854  14                           535                77,831 in 15
+``--seed 21``     1,895  9                            544                77,412 in 15
 =============  ========  ===========================  =================  =====================
 
 ============================  ======  ======  =====
 region of the window          judged  of      share
 ============================  ======  ======  =====
-wholly inside a tile          90      306     29%
-across a tile's edge          170     294     58%
-outside every tile            134     183     73%
-die                           394     783     50%
+wholly inside a tile          152     306     50%
+across a tile's edge          234     294     80%
+outside every tile            158     183     86%
+die                           544     783     69%
 ============================  ======  ======  =====
 
-These ten draws judged 394 of the 783 windows of the release 2.0 top and
-found no marker in a judged rule. The draws from ``--seed 11`` on were still
-running when release 2.0 was tagged, and this record grows with them.
+The whole run and the twenty draws ``--seed 2`` to ``--seed 21`` judged 544
+of the 783 windows of the release 2.0 top and found no marker in a judged
+rule. Each found 76,380 to 79,853 markers in the 15 rules that stock blocks
+break too, which sign-off counts and does not judge. Later draws add fewer
+new windows, as on the earlier layout. 239 windows, 154 of them wholly
+inside a tile, have not been judged at the top.

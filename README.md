@@ -48,10 +48,11 @@ is built at full size with `LANES` = 8.
   spare cells included.
 - **The design as a whole is signed off** at release 2.0.
 - **DRC draws.** Sign-off's DRC judges a sample of 157 of the top's 783
-  windows a draw. The whole run and nine further draws on the release 2.0
-  top judged 394 windows with no marker in a judged rule; the draws from
-  `--seed 11` on are running and are recorded in
-  [runs/top_drc_draws.rst](runs/top_drc_draws.rst) as they end.
+  windows a draw. The whole run and twenty further draws (`--seed 2` to
+  `--seed 21`) on the release 2.0 top judged 544 of the 783 windows with no
+  marker in a judged rule ([runs/top_drc_draws.rst](runs/top_drc_draws.rst)).
+  239 windows, 154 of them wholly inside a tile, have not been judged at the
+  top.
 - **RTL freeze** is declared at commit `227fac3`. The RTL in `rtl/` is that of
   release 1.2 with `eco1`, which release 1.3 applied as a patch. The limits
   are locked. Release 1.3 rebuilds its ECO from its own checkout: check out
