@@ -60,3 +60,25 @@ formal-bad: formal-copies formal-release-1-2
 	if ! grep -qE 'failed assertion job_crossing_check\.(capture_when_idle|capture_from_start|start_when_idle) ' \
 	  $(FORMAL_BUILD)/job_crossing_release_1_2.log; then \
 	  echo "formal: release_1_2 failed, but not on the capture or START checks"; exit 1; fi
+	@echo "formal: job crossing of rtl/ with the flush held ended, which must fail"
+	@status=0; \
+	(cd $(FORMAL_ROOT) && sby -f -d $(FORMAL_BUILD)/job_crossing_stays_rtl tests/formal/job_crossing.sby stays_rtl) \
+	  > $(FORMAL_BUILD)/job_crossing_stays_rtl.log 2>&1 || status=$$?; \
+	grep -E 'summary: +failed assertion|DONE' $(FORMAL_BUILD)/job_crossing_stays_rtl.log; \
+	if [ $$status -ne 2 ]; then echo "formal: stays_rtl returned $$status, expected a counterexample (2)"; exit 1; fi; \
+	if ! grep -qE 'failed assertion job_crossing_check\.(flush_stays_ended|busy_rise_explained) ' \
+	  $(FORMAL_BUILD)/job_crossing_stays_rtl.log; then \
+	  echo "formal: stays_rtl failed, but not on the checks of the ended flush"; exit 1; fi
+
+# The crossing of the ECO's patched RTL: every task of the crossing, with the flush held
+# ended once it has ended, at every clock ratio, and its covers
+ifneq ($(ECO),)
+ECO_CROSSING_TASKS := eco_free eco_ratio_1 eco_ratio_2 eco_ratio_3 eco_slow eco_plain eco_cover eco_cover_slow
+
+.PHONY: formal-eco
+
+formal-eco: eco-rtl
+	@echo "formal: job crossing of $(ECO), tasks $(ECO_CROSSING_TASKS)"
+	cd $(FORMAL_ROOT) && FORMAL_ECO_RTL=$(abspath $(BUILD))/$(ECO)/src/rtl sby -f -j $(FORMAL_JOBS) \
+	  --prefix $(FORMAL_BUILD)/job_crossing_$(ECO) tests/formal/job_crossing.sby $(ECO_CROSSING_TASKS)
+endif

@@ -138,6 +138,7 @@ module job_crossing_check #(
   wire        core_reset_sync;
   wire        ack_sync;
   wire        busy_sync;
+  wire        flush_ack_sync;
   wire        settling;
 
   job_crossing_dut u_dut (
@@ -176,6 +177,7 @@ module job_crossing_check #(
     .core_reset_sync (core_reset_sync),
     .ack_sync        (ack_sync),
     .busy_sync       (busy_sync),
+    .flush_ack_sync  (flush_ack_sync),
     .settling        (settling)
   );
 
@@ -286,6 +288,39 @@ module job_crossing_check #(
     end
   end
 
+`ifdef FLUSH_STAYS
+  // Check that the flush stays ended until the next APB reset
+  // Once the flush has ended, BUSY rises only with a request or a job, so a
+  // START written after BUSY reads 0 is not refused by a late flush.
+  reg flush_ended = 1'b0;
+  reg status_busy_past = 1'b0;
+
+  always @($global_clock) begin
+    status_busy_past <= status_busy;
+    if (!apb_reset_n) begin
+      flush_ended <= 1'b0;
+    end else if (!settling) begin
+      flush_ended <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (flush_ended && apb_reset_n) begin
+      flush_stays_ended: assert (!settling);
+      if (status_busy && !status_busy_past) begin
+        busy_rise_explained: assert (cfg_req || ack_sync || busy_sync);
+      end
+    end
+  end
+
+`ifdef COVER
+  // Reach a flush acknowledge that comes after the flush has ended
+  always @* begin
+    late_flush_ack: cover (flush_ended && apb_reset_n && flush_ack_sync);
+  end
+`endif
+
+`endif
 `ifdef COVER
   // Reach a START, an APB reset right after it and the accesses after that
   localparam [11:0] ADDRESS_CTRL = 12'h000;

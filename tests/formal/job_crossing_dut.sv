@@ -39,6 +39,7 @@ module job_crossing_dut (
   output logic        core_reset_sync,
   output logic        ack_sync,
   output logic        busy_sync,
+  output logic        flush_ack_sync,
   output logic        settling
 );
 
@@ -126,8 +127,10 @@ module job_crossing_dut (
   assign cfg_flush = 1'b0;
   assign core_flush_ack = 1'b0;
   assign settling = 1'b0;
+  assign flush_ack_sync = 1'b0;
 `else
   assign settling = u_apb_regs.settling;
+  assign flush_ack_sync = u_apb_regs.flush_ack_sync;
 `endif
 
   // Bring out the internal nets that the properties name
