@@ -5,7 +5,7 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # Every rule below is left out while eco/$(ECO)/ holds no patch
 ifneq ($(and $(ECO),$(wildcard $(ECO_ROOT)/eco/$(ECO)/*.patch)),)
 
-ECO_BUILD := $(abspath $(BUILD))/$(ECO)
+ECO_BUILD := $(BUILD)/$(ECO)
 ECO_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/$(ECO)/*.patch))
 ECO_SOURCES := $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv $(ECO_ROOT)/tb/models/*.sv)
 ECO_CONFIG := signoff/mte_top_$(ECO).toml
@@ -29,8 +29,8 @@ $(ECO_BUILD)/src/applied.txt: $(ECO_BUILD)/inputs.sha
 	sha256sum $(ECO_PATCHES) > $@
 
 # Own checks on the ECO's layout: skew, flat timing, IR split, four-state and scan simulation
-ECO_CHECKS = TOP_FINAL_NETLIST=$(ECO_BUILD)/layout/6_final.v \
-  TOP_FINAL_SPEF=$(ECO_BUILD)/layout/6_final.spef \
+ECO_CHECKS = TOP_FINAL_NETLIST=$(abspath $(ECO_BUILD))/layout/6_final.v \
+  TOP_FINAL_SPEF=$(abspath $(ECO_BUILD))/layout/6_final.spef \
   TOP_SCAN_REPORT=$(abspath $(BUILD))/mte_top/pnr/reports/asap7/mte_top/$(ECO)/scan_chains.rpt \
   TOP_SIGNOFF_NAME=mte_top_$(ECO) \
   TOP_DESIGN=designs/mte_top_$(ECO).json CHECKS_BUILD=$(abspath $(BUILD))/checks_$(ECO)
