@@ -200,3 +200,44 @@ spare-reach:
 	$(call check_timer,TOP_DEF=$(TOP_FINAL_DEF) TILE_VIEWS=$(TILE_FINAL_VIEWS),scripts/spare_reach.tcl) \
 	  > $$log 2>&1 || { grep '^spare reach: FAIL' $$log || tail -5 $$log; exit 1; }; \
 	grep '^spare reach: ' $$log
+
+# Hold of the operand A port paths on each saved stage of the top, in func and shift at FF. Each
+# stage is timed on a copy of its database, once with both corners loaded, as the flow's repairs
+# read them, and once with FF alone, as sign-off does. The global route is also timed with the
+# constraints that the flow wrote after the clock tree, which its hold repair there read. A
+# report, so it stays out of the checks.
+HOLD_TRACE_OUT = $(CHECKS_BUILD)/hold_trace
+HOLD_TRACE_STAGES ?= 3_place:placement 4_cts:placement 5_1_grt:global_route 5_route:extract 6_final:spef
+HOLD_TRACE_SPEF ?= $(dir $(call level_odb,mte_top,6_final))6_final.spef
+HOLD_TRACE_CTS_SDC ?= $(dir $(call level_odb,mte_top,4_cts))4_cts.sdc
+
+.PHONY: hold-trace
+hold-trace:
+	@mkdir -p $(HOLD_TRACE_OUT)/db
+	@failed=0; runs=0; \
+	trace() { \
+	  log=$(HOLD_TRACE_OUT)/$$1_$$2_$$3.log; \
+	  runs=$$((runs + 1)); \
+	  ($(call check_timer,HOLD_STAGE=$$1 HOLD_DB=$(HOLD_TRACE_OUT)/db/$$1.odb HOLD_PARASITICS=$$4 CHECK_MODE=$$2 \
+	    HOLD_CORNERS="$$5" HOLD_VIEW=$$3 HOLD_SDC=$$6 HOLD_SPEF=$(HOLD_TRACE_SPEF) TILE_VIEWS=$(TILE_FINAL_VIEWS) \
+	    CHECK_OUT=$(HOLD_TRACE_OUT),scripts/hold_trace.tcl)) > $$log 2>&1 && grep '^hold trace: .* worst ' $$log \
+	    || { failed=$$((failed + 1)); grep '^hold trace: FAIL' $$log || tail -3 $$log; \
+	         echo "hold trace: $$1 in $$2, $$3: FAIL, see $$log"; }; \
+	}; \
+	for entry in $(HOLD_TRACE_STAGES); do \
+	  stage=$${entry%%:*}; \
+	  parasitics=$${entry#*:}; \
+	  odb=$(call level_odb,mte_top,$$stage); \
+	  if [ ! -f $$odb ]; then echo "hold trace: $$odb is missing"; failed=$$((failed + 1)); continue; fi; \
+	  cp $$odb $(HOLD_TRACE_OUT)/db/$$stage.odb; \
+	  for mode in func shift; do \
+	    trace $$stage $$mode slow_fast $$parasitics "slow fast" constraints/mte_top.sdc; \
+	    trace $$stage $$mode fast $$parasitics fast constraints/mte_top.sdc; \
+	  done; \
+	  if [ $$stage = 5_1_grt ]; then \
+	    trace $$stage func cts_sdc $$parasitics "slow fast" $(HOLD_TRACE_CTS_SDC); \
+	  fi; \
+	  rm -f $(HOLD_TRACE_OUT)/db/$$stage.odb; \
+	done; \
+	echo "hold trace: $$runs sessions, $$failed failed"; \
+	test $$failed -eq 0
