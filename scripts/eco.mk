@@ -35,16 +35,28 @@ ECO_CHECKS = TOP_FINAL_NETLIST=$(abspath $(ECO_BUILD))/layout/6_final.v \
   TOP_SIGNOFF_NAME=mte_top_$(ECO) \
   TOP_DESIGN=designs/mte_top_$(ECO).json CHECKS_BUILD=$(abspath $(BUILD))/checks_$(ECO)
 
-.PHONY: checks-eco floorplan-check-eco
+.PHONY: checks-eco floorplan-check-eco floorplan-check-eco-bad
 
 checks-eco: eco-rtl
 	$(MAKE) checks $(ECO_CHECKS)
 
-# Check the floorplan of the routed ECO top
+# Check the floorplan of the routed ECO top, with the spares that the ECO takes
+ECO_TAKEN := $(wildcard $(ECO_ROOT)/eco/$(ECO)/spares.txt)
+
 floorplan-check-eco: $(ECO_BUILD)/layout/6_final.def $(BUILD)/mte_top/pin_order.txt
 	$(PYTHON) $(ECO_ROOT)/scripts/floorplan_check.py --level mte_top --def $< \
 	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
-	  --landing $(BUILD)/mte_tile/layout/landing_points.toml
+	  --landing $(BUILD)/mte_tile/layout/landing_points.toml $(if $(ECO_TAKEN),--taken $(ECO_TAKEN))
+
+# See the check fail on the routed release top, where none of the ECO's spares is connected
+floorplan-check-eco-bad: $(BUILD)/mte_top/layout/6_final.def $(BUILD)/mte_top/pin_order.txt
+	mkdir -p $(ECO_BUILD)/layout
+	! $(PYTHON) $(ECO_ROOT)/scripts/floorplan_check.py --level mte_top --def $< \
+	  --lef $(BUILD)/mte_tile/layout/mte_tile.lef --pin-order $(BUILD)/mte_top/pin_order.txt \
+	  --landing $(BUILD)/mte_tile/layout/landing_points.toml --taken $(ECO_ROOT)/eco/$(ECO)/spares.txt \
+	  | tee $(ECO_BUILD)/layout/floorplan_check_bad.log
+	grep 'FAIL spares taken: .* not connected' $(ECO_BUILD)/layout/floorplan_check_bad.log
+	grep 'FAIL, 1 checks failed' $(ECO_BUILD)/layout/floorplan_check_bad.log
 
 # The ECO in CI: its layout held to sign-off's layout checks, slack and the frozen table, and
 # its bench on the patched RTL

@@ -338,6 +338,18 @@ def read_spare_plan(path):
     return plan
 
 
+def read_taken(path):
+    taken = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2 or any(words[0] == role or words[1] == name for role, name in taken):
+            raise SystemExit(f"floorplan_check: FAIL unreadable or repeated line {number} of {path}: {line.strip()}")
+        taken.append((words[0], words[1]))
+    return taken
+
+
 def centre(design, sizes, name):
     component = design["components"][name]
     width, height = sizes[component["master"]]
@@ -364,7 +376,7 @@ def clock_source(design, net, drivers, net_of):
     return "loop"
 
 
-def check_spares(check, design, sizes, pins, plan):
+def check_spares(check, design, sizes, pins, plan, taken=None):
     net_of = {}
     drivers = {}
     for net, terms in design["nets"].items():
@@ -411,10 +423,47 @@ def check_spares(check, design, sizes, pins, plan):
                  f"{sum(totals.values())} in {len(clusters)} clusters ({summary or 'none'}), "
                  f"missing: {' '.join(missing[:8]) or 'none'}, wrong: {'; '.join(wrong[:4]) or 'none'}")
 
+    # Sort the listed spares into taken and left, the reserve by whether it is connected
+    cluster_of = {name: cluster for cluster, names in clusters.items() for name in names}
+
+    def connections(name):
+        cluster = cluster_of[name]
+        drives = False
+        off_tie = False
+        for pin, (direction, use) in pins.get(design["components"][name]["master"], {}).items():
+            net = net_of.get((name, pin))
+            if use != "SIGNAL" or net is None:
+                continue
+            if direction == "INPUT":
+                driver = drivers.get(net)
+                off_tie |= driver is None or not driver[0].startswith(f"spare_{cluster}_") or \
+                    design["components"][driver[0]]["master"] != plan["tie"]
+            else:
+                drives |= len(design["nets"].get(net, [])) > 1
+        return drives, off_tie
+
+    taken_names = set()
+    taken_faults = []
+    for role, name in taken or []:
+        if name not in cluster_of:
+            taken_faults.append(f"{name} ({role}) missing from the layout")
+        elif all(connections(name)):
+            taken_names.add(name)
+        elif not role.startswith("hold_"):
+            taken_names.add(name)
+            taken_faults.append(f"{name} ({role}) not connected")
+    if taken is not None:
+        listed = {name for _, name in taken}
+        taken_faults += [f"{name} connected but not listed" for name in sorted(cluster_of)
+                         if name not in listed and design["components"][name]["master"] != plan["tie"]
+                         and any(connections(name))]
+
     # Tie every input low from the cluster's own tie cells, and leave every output open
     faults = []
     for cluster, names in clusters.items():
         for name in names:
+            if name in taken_names:
+                continue
             master = design["components"][name]["master"]
             for pin, (direction, use) in pins.get(master, {}).items():
                 net = net_of.get((name, pin))
@@ -433,7 +482,31 @@ def check_spares(check, design, sizes, pins, plan):
                     faults.append(f"{name}/{pin} drives {net}")
     check.result("spare connections", bool(clusters) and not faults,
                  f"inputs tied low within each cluster, at most {plan['fanout']} on a tie, outputs open, "
-                 f"faults: {'; '.join(faults[:4]) or 'none'}" if clusters else "no spare cells")
+                 f"faults: {'; '.join(faults[:4]) or 'none'}"
+                 f"{', taken spares aside' if taken is not None else ''}" if clusters else "no spare cells")
+
+    # List the taken spares, and count what is left by type in their clusters and over all
+    if taken is not None:
+        reserve = [role for role, name in taken if role.startswith("hold_") and name in cluster_of and name not in taken_names]
+        check.result("spares taken", not taken_faults,
+                     f"{len(taken_names)} of {len(taken)} listed spares taken: "
+                     f"{', '.join(f'{name} ({role})' for role, name in taken if name in taken_names) or 'none'}, "
+                     f"reserve left: {' '.join(reserve) or 'none'}, faults: {'; '.join(taken_faults[:8]) or 'none'}")
+
+        def count_left(names):
+            counts = {}
+            for name in names:
+                master = design["components"][name]["master"]
+                if name not in taken_names and master != plan["tie"]:
+                    kind = master.removesuffix("_ASAP7_75t_R")
+                    counts[kind] = counts.get(kind, 0) + 1
+            return f"{sum(counts.values())} ({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items())) or 'none'})"
+
+        used = sorted({cluster_of[name] for name in taken_names})
+        left = [f"{cluster} {count_left(clusters[cluster])}" for cluster in used]
+        left.append(f"all {len(clusters)} clusters {count_left(cluster_of)}")
+        check.result("spares left", bool(clusters), f"untaken spares, tie cells aside: {'; '.join(left)}"
+                     if clusters else "no spare cells")
 
     # Clock every spare flop from its region's clock, or from both in the planned shares
     faults = []
@@ -578,11 +651,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pin-order")
     parser.add_argument("--landing")
+    parser.add_argument("--taken")
     args = parser.parse_args()
 
     # Read the settings, the views and the layout
     config = args.config or os.path.join(ROOT, "flow", "tile" if args.level == "mte_tile" else "top", "config.mk")
-    for path in [config, args.def_file] + args.lef:
+    for path in [config, args.def_file] + args.lef + ([args.taken] if args.taken else []):
         if not os.path.exists(path):
             print(f"floorplan_check: FAIL missing {path}")
             return 1
@@ -596,6 +670,7 @@ def main():
         print(f"floorplan_check: FAIL missing spare plan {plan_file}")
         return 1
     plan = read_spare_plan(plan_file)
+    taken = read_taken(args.taken) if args.taken else None
     print(f"floorplan_check: {args.level} from {args.def_file}")
     design = read_def(args.def_file)
 
@@ -611,7 +686,7 @@ def main():
                 return 1
         check_top(check, design, sizes, settings, args.pin_order, args.landing)
     check_scan(check, design, args.level)
-    check_spares(check, design, sizes, pins, plan)
+    check_spares(check, design, sizes, pins, plan, taken)
 
     print(f"floorplan_check: {'FAIL' if check.failures else 'PASS'}, {check.failures} checks failed")
     return 1 if check.failures else 0
