@@ -73,9 +73,14 @@ EQUIV_WORK_mte_top_$(ECO)    ?= $(BUILD)/$(ECO)/equiv
 
 .PHONY: equiv-eco
 
+# A metal-only ECO names each spare flop that it takes after the register of the resynthesized
+# top that it stands for
+EQUIV_RENAMES_mte_top_$(ECO) ?= $(wildcard eco/$(ECO)/registers.txt)
+
 equiv-eco: $(EQUIV_NETLIST_mte_top_$(ECO)) $(EQUIV_SYNTH_mte_top_$(ECO))
-	@$(call equiv_run,mte_top_$(ECO),$<,$(EQUIV_WORK_mte_top_$(ECO)))
+	@$(call equiv_run,mte_top_$(ECO),$<,$(EQUIV_WORK_mte_top_$(ECO))) \
+	  $(addprefix --rename-file ,$(EQUIV_RENAMES_mte_top_$(ECO)))
 endif
 
-# Run after the layout steps in continuous integration
-LAYOUT_CI += equiv-tile equiv-top
+# Run after the layout steps in continuous integration, the ECO's too
+LAYOUT_CI += equiv-tile equiv-top $(if $(and $(ECO),$(wildcard eco/$(ECO)/*.patch)),equiv-eco)

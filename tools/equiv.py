@@ -125,11 +125,11 @@ def output_pins(libraries, cells):
 
 
 def take_off_spares(text, pattern, libraries):
-    """Remove the spare cells from a netlist, once shown to drive nothing but one another"""
+    """Remove the spare cells that drive nothing but one another, and keep those that an ECO took"""
     instances = read_instances(text)
     spares = [item for item in instances if fnmatch.fnmatchcase(item[3].lstrip("\\"), pattern)]
     if not spares:
-        return text, 0
+        return text, 0, []
     names = {item[3] for item in spares}
     outputs = output_pins(libraries, {item[2] for item in spares})
     used = set()
@@ -141,20 +141,55 @@ def take_off_spares(text, pattern, libraries):
         used.update(split_bits(left) + split_bits(right))
     header = text[:text.index(");")]
     ports = set(re.findall(r"[\w$]+", header.split("(", 1)[1])) if "(" in header else set()
+
+    # A spare is taken when its output reaches a cell that is not a spare or a port, or
+    # reaches a taken spare; its inputs then belong to the design as well
+    drives = {}
+    for _, _, cell, name, pins in spares:
+        drives[name] = {net for pin, nets in pins.items() if pin in outputs[cell] for net in nets}
+    readers = {}
     for _, _, cell, name, pins in spares:
         for pin, nets in pins.items():
             if pin not in outputs[cell]:
-                continue
-            for net in nets:
-                if net in used or re.sub(r"\s*\[\d+\]$", "", net) in ports:
-                    stop(f"spare cell {name.strip()} drives {net}, which other cells or a port use")
+                for net in nets:
+                    readers.setdefault(net, set()).add(name)
+    taken = {name for name, nets in drives.items()
+             if any(net in used or re.sub(r"\s*\[\d+\]$", "", net) in ports for net in nets)}
+    growing = True
+    while growing:
+        growing = False
+        for name, nets in drives.items():
+            if name not in taken and any(readers.get(net, set()) & taken for net in nets):
+                taken.add(name)
+                growing = True
     pieces = []
     position = 0
-    for start, end, _, _, _ in spares:
+    removed = 0
+    for start, end, _, name, _ in spares:
+        if name in taken:
+            continue
         pieces.append(text[position:start])
         position = end + 1
+        removed += 1
     pieces.append(text[position:])
-    return "".join(pieces), len(spares)
+    return "".join(pieces), removed, sorted(name.strip().lstrip("\\") for name in taken)
+
+
+def rename_instances(text, renames):
+    """Give instances of the copy the names of the registers that they stand for"""
+    instances = {name.strip().lstrip("\\"): (start, end, name) for start, end, _, name, _ in read_instances(text)}
+    pieces = []
+    position = 0
+    for old, new in sorted(renames.items(), key=lambda item: instances.get(item[0], (0,))[0]):
+        if old not in instances:
+            stop(f"no instance {old} to rename")
+        start, end, name = instances[old]
+        found = text.find(name, start, end)
+        pieces.append(text[position:found])
+        pieces.append(f"\\{new} ")
+        position = found + len(name)
+    pieces.append(text[position:])
+    return "".join(pieces)
 
 
 def register_names(text):
@@ -178,6 +213,11 @@ def main():
                         help="input pin of every black box, tied in both designs")
     parser.add_argument("--spare-cells", default="spare_*", metavar="PATTERN",
                         help="instance names of spare cells, taken off the copy once shown to drive nothing")
+    parser.add_argument("--rename", action="append", default=[], metavar="INSTANCE=REGISTER",
+                        help="name an instance of the copy after the synthesized register that it stands for, "
+                             "such as a spare flop that an ECO took")
+    parser.add_argument("--rename-file", metavar="FILE",
+                        help="lines of an instance and the register that it stands for, as --rename")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -201,9 +241,25 @@ def main():
 
     # Take the spare cells off the copy. They are added in layout with their inputs tied and their
     # outputs open, so they drive nothing, and their flops would count as added registers.
-    netlist, spare_count = take_off_spares(netlist, arguments.spare_cells, arguments.lib)
+    netlist, spare_count, taken_spares = take_off_spares(netlist, arguments.spare_cells, arguments.lib)
     if spare_count:
         progress(f"{spare_count} spare cells ({arguments.spare_cells}) drive nothing and are taken off the copy")
+    if taken_spares:
+        progress(f"{len(taken_spares)} spare cells taken by an ECO stay: {', '.join(taken_spares)}")
+    renames = dict(item.split("=", 1) for item in arguments.rename)
+    if arguments.rename_file:
+        with open(arguments.rename_file) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    stop(f"{arguments.rename_file}:{number}: expected an instance and a register")
+                renames[words[0]] = words[1]
+    if renames:
+        netlist = rename_instances(netlist, renames)
+        for old, new in sorted(renames.items()):
+            progress(f"{old} is checked as {new}")
 
     # Check that the netlist keeps the registers of the synthesis that gave the stages.
     # Without them the stages can't pair the registers, and the search runs to its budget.
