@@ -120,7 +120,7 @@ flow-gate-top: final-top
 
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
-CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) early function-checks model-test unit unit-bad formal formal-bad \
+CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) $(ECO_CI) early function-checks model-test unit unit-bad formal formal-bad \
   crossing-sim latency fourstate floorplan-check scan-sim-routed check-vt-routed
 
 # The unit benches and their bad inputs share build/unit, so they run one after the other
@@ -143,13 +143,23 @@ check-vt-routed: final-tile final-top
 # runs even when an earlier one fails, so that one run shows every miss.
 SIGNOFF_THREADS ?= 6
 
-signoff: gds-tile views-tile final-tile gds-top final-top handoff
+# The ECO under work, if any, is signed off as a third configuration with its own checks
+ifneq ($(ECO),)
+SIGNOFF_ECO_RUN = echo "sign-off: mte_top_$(ECO), whole run"; \
+  signoff run signoff/mte_top_$(ECO).toml -j $(SIGNOFF_THREADS) || status=1;
+SIGNOFF_ECO_CHECKS = echo "sign-off: own checks on the $(ECO) top"; \
+  $(MAKE) -k checks-eco latency-eco floorplan-check-eco || status=1;
+endif
+
+signoff: gds-tile views-tile final-tile gds-top final-top $(if $(ECO),eco) handoff
 	status=0; \
 	echo "sign-off: mte_tile, whole run"; \
 	signoff run signoff/mte_tile.toml -j $(SIGNOFF_THREADS) || status=1; \
 	echo "sign-off: mte_top, whole run"; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) || status=1; \
-	echo "sign-off: own checks on the top"; \
+	$(SIGNOFF_ECO_RUN) \
+	echo "sign-off: own checks on the frozen top"; \
 	$(MAKE) -k checks latency floorplan-check floorplan-check-final-tile floorplan-check-final-top || status=1; \
+	$(SIGNOFF_ECO_CHECKS) \
 	if [ $$status -ne 0 ]; then echo "sign-off: FAIL, see the lines above"; fi; \
 	exit $$status

@@ -58,17 +58,19 @@ floorplan-check-eco-bad: $(BUILD)/mte_top/layout/6_final.def $(BUILD)/mte_top/pi
 	grep 'FAIL spares taken: .* not connected' $(ECO_BUILD)/layout/floorplan_check_bad.log
 	grep 'FAIL, 1 checks failed' $(ECO_BUILD)/layout/floorplan_check_bad.log
 
-# The ECO in CI: its layout held to sign-off's layout checks, slack and the frozen table, and
-# its bench on the patched RTL
+# The ECO in CI: its layout held to sign-off's layout checks, slack, the frozen table and its
+# goals, its bench on the patched RTL and the crossing's proof on it
 .PHONY: eco-gate bench-eco
 
 eco-gate: eco
 	@echo "sign-off: mte_top_$(ECO) routed layout, slack and frozen table"
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only placement,macros,grid,routing,slack,frozen \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only placement,macros,grid,routing,slack,frozen,goals \
 	  --out $(BUILD)/signoff/mte_top_$(ECO).flow
 
 bench-eco: eco-rtl
 	@echo "sign-off: mte_top_$(ECO) lock, design, bench"
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mte_top_$(ECO).bench
+
+ECO_CI := eco-gate bench-eco formal-eco
 
 endif

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Broadcast and stall latency at both sizes
 
+import argparse
 import glob
 import json
 import re
@@ -15,17 +16,22 @@ CLOCK_GATE_MODEL = "tb/models/ICGx2_ASAP7_75t_L.sv"
 BAD_TILE = "u_tile_r2_c1"
 
 
-def rtl_files():
-    design = json.loads((ROOT / "designs" / "mte_top.json").read_text())
+def rtl_files(design_path):
+    design = json.loads((ROOT / design_path).read_text())
     files = []
     for pattern in design["files"]:
         for path in sorted(glob.glob(str(ROOT / pattern))):
             relative = str(Path(path).relative_to(ROOT))
             if relative not in files:
                 files.append(relative)
-    if "rtl/mte_pkg.sv" not in files or "rtl/mte_top.sv" not in files:
-        sys.exit("latency: the top's file list lacks rtl/mte_pkg.sv or rtl/mte_top.sv")
+    names = [Path(path).name for path in files]
+    if "mte_pkg.sv" not in names or "mte_top.sv" not in names:
+        sys.exit(f"latency: the file list of {design_path} lacks mte_pkg.sv or mte_top.sv")
     return files
+
+
+def file_named(files, name):
+    return next(path for path in files if Path(path).name == name)
 
 
 def write_list(name, files):
@@ -35,11 +41,11 @@ def write_list(name, files):
 
 
 # Copy the package with LANES = 4
-def package_with_four_lanes():
-    text = (ROOT / "rtl" / "mte_pkg.sv").read_text()
+def package_with_four_lanes(source):
+    text = (ROOT / source).read_text()
     pattern = r"localparam\s+int\s+LANES\s*=\s*8\s*;"
     if len(re.findall(pattern, text)) != 1:
-        sys.exit("latency: rtl/mte_pkg.sv does not hold exactly one 'localparam int LANES = 8;'")
+        sys.exit(f"latency: {source} does not hold exactly one 'localparam int LANES = 8;'")
     path = BUILD / "lanes4" / "mte_pkg.sv"
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text(re.sub(pattern, "localparam int LANES = 4;", text))
@@ -48,11 +54,11 @@ def package_with_four_lanes():
 
 # Copy the top with one extra register on the column bus of one tile, which
 # the check must reject
-def top_with_extra_register():
-    text = (ROOT / "rtl" / "mte_top.sv").read_text()
+def top_with_extra_register(source):
+    text = (ROOT / source).read_text()
     block = re.search(rf"\n(\s*)mte_tile\s+{BAD_TILE}\s*\((.*?)\);", text, re.S)
     if not block:
-        sys.exit(f"latency: no instance {BAD_TILE} in rtl/mte_top.sv")
+        sys.exit(f"latency: no instance {BAD_TILE} in {source}")
     column = re.search(r"\.col_data\s*\(([^()]*)\)", block.group(2))
     if not column:
         sys.exit(f"latency: no col_data connection on {BAD_TILE}")
@@ -91,14 +97,23 @@ def simulate(name, file_list, seed):
 
 
 def main():
+    global BUILD
+    parser = argparse.ArgumentParser(description="Broadcast and stall latency at both sizes")
+    parser.add_argument("--design", default="designs/mte_top.json", help="design JSON of the top's RTL")
+    arguments = parser.parse_args()
+    if arguments.design != "designs/mte_top.json":
+        BUILD = BUILD / Path(arguments.design).stem
     BUILD.mkdir(parents=True, exist_ok=True)
-    files = rtl_files()
+    files = rtl_files(arguments.design)
+    package = file_named(files, "mte_pkg.sv")
+    top = file_named(files, "mte_top.sv")
+    print(f"latency: {arguments.design}", flush=True)
     failures = []
 
     # Both sizes must pass
     lists = {
         "lanes8": write_list("lanes8", files),
-        "lanes4": write_list("lanes4", [package_with_four_lanes() if f == "rtl/mte_pkg.sv" else f for f in files]),
+        "lanes4": write_list("lanes4", [package_with_four_lanes(package) if f == package else f for f in files]),
     }
     for name, file_list in lists.items():
         passed, lines = simulate(name, file_list.relative_to(ROOT), 1)
@@ -111,7 +126,7 @@ def main():
             failures.append(name)
 
     # The copy with an extra register must fail, and for that tile
-    bad_files = [top_with_extra_register() if f == "rtl/mte_top.sv" else f for f in files]
+    bad_files = [top_with_extra_register(top) if f == top else f for f in files]
     bad_list = write_list("extra_register", [str(Path(f).relative_to(ROOT)) if f.startswith("/") else f for f in bad_files])
     passed, lines = simulate("extra_register", bad_list.relative_to(ROOT), 1)
     named = any(line.startswith("ERROR") and BAD_TILE in line for line in lines)
