@@ -37,8 +37,14 @@ ECO_CHECKS = TOP_FINAL_NETLIST=$(abspath $(ECO_BUILD))/layout/6_final.v \
 
 .PHONY: checks-eco floorplan-check-eco floorplan-check-eco-bad
 
-checks-eco: eco-rtl
+checks-eco: eco-rtl check-vt-eco
 	$(MAKE) checks $(ECO_CHECKS)
+
+# SLVT share of the routed levels with the ECO's top
+.PHONY: check-vt-eco
+
+check-vt-eco: $(ECO_BUILD)/layout/6_final.v
+	$(PYTHON) $(ECO_ROOT)/scripts/check_vt_share.py --stage final --top $<
 
 # Check the floorplan of the routed ECO top, with the spares that the ECO takes
 ECO_TAKEN := $(wildcard $(ECO_ROOT)/eco/$(ECO)/spares.txt)
