@@ -26,3 +26,17 @@ mte_top,setup_slack_ns,0.017701
 mte_top,synth_cells,31704
 mte_top,timed_endpoints,70756
 mte_top,wire_length_um,526776
+mte_top_eco2,bench_mac_utilization_pct,100
+mte_top_eco2,cell_area_um2,8365.33
+mte_top_eco2,core_area_um2,74430.3
+mte_top_eco2,die_area_um2,75614.9
+mte_top_eco2,excepted_endpoints,256
+mte_top_eco2,exceptions,7
+mte_top_eco2,hold_slack_ns,0.001879
+mte_top_eco2,max_delays_ns,0.833
+mte_top_eco2,period_ns,0.833
+mte_top_eco2,power_mw,109.692
+mte_top_eco2,setup_slack_ns,0.017701
+mte_top_eco2,synth_cells,32162
+mte_top_eco2,timed_endpoints,70761
+mte_top_eco2,wire_length_um,526863
