@@ -286,14 +286,15 @@ which is the released form.
        flush has seen the acknowledge low, so ``BUSY`` reads 0 and then 1
        again, and a ``START`` written after the 0 is refused.
      - minor
-     - None in the RTL. No job is lost or disturbed, which ``make formal``
-       proves. The specification bounds the time: the flush ends within 12
-       ``core_clk`` periods and 12 ``apb_clk`` cycles after the internal reset ends,
-       and after that ``BUSY`` reads 1 only while a request is pending or a
-       job runs.
-     - Bench runs ``resets`` and ``slow_core`` (second APB reset during the
-       flush); ``make formal`` (property ``flush_ends``).
-     - passes, specified
+     - None in the RTL of releases 1.3 and 2.0. No job is lost or
+       disturbed, which ``make formal`` proves. Release 2.1 fixes it with the
+       metal-only ECO ``eco2``: a register ``flush_done`` holds the end of the
+       flush until the next APB reset and masks the late acknowledge.
+     - Bench runs ``resets`` and ``slow_core`` (flush-cut trials, START after
+       the first read of 0); ``make formal-eco`` (``flush_stays_ended``,
+       ``busy_rise_explained``); ``make formal-bad`` (task ``stays_rtl``
+       fails on ``rtl/``).
+     - fixed in ``eco2``; the runs fail on release 2.0 (run ``eco2``)
 
 Review of the release 2.0 budgets and spare cells
 =================================================
@@ -404,3 +405,91 @@ faults.
      - Both corrected, with the reason for RVT spares.
      - Specification, *Spare cells*.
      - passes
+
+Review of metal-only ECO eco2
+=============================
+
+Before the layout of record of ``eco2``, a reviewer who had no part in it
+worked cases through the change with the requirements, the specification
+and the change: a second and a third APB reset at each step of the flush, a
+core reset during the flush and both resets in either order, power-up with
+unknown flop values, ``core_clk`` from 0.833 to 40 ns with a first
+synchronizer stage one edge late, and the mapping onto the spares. The
+reviewer ran the crossing tasks on a copy with one more assertion (``BUSY``
+rises after the flush only after an accepted ``START``), which proved at
+every clock ratio and failed on ``rtl/``, a small simulation of
+``mte_apb_regs`` and ``mte_job_sync`` with the bench's late synchronizer
+model (12,800 episodes at eight ``core_clk`` periods from random power-up
+values, no error with ``eco2``, refused ``START`` commands on release 2.0 at
+14.5 ns and slower), the four-state check of the top, and a SAT comparison of
+the routed cone of the changed registers against the RTL (equal on all 32
+rows of the next-state table, and unequal on a copy with one pin moved).
+Timing, the taken flop's clock and chain position and its scan enable were
+read from the trial and the routed log, and the scan simulation of the
+ECO's netlist passed and failed with the old inversion count. No fault was
+found in the change. G1 to G4 are faults of its description and of
+power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The cover trace ``late_flush_ack`` of ``make formal-eco``. A second
+       reset cuts flush F1, which the core has sampled. F2 is raised, F1's
+       acknowledge ends it early, and the acknowledge that comes after the
+       end is F2's own. The specification said that the first wait keeps a
+       late acknowledge of an earlier flush from ending the new one, and
+       the description of ``eco2`` named the late acknowledge that of the
+       cut flush.
+     - minor
+     - The specification and the comments of ``eco/eco2/rtl.patch`` now say
+       that the cut flush's acknowledge can end the new flush early, which
+       is harmless, and that ``flush_done`` masks the new flush's own late
+       acknowledge. Only a third reset makes the late one that of a cut
+       flush.
+     - Covers ``late_flush_ack`` (``make formal-eco``); the reviewer's cover
+       of the three-reset case.
+     - fixed in the documents
+   * - G2
+     - A ``START`` after ``STATUS`` reads 0, with ``KSTEPS`` at 0, is refused
+       with ``pslverr``. The new rule said that any ``START`` written while
+       ``BUSY`` and ``CORE_RESET`` read 0 is accepted.
+     - minor
+     - The rule now adds "if ``KSTEPS`` and ``BLOCKS`` are not 0".
+     - Bench run ``apb`` (a ``START`` with ``KSTEPS`` or ``BLOCKS`` at 0).
+     - fixed in the documents
+   * - G3
+     - Power-up with both resets at their minimum times: the first read of
+       ``BUSY`` = 0 comes at 65, 95 and 155 ns at ``core_clk`` 0.833, 20 and
+       40 ns while ``CORE_RESET`` reads 1, and the ``START`` that follows is
+       refused. The documents told a driver to poll ``BUSY``.
+     - minor
+     - Poll ``STATUS`` until it reads 0, in the specification, the interface
+       description and the integration notes.
+     - The flush-cut trials of runs ``resets`` and ``slow_core`` poll the
+       whole ``STATUS`` word. No trial has a core reset during the flush.
+     - fixed in the documents; trial not added
+   * - G4
+     - Power-up at ``core_clk`` 40 ns, first edge at 44 ns, ``apb_rst_n`` low
+       40.5 ns, ``core_rst_n`` low 640 ns, random flop values. The core's
+       reset synchronizer powers up released, so ``CORE_RESET`` reads 1 only
+       from 105 ns, while the flush ends at 95 ns on an acknowledge left from
+       power-up. A ``START`` in that cycle is accepted and never runs. Found
+       in 2 of 864 power-ups, all at 40 ns, and on release 2.0 alike. The
+       ``CORE_RESET`` latency is one ``core_clk`` cycle and two or three
+       ``apb_clk`` cycles, not the two or three cycles stated.
+     - minor
+     - A power-up rule in the specification and the integration notes:
+       release ``apb_rst_n`` no earlier than ``core_rst_n``. The latency is
+       corrected in both documents and the interface description.
+     - The reviewer's power-up simulation (864 power-ups with the rule, no
+       ``START`` lost). It is not part of the project's checks, and ``make
+       formal`` starts every flop at 0.
+     - specified

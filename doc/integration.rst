@@ -10,15 +10,70 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-These notes describe release 2.0. Its top is ``mte_top`` again, with no ECO
-on it. Release 2.0 lays out the tile and the top anew, in the outline, tile
-array and pins of release 1.3, with the configuration crossing fix ``eco1``
-now part of the RTL. Run ``release_2_0``, the clean ``make signoff`` of
-release 2.0, rebuilds both levels from an empty build, runs the whole
-sign-off of ``mte_tile`` and ``mte_top`` and the project's own checks, and
-writes the hand-off views from the top's own database. Every figure that
-comes from a layout names the run that gave it, and the last section says
-what each run is.
+These notes describe release 2.1. Its top is ``mte_top_eco2``: the routed
+top of release 2.0 with the metal-only ECO ``eco2``, which takes six of its
+spare cells to fix finding E4 of the design review. The tile is that of
+release 2.0. Release 2.0 laid out the tile and the top anew, in the outline,
+tile array and pins of release 1.3, with the configuration crossing fix
+``eco1`` part of the RTL. Run ``release_2_1``, the clean ``make signoff`` of
+release 2.1, rebuilds both levels of release 2.0 from an empty build, applies
+``eco2``, runs the whole sign-off of ``mte_tile``, ``mte_top`` and
+``mte_top_eco2`` and the project's own checks, and writes the hand-off views
+from the ECO's database. Every figure that comes from a layout names the run
+that gave it, and the last section says what each run is.
+
+Changes in release 2.1
+======================
+
+What changes for you against release 2.0:
+
+* The top's metal layers, its routed netlist, its parasitics and its timing
+  views. ``eco2`` changes signal wires and vias on M1 to M6 of the top in
+  the corner of the strip beside the APB registers, and no cell, no place,
+  no fill and no pin. The top's LEF and pin order file are byte for byte
+  those of release 2.0, and the tile's views are those of release 2.0. Read
+  the top's Liberty models again: they are written anew from the ECO's
+  database, and their arcs moved by rounding only, since no path to a port
+  runs through the change.
+* Six spare cells of cluster ``apb_0`` are taken (see *Spare cells*), so 842
+  stay at the top and 22 in each tile.
+* Scan chain 0 has one flop more, 5,376 (1,548 of them the top's), and an
+  even number of inversions, so it now shifts without inverting, like chain
+  4. Generate the patterns of chain 0 again.
+* After the flush of the last APB reset has ended, ``BUSY`` reads 1 only
+  while a request is pending or a job runs, and a ``START`` written while
+  ``STATUS`` reads 0 is accepted if ``KSTEPS`` and ``BLOCKS`` are not 0, also
+  after an APB reset
+  that cut short the flush of an earlier one. A driver can poll ``STATUS``
+  until it reads 0 and then write ``START``. Nothing else changes in the
+  function (see *Metal-only ECO eco2*).
+
+Metal-only ECO eco2
+===================
+
+In release 2.0, after an APB reset that cuts short the flush of an earlier
+APB reset at a bring-up ``core_clk`` of 14.5 ns or slower, the cut flush can
+still reach the core after the new flush has ended. ``BUSY`` then reads 0,
+then 1 for 3 to 4 ``apb_clk`` cycles, and a ``START`` written in that time
+is refused with ``pslverr``. ``eco2`` adds a register ``flush_done`` to the
+APB side, set when the flush ends and cleared by the next APB reset, which
+masks the flush acknowledge while set. The register and its four gates are
+spare cells of cluster ``apb_0``, and the ECO only rewires them. ``rtl/`` is
+that of release 2.0, and ``eco/eco2/rtl.patch`` holds the change, which
+``make eco-rtl`` applies to a copy. Run ``eco2`` in the project's runs gives
+the failing test, the proofs and the layout.
+
+========================  ============================  =========================================
+Spare taken               Type                          Becomes
+========================  ============================  =========================================
+``spare_apb_0_SDFHx1_1``  scan flip-flop, ``apb_clk``   ``flush_done``, in chain 0 between
+                                                        ``flush_raised`` and ``cfg_flush``
+``spare_apb_0_INVx1_0``   inverter                      the flush acknowledge's true level
+``spare_apb_0_NAND2x1_0`` NAND2                         the masked acknowledge, inverted
+``spare_apb_0_AND4x1_0``  AND4                          the end of the flush (``~settling``)
+``spare_apb_0_INVx1_1``   inverter                      ``flush_done``'s true level
+``spare_apb_0_OA211x2_0`` OA211                         ``flush_done``'s next state
+========================  ============================  =========================================
 
 Changes in release 2.0
 ======================
@@ -462,7 +517,12 @@ Each goes through a two-flop synchronizer and is then a synchronous reset of
 its domain, because the ASAP7 scan flip-flops have no asynchronous reset. Both
 clocks must therefore run while a reset is low. Assertion and release each
 take effect two or three edges of the domain's clock after the pin changes.
-The two resets need no order between them.
+After power-up, release ``apb_rst_n`` no earlier than ``core_rst_n``. The
+core's reset synchronizer can power up released, and at a slow ``core_clk``
+an APB reset that ends first can then end its flush on an acknowledge left
+from power-up before ``CORE_RESET`` reads 1, so that a ``START`` accepted
+then is lost in the core reset (finding G4 of the design review). Later
+resets need no order between them.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +539,8 @@ The two resets need no order between them.
      - Every ready stays 0 for 8 more ``core_clk`` cycles after the internal
        reset ends, so no stream transfers in the first 10 ``core_clk`` edges
        after ``core_rst_n`` rises. A sender holds its beat until then.
-       ``CORE_RESET`` reads 1 for two or three more ``apb_clk`` cycles, and a
-       ``START`` in that time is refused.
+       ``CORE_RESET`` reads 1 for one more ``core_clk`` cycle and two or three
+       more ``apb_clk`` cycles, and a ``START`` in that time is refused.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - ``apb_pready`` is 0, so no APB access completes. The stream ports and
@@ -749,36 +809,58 @@ Both levels hold spare cells, so that a later fix can be made in the metal
 layers alone. They stand in clusters near the control logic and on a grid
 over the south strip, with their inputs tied low and their outputs open. The
 specification, section *Spare cells*, gives the plan and the reasons for it.
-The tables count them in the routed layouts that run ``spare_reach`` read.
-Each tile instance holds the tile's 22.
+The tables count them in the routed layouts that run ``spare_reach`` read,
+and the cells that ``eco2`` left, as the floorplan check of the ECO's layout
+counts them. Each tile instance holds the tile's 22, none of them taken.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell (``*_ASAP7_75t_R``)
-     - ``mte_top``
+     - ``mte_top``, placed
+     - ``mte_top``, left after ``eco2``
      - ``mte_tile``
    * - ``SDFHx1``
      - 168 (22 on ``apb_clk``, 146 on ``core_clk``)
+     - 167 (21 on ``apb_clk``)
      - 4
    * - ``INVx1``
      - 176
+     - 174
      - 4
-   * - ``AOI21x1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``, ``XOR2x1``
+   * - ``AOI21x1``, ``NOR2x1``, ``OAI21x1``, ``XOR2x1``
+     - 64 each
      - 64 each
      - 2 each
-   * - ``OA211x2``, ``AND2x2``, ``AND4x1``
+   * - ``NAND2x1``
+     - 64
+     - 63
+     - 2
+   * - ``OA211x2``, ``AND4x1``
      - 8 each
+     - 7 each
+     - none
+   * - ``AND2x2``
+     - 8
+     - 8
      - none
    * - ``HB1xp67``
+     - 88
      - 88
      - 2
    * - ``TIELOx1``
      - 72
+     - 72
      - 2
    * - All
      - 848
+     - 842
      - 22
+
+Cluster ``apb_0`` keeps 21 cells and its two tie cells: six ``SDFHx1`` (all
+on ``apb_clk``), six ``INVx1``, four ``HB1xp67`` and one each of ``AND2x2``,
+``AOI21x1``, ``NOR2x1``, ``OAI21x1`` and ``XOR2x1``. Its second cluster
+``apb_1`` and the clusters of the job synchronizer are untouched.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +931,8 @@ stay as they are. Take it as follows.
    spare-reach`` runs that measurement on the routed top, and
    ``scripts/spare_reach.tcl`` shows the reconnection in the router's timer.
 2. Clear ``dont_touch`` on each spare cell and tie net that the change takes
-   (``unset_dont_touch``). The database holds the spare gates, delay cells,
+   (``setDoNotTouch 0`` on the database object, as ``flow/eco/eco2.tcl``
+   does). The database holds the spare gates, delay cells,
    tie cells and tie nets as ``dont_touch``, and the router refuses to
    disconnect their pins otherwise (ODB-0370). Then, for each cell taken, cut
    its inputs off the cluster's tie net and connect them to the nets of the
@@ -894,11 +977,14 @@ stay as they are. Take it as follows.
    write them into the chain report that the scan simulation reads, as the
    script of ``eco1`` did. Keep a synchronizer's second stage right behind its
    first, and end no chain on a first stage.
-4. Rename each cell taken after the logic it becomes. The equivalence check
-   takes every ``spare_*`` cell off its copy of the netlist and stops when one
-   of them drives anything, and the floorplan check holds each cluster to its
-   full set, so the ECO's own floorplan check needs a plan without the cells
-   taken.
+4. Keep each taken cell's name, since a rename counts in the frozen table
+   as a cell removed and one added. List the cells taken by role in
+   ``eco/NAME/spares.txt``, which the floorplan check reads
+   (``--taken``): it holds the cells left to their ties and open outputs and
+   fails on a listed cell left unconnected or an unlisted one connected. The
+   equivalence check keeps a spare that drives the design, and names a
+   taken flip-flop after the register that it stands for from
+   ``eco/NAME/registers.txt``.
 5. Route the changed nets again in the router's incremental mode, extract,
    and check setup and hold through every new connection in ``func`` and
    ``shift`` at SS and FF with the flow's hold margin of 10 ps, as the script

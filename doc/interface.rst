@@ -305,7 +305,8 @@ ignore writes.
    * - 1
      - ``CORE_RESET``
      - 1 while the core's internal reset is asserted, seen through a
-       synchronizer (two or three ``apb_clk`` cycles late).
+       synchronizer (one ``core_clk`` cycle and two or three ``apb_clk``
+       cycles late).
 
 .. list-table:: MODE
    :header-rows: 1
@@ -439,16 +440,20 @@ resource, and says where the order is free.
        at the latest 12 ``core_clk`` periods and 15 ``apb_clk`` cycles after
        ``apb_rst_n`` rises. A ``START`` is never taken by a running job.
    * - APB reset during the flush of an earlier APB reset
-     - As above. ``BUSY`` can read 0 and then 1 again within the 12
-       ``core_clk`` periods and 15 ``apb_clk`` cycles, and a ``START`` there
-       is refused; you retry it. After that time ``BUSY`` reads 1 only while
-       a request is pending or a job runs.
+     - As above. Once the flush of the last APB reset has ended, ``BUSY``
+       reads 1 only while a request is pending or a job runs, and a
+       ``START`` written while ``STATUS`` reads 0 is accepted if ``KSTEPS``
+       and ``BLOCKS`` are not 0, so you can poll ``STATUS`` until it reads 0
+       and then write ``START``. Release 2.0 without ``eco2`` differs here: ``BUSY`` can
+       read 0 and then 1 again within the 12 ``core_clk`` periods and 15
+       ``apb_clk`` cycles, and a ``START`` there is refused.
    * - Stream transfer in the first cycle after the core reset ends
      - Not accepted. Ready stays 0 for the first 10 ``core_clk`` edges after
        ``core_rst_n`` rises, and a sender holds its beat until then.
    * - APB access in the first cycle after the core reset ends
-     - Completes. ``CORE_RESET`` reads 1 for two or three more ``apb_clk``
-       cycles, and a ``START`` in that time is refused.
+     - Completes. ``CORE_RESET`` reads 1 for one more ``core_clk`` cycle and
+       two or three more ``apb_clk`` cycles, and a ``START`` in that time is
+       refused.
    * - APB access in the first cycle after the APB reset ends
      - Held in wait states (``apb_pready`` 0) until the internal APB reset
        ends, two or three ``apb_clk`` edges after ``apb_rst_n`` rises, then

@@ -575,6 +575,13 @@ clock after the pin changes.
 
 The 40 ns let ``CORE_RESET`` show on the APB side before the core leaves
 reset, and the 16 ``core_clk`` cycles let the reset reach every tile.
+At power-up, release ``apb_rst_n`` no earlier than ``core_rst_n``. The core's
+reset synchronizer and its ``core_in_reset`` flop can power up released, so
+at a slow ``core_clk`` ``CORE_RESET`` reads 1 only from one ``core_clk``
+cycle and two or three ``apb_clk`` cycles after the core's internal reset
+first holds. An APB reset that ends before that can end its flush on an
+acknowledge left from power-up, and a ``START`` accepted then is lost in the
+core reset.
 
 For bring-up, ``core_clk`` can run with a longer period, also slower than
 ``apb_clk``. From a period of 2.5 ns on, the 16 ``core_clk`` cycles are the
@@ -618,8 +625,8 @@ no earlier than the core's capture of any request that was in its
 synchronizer when the flush arrived, and it falls at least two ``core_clk``
 edges after that capture. When the flush has ended, a job that the core took
 from the cleared request therefore shows through the busy synchronizer. The
-first wait keeps a late acknowledge of an earlier flush from ending this
-one.
+first wait keeps an acknowledge that is still high when the reset ends from
+ending this flush.
 
 The outcome of a ``START`` accepted shortly before an APB reset depends on
 whether the core sampled the request before the reset cleared it:
@@ -644,11 +651,23 @@ The flush ends at the latest 12 ``core_clk`` periods and 12 ``apb_clk``
 cycles after the internal APB reset ends, which is three rounds of four
 ``core_clk`` edges followed by four ``apb_clk`` edges, one round for each step
 of the handshake. Counted from the rise of ``apb_rst_n``, that is 12
-``core_clk`` periods and 15 ``apb_clk`` cycles. If the reset came while the flush of an earlier APB reset was
-still running, a flush that the reset cut short can still reach a slow core
-afterwards. ``BUSY`` can then read 0 and 1 again within that time, and a
-``START`` there is refused. After it, ``BUSY`` reads 1 only while a request is
-pending or a job runs.
+``core_clk`` periods and 15 ``apb_clk`` cycles.
+
+If the reset came while the flush of an earlier APB reset was still running,
+the acknowledge of the flush that the reset cut short can still be in the
+core's synchronizers and end the new flush early. That is harmless, since
+``make formal-eco`` proves that no job is lost or disturbed, but the new
+flush's own acknowledge can then arrive after the flush has ended. The APB
+side therefore holds the end of the flush in a register of its own
+(``flush_done``), set when the flush ends and cleared only by the next APB
+reset, and ignores the flush acknowledge while it is set. Once the flush of
+the last APB reset has ended, ``BUSY`` reads 1 only while a request is
+pending or a job runs, and a ``START`` written while ``STATUS`` reads 0
+(``BUSY`` and ``CORE_RESET`` both 0) is accepted if ``KSTEPS`` and ``BLOCKS``
+are not 0. A driver can thus poll ``STATUS`` until it reads 0 and then write
+``START``. Release 2.0 built without the ECO ``eco2`` lacks this register.
+There ``BUSY`` can read 0 and then 1 again within the bound above, and a
+``START`` written after the 0 is refused (finding E4 of the design review).
 
 A core reset does not clear the request. The core acknowledges a request in
 reset as well, without taking it, since its previous-request flag is held at
@@ -666,10 +685,15 @@ proves that the core takes a request only while idle and only one that the
 APB side accepted, that a ``START`` is accepted only while the core is idle
 and no request is on its way, that the hold register does not change while
 the core can copy it, that ``BUSY`` reads 1 whenever the core is busy, and
-that the flush ends within the three rounds. The bench runs ``resets`` and
-``slow_core`` assert an APB reset right after a ``START``, and a second one
-during the flush, at 14.5, 20 and 40 ns, and check every access and every
-result.
+that the flush ends within the three rounds. ``make formal-eco`` proves the
+same on the RTL with ``eco2``, and that the flush, once ended, stays ended
+until the next APB reset, so that ``BUSY`` rises only with a request or a
+job. The bench runs ``resets`` and ``slow_core`` assert an APB reset right
+after a ``START``, and a second one during the flush, at 14.5, 20 and 40 ns,
+and check every access and every result. With ``eco2`` they also cut the
+flush of a first APB reset with a second, and a third, at every ``apb_clk``
+step of the flush, at 0.833, 14.5, 20 and 40 ns, then poll ``BUSY`` and write
+``START`` after its first 0, which must be accepted and run its job.
 
 Status returns as levels, each through its own two-flop synchronizer
 (``mte_sync``): busy, acknowledge, flush acknowledge and core-in-reset. The
