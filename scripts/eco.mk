@@ -77,6 +77,14 @@ bench-eco: eco-rtl
 	@echo "sign-off: mte_top_$(ECO) lock, design, bench"
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mte_top_$(ECO).bench
 
+# Picture of the ECO's changed wires over the cells of their corner of the strip
+ECO_IMAGE_AREA ?= 31 18 49 27
+.PHONY: image-eco
+
+image-eco: $(ECO_BUILD)/layout/6_final.def $(BUILD)/mte_top/layout/6_final.def
+	$(PYTHON) $(ECO_ROOT)/scripts/eco_picture.py --start $(BUILD)/mte_top/layout/6_final.def --final $< \
+	  --taken $(ECO_ROOT)/eco/$(ECO)/spares.txt --area $(ECO_IMAGE_AREA) --out $(ECO_ROOT)/doc/images/mte_top_$(ECO).png
+
 ECO_CI := eco-gate bench-eco formal-eco
 
 endif
