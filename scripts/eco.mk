@@ -65,12 +65,13 @@ floorplan-check-eco-bad: $(BUILD)/mte_top/layout/6_final.def $(BUILD)/mte_top/pi
 	grep 'FAIL, 1 checks failed' $(ECO_BUILD)/layout/floorplan_check_bad.log
 
 # The ECO in CI: its layout held to sign-off's layout checks, slack, the frozen table and its
-# goals, its bench on the patched RTL and the crossing's proof on it
+# goals, which take the bench's figure too, so the gate runs the bench on the patched RTL; and
+# the crossing's proof on that RTL
 .PHONY: eco-gate bench-eco
 
 eco-gate: eco
 	@echo "sign-off: mte_top_$(ECO) routed layout, slack and frozen table"
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only placement,macros,grid,routing,slack,frozen,goals \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,placement,macros,grid,routing,slack,frozen,goals \
 	  --out $(BUILD)/signoff/mte_top_$(ECO).flow
 
 bench-eco: eco-rtl
@@ -85,6 +86,6 @@ image-eco: $(ECO_BUILD)/layout/6_final.def $(BUILD)/mte_top/layout/6_final.def
 	$(PYTHON) $(ECO_ROOT)/scripts/eco_picture.py --start $(BUILD)/mte_top/layout/6_final.def --final $< \
 	  --taken $(ECO_ROOT)/eco/$(ECO)/spares.txt --area $(ECO_IMAGE_AREA) --out $(ECO_ROOT)/doc/images/mte_top_$(ECO).png
 
-ECO_CI := eco-gate bench-eco formal-eco
+ECO_CI := eco-gate formal-eco
 
 endif
