@@ -999,10 +999,11 @@ Hand-off views
 into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
 ``views/``, so that you can read them without a build. The views there are
-those that ``make handoff`` wrote in ``release_2_0``, byte for byte. Against
-release 1.3 the LEF of both levels is unchanged, while every Liberty view of
-both levels differs. In the file names, ``LEVEL`` is ``mte_tile`` or
-``mte_top``.
+those that ``make handoff`` wrote in ``release_2_1``, byte for byte. The top's
+come from the database of ``eco2``. Against release 2.0 the LEF of both
+levels, the top's pin order and the tile's Liberty views are unchanged,
+while the top's four Liberty views are written anew. In the file names,
+``LEVEL`` is ``mte_tile`` or ``mte_top``.
 
 .. list-table::
    :header-rows: 1
@@ -1082,16 +1083,17 @@ measured.
 Sign-off status
 ===============
 
-Release 2.0 is signed off by run ``release_2_0``, the clean ``make signoff``
-of release 2.0. It rebuilds both levels from an empty build and runs the
-whole sign-off of ``mte_tile`` and ``mte_top``, among them DRC, LVS, IR drop,
-equivalence with the RTL, gate-level simulation, crossings, timing in both
-modes at SS, TT and FF, and the committed views against the rebuilt ones,
-and then the project's own checks, the floorplan check on both routed levels
-included. It gave SIGNOFF PASS for ``mte_tile`` (29 checks) and for
-``mte_top`` (32 checks), and every own check passed. Its routed DEFs and
-netlists equal those of the working build of commit ``5696295`` (run
-``respin_final``), on which most figures in these notes were read.
+Release 2.1 is signed off by run ``release_2_1``, the clean ``make signoff``
+of release 2.1. It rebuilds both levels of release 2.0 from an empty build,
+applies ``eco2`` and runs the whole sign-off of ``mte_tile``, of the frozen
+``mte_top`` and of the released ``mte_top_eco2``, among them DRC, LVS, IR
+drop, equivalence with the RTL, gate-level simulation, crossings, timing in
+both modes at SS, TT and FF, the frozen table against release 2.0's routed
+top and the committed views against the rebuilt ones, and then the project's
+own checks on both tops, the floorplan check on both routed levels and on
+the ECO's layout included. It gave SIGNOFF PASS for all three, and every own
+check passed. The table gives the released top's figures, which are those of
+release 2.0 (run ``release_2_0``) but for the wire length and the spares.
 
 .. list-table::
    :header-rows: 1
@@ -1115,8 +1117,9 @@ netlists equal those of the working build of commit ``5696295`` (run
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0, on 157 of 783 windows (544 with the twenty further draws of
-       ``runs/top_drc_draws.rst``)
+     - 0, on 157 of 783 windows; the three windows of the change judged
+       by the whole run and four further draws, and 544 windows of release
+       2.0's top by its draws (``runs/top_drc_draws.rst``)
    * - LVS, opens and shorts
      - 0
      - 0
@@ -1132,7 +1135,7 @@ netlists equal those of the working build of commit ``5696295`` (run
    * - Spare cells
      -
      - 22 in 2 clusters
-     - 848 in 64 clusters
+     - 848 in 64 clusters, 842 left after ``eco2``
    * - Power, workload, TT
      -
      - 5.8 mW
@@ -1159,6 +1162,21 @@ detail.
    * - Run
      - Level
      - What it is
+   * - ``release_2_1``
+     - both
+     - The clean ``make signoff`` of release 2.1 from an empty build: both
+       levels of release 2.0 laid out anew, ``eco2`` on the routed top, the
+       whole sign-off of ``mte_tile``, ``mte_top`` and ``mte_top_eco2``, the
+       project's own checks on both tops and the hand-off views from the
+       ECO's database.
+   * - ``eco2``
+     - ``mte_top``
+     - The metal-only ECO: its failing test, proofs, mapping onto the spares,
+       trial timing, layout and frozen table (``runs/eco2.rst``).
+   * - ``top_hold_trace``
+     - ``mte_top``
+     - The operand A port hold at FF traced through the stage databases of
+       release 2.0 (``runs/top_hold_trace.rst``).
    * - ``release_2_0``
      - both
      - The clean ``make signoff`` of release 2.0 from an empty build: both

@@ -99,3 +99,10 @@ release_2_0,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make si
 ci_clean_11,2026-12-23,both,synthesis,,,,,,,,bash .ci/run on a clean clone of b519c43 with an empty HOME: failed after 608 s in make unit: the APB and job handshake unit bench still instantiated mte_apb_regs and mte_job_sync without the flush ports of eco1 and timed out after 300 s waiting for BUSY to fall; fixed by connecting cfg_flush and core_flush_ack in tests/unit/mte_job_handshake_tb.sv (bench PASS: 5 jobs 31 blocks)
 ci_clean_12,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of 1911342 with an empty HOME: all 18 steps passed in 850 s (14.2 min): flow at full size through detailed routing and GDS at both levels with no ECO stage; flow gates; equivalence of both routed netlists; early runs; bench coverage and mutants of both levels; unit benches and their bad inputs; formal and formal-bad; crossing-sim; latency; four-state; floorplan check with spares; scan simulation and SLVT share of the routed netlists
 drc_draws_2_0,2026-12-23,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 2 to 21 on the release 2.0 top (a copy of the working build whose GDS has the same cells and shapes as release_2_0): all twenty draws PASS with no marker in a judged rule (76380 to 79853 stock markers in 15 rules each); with the whole run 544 of 783 windows judged (scripts/drc_windows.py; 152 of 306 inside a tile)
+eco2_trial,2026-12-23,mte_top,placement,,,,,,,,metal-only ECO eco2 timed from placement with the spares where they stand (ECO_TRIAL=1) in clusters apb_0 apb_1 and sync_0: worst setup through the change at SS +9458.5 +9406.8 +9466.1 ps in func and +4446.5 +4448.7 +4446.3 ps in shift; hold at FF +25.2 ps (apb_0); apb_0 chosen as the nearest; nothing written
+eco2,2026-12-23,mte_top,detailed route,17.7,0.0,1.9,0,0,8365.3,49785,make eco on the working build: six spares of apb_0 taken and 14 nets rerouted in the router's incremental mode; no delay cell needed (hold through the change +24.4 ps at FF); eco-gate PASS (placement macros grid routing slack frozen: 0 cells added removed resized moved; 14 nets rerouted); the ECO script's shake-down run before the review
+eco2_record,2026-12-23,mte_top,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,whole signoff run of mte_top_eco2 with --record on the working build: SIGNOFF PASS (32 checks; 2441 s on 6 cores) and 14 figures written to runs/signoff.csv; DRC whole run judged windows (4 1) and (4 2) of the change
+ci_clean_14,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of d12ee9c with an empty HOME: failed after 988 s in make eco-gate: sign-off's goals of mte_top_eco2 include the bench's bench_mac_utilization_pct from the locked limits and the gate ran no bench (this run measured no figure bench_mac_utilization_pct); fixed in a1d04ae by running lock design and bench in the gate
+ci_clean_15,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of a1d04ae with an empty HOME: all 21 steps passed in 956 s (15.9 min) beside the release run: the flow at full size through detailed routing and GDS at both levels; the eco2 stage (6 spares taken and 14 nets rerouted) with its gate (frozen 6 of 6 and goals 7 of 7 and bench) and equivalence; formal-eco; every earlier step
+release_2_1,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make signoff of d12ee9c from an empty build (4648 s): SIGNOFF PASS mte_tile (29 checks) mte_top (32) and mte_top_eco2 (33: frozen 0 cells added removed resized moved and 14 nets rerouted of at most 28; fault with the 2.0 RTL caught by the bench; record within 2%); own checks on both tops all pass; DEFs and netlists equal the working build's; ECO GDS same shapes
+eco2_drc_draws,2026-12-23,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 11 15 28 on the eco2 top (working build; GDS same shapes as release_2_1): all PASS with no marker in a judged rule; with the whole run every window holding a rerouted net judged ((3 2) (4 1) (4 2)) and 308 of 783 windows; other seeds of 2 to 37 stopped after their clips were placed

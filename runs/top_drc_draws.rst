@@ -188,3 +188,47 @@ rule. Each found 76,380 to 79,853 markers in the 15 rules that stock blocks
 break too, which sign-off counts and does not judge. Later draws add fewer
 new windows, as on the earlier layout. 239 windows, 154 of them wholly
 inside a tile, have not been judged at the top.
+
+Draws on the release 2.1 top (eco2)
+-----------------------------------
+
+``eco2`` rerouted 14 nets in the strip's west corner. Their wires, as the
+ECO's DEF gives them, cross three windows of the grid: (3, 2), (4, 1) and
+(4, 2), counted from the die's lower left corner in windows of 9.71 by
+9.94 um as ``scripts/drc_windows.py`` places them. All 14 nets run through
+(3, 2), which holds the cluster ``apb_0``, 11 of them through (4, 2), and the
+acknowledge's level (``_11572_``) alone reaches (4, 1). The whole run of ``mte_top_eco2`` (run
+``eco2_record``; the whole run of ``release_2_1`` draws the same windows)
+judged (4, 1) and (4, 2). The sample favours the strip's busy middle, and
+(3, 2) came up in few draws, so further draws were started with their own
+``--out`` and 3 cores, two screens side by side. Each draw writes its 157
+window clips in its first two minutes, before the deck runs. A draw was
+stopped once its clips were placed if it held no window of the change that
+the draws kept so far had missed, and otherwise ran to the end:
+
+.. code-block:: text
+
+   signoff run signoff/mte_top_eco2.toml --only drc --seed N -j 3 --out build/signoff/eco2_drc_seedN
+
+Of the seeds 2 to 37, seeds 11, 15, 26, 28 and 31 held (3, 2). Seeds 3, 11,
+15 and 28 ran to the end, and the others were stopped, 26 and 31 among them
+once 11, 15 and 28 had judged (3, 2). The draws ran on the working build,
+whose ECO GDS has the same cells and shapes as that of run ``release_2_1``.
+
+=============  ========  =====================  ===========================  =================  ===============
+draw           time, s   windows of the change  windows no earlier draw ran  judged in all      stock markers
+=============  ========  =====================  ===========================  =================  ===============
+whole run      2,237     (4, 1), (4, 2)         157                          157                76,391
+``--seed 3``   2,008     (4, 1), (4, 2)         61                           218                77,433
+``--seed 11``  1,944     all three              34                           252                76,944
+``--seed 15``  1,865     (3, 2), (4, 2)         29                           281                77,645
+``--seed 28``  1,747     all three              27                           308                77,227
+=============  ========  =====================  ===========================  =================  ===============
+
+Every draw passed: ``gds/wires`` and ``gds/cells`` found nothing missing or
+different, and the deck found no marker in a judged rule. Every window that
+holds a rerouted net was judged, (3, 2) three times and (4, 1) and (4, 2)
+four and five times, with no marker. Together the five draws judged 308 of
+the 783 windows of the new top (45 of 306 inside a tile, 132 of 294 across a
+tile edge, 131 of 183 outside the tiles). The other windows hold no change
+against release 2.0, whose draws judged 544 of them.
