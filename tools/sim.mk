@@ -15,7 +15,7 @@ SIM_LIST_FILES := $(SIM_PYTHON) -c 'import glob, json; d = json.load(open("desig
 # Bench runs as sign-off lists them, one a line
 SIM_LIST_RUNS := $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("designs/mte_top.json"))["bench"]["plusargs"]))'
 
-.PHONY: sim sim-netlist sim-top sim-top-all crossing-sim verilate-top verilate-top-runs latency latency-eco unit unit-bad
+.PHONY: sim sim-netlist sim-top sim-top-all crossing-sim verilate-top verilate-top-runs latency latency-eco reset-count unit unit-bad
 
 # Any testbench: make -f tools/sim.mk sim SIM_FILES=list.f SIM_TOP=name SIM_ARGS="+seed=1"
 # (SIM_TIMESCALE=1ns/1ps for a bench without its own timescale)
@@ -95,6 +95,10 @@ latency:
 # The same on the RTL of the ECO under work
 latency-eco: eco-rtl
 	$(SIM_PYTHON) tests/latency/run_latency.py --design designs/mte_top_$(ECO).json
+
+# Block count through a core reset at both sizes, on rtl/ and on the count of release 2.1
+reset-count:
+	$(SIM_PYTHON) tests/reset_count/run_reset_count.py
 
 # Unit testbenches, the tile's at both sizes
 unit:
