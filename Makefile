@@ -9,9 +9,10 @@ PYTHON ?= python3
 BUILD := build
 THREADS ?= 4
 
-# The functional ECO under work is the one whose patches stand in eco/NAME/. Between ECOs
-# there is none, and the ECO's rules are left out.
-ECO ?= $(notdir $(patsubst %/,%,$(dir $(lastword $(sort $(wildcard eco/*/*.patch))))))
+# A functional ECO under work is named here, with its patches in eco/NAME/. Between ECOs
+# there is none, and the ECO's rules are left out. The ECOs kept in eco/ ran on the
+# layouts of earlier releases, and each runs at the tag of its release.
+ECO ?=
 
 # Expand a design's source list, globs included, from its JSON
 design_files = $(shell $(PYTHON) -c 'import glob, json, sys; print(" ".join(dict.fromkeys(path for pattern in json.load(open(sys.argv[1]))["files"] for path in sorted(glob.glob(pattern)))))' $(1))
@@ -121,7 +122,7 @@ flow-gate-top: final-top
 # Continuous integration: full-size flow through routing and GDS at both levels, with the
 # layout chain listed first so that it starts first under make -j
 CI_STEPS := flow-gate gds-tile gds-top $(LAYOUT_CI) $(ECO_CI) early function-checks model-test unit unit-bad formal formal-bad \
-  crossing-sim latency fourstate floorplan-check scan-sim-routed check-vt-routed
+  crossing-sim latency reset-count fourstate floorplan-check scan-sim-routed check-vt-routed
 
 # The unit benches and their bad inputs share build/unit, so they run one after the other
 unit-bad: unit

@@ -25,7 +25,10 @@
       "+test=long +seed=6",
       "+test=apb",
       "+test=crossing +seed=7 +sync_window_ps=1666",
-      "+test=slow_core +seed=8 +core_period_ns=20"
+      "+test=slow_core +seed=8 +core_period_ns=20",
+      "+test=reset_count +seed=9",
+      "+test=power_up_start +seed=10 +core_period_ns=1.25",
+      "+test=power_up_start +seed=11 +core_period_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -214,14 +214,19 @@ module mte_issue
   assign unit_leave = update_mode ? wmw_transfer : res_transfer;
   assign block_end = unit_leave & (update_mode ? units_q == 6'd63 : units_q == 6'd7);
 
+  // Register the block end without a reset
+  // A block can end at the edge at which the internal reset takes effect,
+  // and the block count keeps it through a core reset.
+  always_ff @(posedge clk) begin
+    block_done <= block_end;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       units_q <= '0;
       blocks_open_q <= '0;
-      block_done <= 1'b0;
       job_done <= 1'b0;
     end else begin
-      block_done <= block_end;
       job_done <= block_end & (blocks_open_q == 16'd1);
       if (job_start_q) begin
         units_q <= '0;

@@ -113,17 +113,23 @@ module mte_job_sync (
 
   // Count finished blocks in Gray code
   // The count has no reset on purpose. A reset that cleared it would change
-  // several bits at once while the APB side samples them.
+  // several bits at once while the APB side samples them. It takes a block
+  // in reset as well, because the last block can end at the edge at which
+  // the internal reset takes effect. It is cleared at every new request that
+  // the core acknowledges, in reset too, so that a START lost in a core reset
+  // reads 0 and not an earlier count.
+  logic        request_new;
   logic [15:0] blocks_done_count;
   logic [15:0] blocks_done_next;
 
+  assign request_new = req_sync & ~core_ack;
   assign blocks_done_next = blocks_done_count + 16'd1;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (request_new) begin
       blocks_done_count <= 16'd0;
       blocks_done_gray <= 16'd0;
-    end else if (rst_n && block_done) begin
+    end else if (block_done) begin
       blocks_done_count <= blocks_done_next;
       blocks_done_gray <= blocks_done_next ^ (blocks_done_next >> 1);
     end

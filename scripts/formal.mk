@@ -8,8 +8,9 @@ PYTHON ?= python3
 # The sby files read the edited copies from these folders
 export FORMAL_COPIES := $(FORMAL_BUILD)/copies
 export FORMAL_RELEASE_1_2 := $(FORMAL_BUILD)/release_1_2/rtl
+export FORMAL_RELEASE_2_0 := $(FORMAL_BUILD)/release_2_0/rtl
 
-.PHONY: formal formal-bad formal-copies formal-release-1-2
+.PHONY: formal formal-bad formal-copies formal-release-1-2 formal-release-2-0
 
 # Crossing and job_beta tasks that must prove or reach their covers
 CROSSING_TASKS := free ratio_1 ratio_2 ratio_3 slow plain cover cover_slow
@@ -28,6 +29,14 @@ formal-release-1-2:
 	cp -r $(FORMAL_ROOT)/rtl $(dir $(FORMAL_RELEASE_1_2))
 	patch -p1 --no-backup-if-mismatch -d $(dir $(FORMAL_RELEASE_1_2)) < $(FORMAL_ROOT)/tests/faults/release_1_2_crossing.patch
 
+# Copy rtl/ and put the flush of release 2.0 back, from its fault patch
+formal-release-2-0:
+	@echo "formal: writing the release 2.0 flush into $(FORMAL_RELEASE_2_0)"
+	rm -rf $(dir $(FORMAL_RELEASE_2_0))
+	mkdir -p $(dir $(FORMAL_RELEASE_2_0))
+	cp -r $(FORMAL_ROOT)/rtl $(dir $(FORMAL_RELEASE_2_0))
+	patch -p1 --no-backup-if-mismatch -d $(dir $(FORMAL_RELEASE_2_0)) < $(FORMAL_ROOT)/tests/faults/release_2_0_flush.patch
+
 # Prove the job_beta mutant harmless at every clock ratio and reach its covers, then prove
 # the job crossing at every clock ratio and reach its covers
 formal: formal-copies
@@ -39,9 +48,10 @@ formal: formal-copies
 	  tests/formal/job_crossing.sby $(CROSSING_TASKS)
 
 # See the check fail on a START accepted while busy and on a beta compared in every cycle,
-# and the crossing check fail on the release 1.2 crossing with core_clk slower than apb_clk.
+# and the crossing check fail on the release 1.2 crossing with core_clk slower than apb_clk
+# and on the release 2.0 flush.
 # sby returns 2 for a counterexample, so an error or a timeout does not count as a failure seen.
-formal-bad: formal-copies formal-release-1-2
+formal-bad: formal-copies formal-release-1-2 formal-release-2-0
 	@mkdir -p $(FORMAL_BUILD)
 	@for task in busy_ignored beta_equal; do \
 	  echo "formal: job_beta capture, $$task must fail"; \
@@ -60,15 +70,15 @@ formal-bad: formal-copies formal-release-1-2
 	if ! grep -qE 'failed assertion job_crossing_check\.(capture_when_idle|capture_from_start|start_when_idle) ' \
 	  $(FORMAL_BUILD)/job_crossing_release_1_2.log; then \
 	  echo "formal: release_1_2 failed, but not on the capture or START checks"; exit 1; fi
-	@echo "formal: job crossing of rtl/ with the flush held ended, which must fail"
+	@echo "formal: job crossing of the release 2.0 flush, a check of the ended flush must fail"
 	@status=0; \
-	(cd $(FORMAL_ROOT) && sby -f -d $(FORMAL_BUILD)/job_crossing_stays_rtl tests/formal/job_crossing.sby stays_rtl) \
-	  > $(FORMAL_BUILD)/job_crossing_stays_rtl.log 2>&1 || status=$$?; \
-	grep -E 'summary: +failed assertion|DONE' $(FORMAL_BUILD)/job_crossing_stays_rtl.log; \
-	if [ $$status -ne 2 ]; then echo "formal: stays_rtl returned $$status, expected a counterexample (2)"; exit 1; fi; \
+	(cd $(FORMAL_ROOT) && sby -f -d $(FORMAL_BUILD)/job_crossing_release_2_0 tests/formal/job_crossing.sby release_2_0) \
+	  > $(FORMAL_BUILD)/job_crossing_release_2_0.log 2>&1 || status=$$?; \
+	grep -E 'summary: +failed assertion|DONE' $(FORMAL_BUILD)/job_crossing_release_2_0.log; \
+	if [ $$status -ne 2 ]; then echo "formal: release_2_0 returned $$status, expected a counterexample (2)"; exit 1; fi; \
 	if ! grep -qE 'failed assertion job_crossing_check\.(flush_stays_ended|busy_rise_explained) ' \
-	  $(FORMAL_BUILD)/job_crossing_stays_rtl.log; then \
-	  echo "formal: stays_rtl failed, but not on the checks of the ended flush"; exit 1; fi
+	  $(FORMAL_BUILD)/job_crossing_release_2_0.log; then \
+	  echo "formal: release_2_0 failed, but not on the checks of the ended flush"; exit 1; fi
 
 # The crossing of the ECO's patched RTL: every task of the crossing, with the flush held
 # ended once it has ended, at every clock ratio, and its covers

@@ -24,3 +24,13 @@ built = "build/handoff/mte_top_*.lib"
 [[fault]]
 patch = "tests/faults/release_1_2_crossing.patch"
 fails = "bench"
+
+# The second-reset trials of runs resets and slow_core fail on the flush of release 2.0
+[[fault]]
+patch = "tests/faults/release_2_0_flush.patch"
+fails = "bench"
+
+# The trials of runs reset_count and power_up_start fail on the block count of release 2.1
+[[fault]]
+patch = "tests/faults/release_2_1_block_count.patch"
+fails = "bench"

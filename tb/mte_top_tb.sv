@@ -202,8 +202,12 @@ module mte_top_tb;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
-  always @(errors) begin : error_limit
-    if (errors >= 25 && !bench_done) begin
+  int error_limit = 25;
+
+  initial void'($value$plusargs("error_limit=%d", error_limit));
+
+  always @(errors) begin : error_limit_check
+    if (errors >= error_limit && !bench_done) begin
       $display("tb: too many errors, stopping");
       finish_bench();
     end
@@ -1448,7 +1452,14 @@ module mte_top_tb;
     $display("tb: second APB reset during the flush at a slow core_clk");
     double_reset_trials(100, 4, 40, 10, 12, 2);
     double_reset_trials(200, 4, 3200, 2, 6, 2);
+    $display("tb: START at the first BUSY of 0 after a second APB reset, at a slow core_clk");
+    set_core_period(14.5);
+    flush_cut_trials();
+    set_core_period(40.0);
+    flush_cut_trials();
     set_core_period(run_period);
+    $display("tb: START at the first BUSY of 0 after a second APB reset");
+    flush_cut_trials();
     run_case("fwd_k8");
   endtask
 
@@ -1838,6 +1849,10 @@ module mte_top_tb;
     $display("tb: second APB reset during the flush");
     double_reset_trials(100, 4, 40, 2, 6, 2);
     double_reset_trials(200, 4, 1600, 1, 3, 1);
+
+    // START at the first BUSY of 0 after a second APB reset
+    $display("tb: START at the first BUSY of 0 after a second APB reset");
+    flush_cut_trials();
   endtask
 
   // Test: APB reset right after a START, at a slow core_clk
@@ -1850,11 +1865,11 @@ module mte_top_tb;
   // reset crosses to the core and back. The flush ends no earlier than two
   // core_clk periods and one apb_clk cycle after the first access completes.
   // A trial can add a second reset during that flush, and the accesses then
-  // count from the second. A flush cut short by it can end early, so BUSY can
-  // read 0 and then 1 again, and a START can be refused, until 12 core_clk
-  // periods and 12 apb_clk cycles after the second reset ends. After that
-  // bound BUSY reads 1 only while the job runs, and the next START must be
-  // accepted and run its job.
+  // count from the second. The flush ends within 12 core_clk periods and 12
+  // apb_clk cycles after the second reset ends. A flush cut short by the
+  // second reset can still reach a slow core after that, but once BUSY has
+  // read 0 it must not read 1 again while no job runs, and a START must then
+  // be accepted and run its job.
   localparam real    APB_PERIOD_NS      = 10.0;
   localparam int     TRIAL_ACCESSES     = 1024;
   localparam int     TRIAL_BEATS        = 64;
@@ -1959,9 +1974,8 @@ module mte_top_tb;
     bit busy_reported;
     bit again_reported;
     bit idle_reported;
-    bit low_in_bound;
+    bit refused_reported;
     realtime job_end_ns;
-    bit dip;
     string reset_text;
     string gap_text;
     if (second_gap > 0)
@@ -2071,9 +2085,8 @@ module mte_top_tb;
     busy_reported = 1'b0;
     again_reported = 1'b0;
     idle_reported = 1'b0;
+    refused_reported = 1'b0;
     job_end_ns = real'(TRIAL_END_CORE) * core_period_ns + real'(TRIAL_END_APB) * APB_PERIOD_NS;
-    low_in_bound = 1'b0;
-    dip = 1'b0;
     for (int i = 0; i < trial_accesses; i++) begin
       bit in_flush;
       bit in_bound;
@@ -2088,6 +2101,8 @@ module mte_top_tb;
         when = {when, "while the job ran"};
       else if (second_gap > 0 && !in_bound)
         when = {when, $sformatf("%0.1f ns after the bound", trial_taken_at[i] - bound_end)};
+      else if (in_bound)
+        when = {when, $sformatf("%0.1f ns before the bound", bound_end - trial_taken_at[i])};
       else
         when = {when, "during the flush"};
       if (trial_is_start[i] && !trial_error[i]) begin
@@ -2102,16 +2117,14 @@ module mte_top_tb;
           fail($sformatf("%s: STATUS reads %h in %s", what, trial_value[i], when));
           busy_reported = 1'b1;
         end
-        if (!in_flush && !in_bound && !in_job)
+        if (!in_flush && !in_job)
           busy_low = 1'b1;
       end
 
-      // Note BUSY reading 0 and then 1 again before the bound
-      if (in_bound && !trial_is_start[i]) begin
-        if (trial_value[i][0] === 1'b0)
-          low_in_bound = 1'b1;
-        else if (low_in_bound)
-          dip = 1'b1;
+      // Check that a START after BUSY read 0 is accepted
+      if (trial_is_start[i] && trial_error[i] && busy_low && !accepted && !refused_reported) begin
+        fail($sformatf("%s: START refused in %s, after BUSY read 0", what, when));
+        refused_reported = 1'b1;
       end
 
       // Check that BUSY reads 0 after the bound once no job runs
@@ -2124,8 +2137,8 @@ module mte_top_tb;
         idle_reported = 1'b1;
       end
       if (!trial_is_start[i] && trial_value[i][0] === 1'b1 && busy_low && !accepted && !again_reported) begin
-        fail($sformatf("%s: STATUS reads %h in access %0d after the reset, after BUSY read 0 and with no START accepted",
-                       what, trial_value[i], i + 1));
+        fail($sformatf("%s: STATUS reads %h in %s, after BUSY read 0 and with no START accepted",
+                       what, trial_value[i], when));
         again_reported = 1'b1;
       end
     end
@@ -2140,8 +2153,6 @@ module mte_top_tb;
       outcome = "the job was lost, no results";
     else
       outcome = $sformatf("%0d result beats, %0d right", trial_beats, right);
-    if (dip)
-      outcome = {outcome, "; BUSY read 0 and then 1 again before the bound"};
     if (reset_delay == 0)
       reset_text = "right after it";
     else if (reset_delay == 1)
@@ -2228,6 +2239,218 @@ module mte_top_tb;
           reset_trial(trial, phase_ns, first_ns, 0, order == 1, order, second_gap);
           trial++;
         end
+  endtask
+
+  // Test: second APB reset at every point of the flush after the first
+  // With the engine idle, a first APB reset starts a flush and a second one
+  // cuts it, delay apb_clk cycles after the first ends (at delay 0 there is
+  // no second reset). STATUS is then read back to back, and START is written
+  // gap idle cycles after the first read of 0. The flush has ended by then,
+  // so BUSY must read 1 only for the request, and the START must be accepted
+  // and run its job. The job keeps the registers' reset values, because the
+  // reset clears them and any access before the first read would hide the
+  // end of the flush. A third reset one cycle after the second cuts the
+  // second reset's flush while it still waits for the acknowledge of the
+  // first to fall.
+  localparam int  FLUSH_CUT_PHASES   = 4;
+  localparam int  FLUSH_CUT_GAPS     = 4;
+  localparam int  FLUSH_CUT_RESET_NS = 40;
+  localparam int  FLUSH_CUT_READS    = 200;
+  localparam int  FLUSH_CUT_PAST     = 2;
+  localparam real FLUSH_CUT_TRIAL_NS = 4000.0;
+
+  int      flush_cut_count = 0;
+  int      flush_cut_refused = 0;
+  realtime flush_cut_first = 0.0;
+  realtime flush_cut_last = 0.0;
+
+  function automatic string cycles_text(input int count, input string kind);
+    if (count == 1)
+      return $sformatf("1 %s cycle", kind);
+    return $sformatf("%0d %s cycles", count, kind);
+  endfunction
+
+  task automatic flush_cut_trial(input int trial, input real phase_ns, input int delay, input int gap,
+                                 input int third_delay = 0);
+    string what;
+    string outcome;
+    string reset_text;
+    int lead;
+    int reads;
+    int polls;
+    logic [31:0] value;
+    realtime planned;
+    realtime reset_end;
+    realtime bound_end;
+    realtime zero_at;
+    bit zero_seen;
+    bit accepted;
+    what = $sformatf("flush cut trial %0d (core_clk %0.1f ns)", trial, core_period_ns);
+
+    // Give the watchdog the trial's time
+    watchdog_cycles += longint'(FLUSH_CUT_TRIAL_NS / core_period_ns);
+
+    // Load a job at the registers' reset values
+    exact_mode = 32'h0;
+    exact_ksteps = 1;
+    exact_blocks = 1;
+    load_case("@flush_cut");
+    arm_case();
+    streams_on = 1'b1;
+    sinks_on = 1'b1;
+
+    // Put a core_clk edge phase_ns after the apb_clk edge that the first reset follows
+    lead = $rtoi(2.0 * core_period_ns / APB_PERIOD_NS) + 2;
+    @(posedge apb_clk);
+    planned = $realtime + APB_PERIOD_NS * real'(lead);
+    core_edge_at = planned + phase_ns;
+    #1;
+    repeat (lead) @(posedge apb_clk);
+    #1;
+
+    // Cut the flush of the first reset with a second one, and that with a third
+    apb_rst_n = 1'b0;
+    #(FLUSH_CUT_RESET_NS);
+    apb_rst_n = 1'b1;
+    if (delay > 0) begin
+      repeat (delay) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b0;
+      #(FLUSH_CUT_RESET_NS);
+      apb_rst_n = 1'b1;
+    end
+    if (third_delay > 0) begin
+      repeat (third_delay) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b0;
+      #(FLUSH_CUT_RESET_NS);
+      apb_rst_n = 1'b1;
+    end
+    reset_end = $realtime;
+    bound_end = reset_end + real'(TRIAL_FLUSH_CORE) * core_period_ns + real'(TRIAL_FLUSH_APB) * APB_PERIOD_NS;
+
+    // Read STATUS back to back until BUSY reads 0
+    zero_seen = 1'b0;
+    zero_at = 0.0;
+    for (reads = 1; reads <= FLUSH_CUT_READS && !zero_seen && !bench_done; reads++) begin
+      apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1);
+      if (apb_last_data === 32'd0) begin
+        zero_seen = 1'b1;
+        zero_at = apb_setup_end - reset_end;
+      end else if (apb_last_data !== 32'd1) begin
+        fail($sformatf("%s: STATUS reads %h in access %0d after the last reset", what, apb_last_data, reads));
+        break;
+      end else if (apb_setup_end > bound_end) begin
+        fail($sformatf("%s: STATUS reads %h in access %0d after the last reset, %0.1f ns after the flush bound",
+                       what, apb_last_data, reads, apb_setup_end - bound_end));
+        break;
+      end
+    end
+
+    // Write START gap idle cycles after the read of 0
+    accepted = 1'b0;
+    if (zero_seen) begin
+      if (gap > 0) begin
+        repeat (gap) @(posedge apb_clk);
+        #1;
+      end
+      apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1, 2);
+      accepted = !apb_last_error;
+      if (!accepted)
+        fail($sformatf("%s: START refused %s after STATUS read 0 in the access taken %0.1f ns after the last reset ended",
+                       what, cycles_text(gap, "idle"), zero_at));
+    end
+    if (accepted)
+      outcome = "START accepted";
+    else if (zero_seen)
+      outcome = "START refused";
+    else
+      outcome = "no START";
+    if (delay == 0)
+      reset_text = "one reset";
+    else
+      reset_text = $sformatf("second reset %s after the first", cycles_text(delay, "apb_clk"));
+    if (third_delay > 0)
+      reset_text = $sformatf("%s, third %s after the second", reset_text, cycles_text(third_delay, "apb_clk"));
+    $display("tb: %s: core_clk edge %0.2f ns after the apb_clk edge, %s: BUSY read 0 %0.1f ns after the last reset, %s %s later",
+             what, phase_ns, reset_text, zero_at, outcome, cycles_text(gap, "idle"));
+
+    // Run the job, or start it again once BUSY reads 0
+    flush_cut_count++;
+    if (zero_seen && (flush_cut_first == 0.0 || zero_at < flush_cut_first))
+      flush_cut_first = zero_at;
+    if (zero_at > flush_cut_last)
+      flush_cut_last = zero_at;
+    if (accepted) begin
+      $display("tb: job %s started at %0.3f ns", case_name, $realtime);
+      finish_job(what);
+    end else if (zero_seen) begin
+      flush_cut_refused++;
+      polls = 0;
+      value = 32'd1;
+      while (value !== 32'd0 && polls < FLUSH_CUT_READS) begin
+        apb_read(ADDR_STATUS, value);
+        polls++;
+      end
+      start_job();
+      finish_job({what, ", the refused job started again"});
+    end else begin
+      flush_cut_refused++;
+      clear_failed_trial(what);
+      run_case("@after_flush_cut");
+    end
+    streams_on = 1'b0;
+  endtask
+
+  // Run flush cut trials at the present core_clk period
+  // Trials with one reset first measure its flush at each phase of core_clk.
+  // The second reset then comes from one apb_clk cycle after the first to
+  // FLUSH_CUT_PAST cycles after the longest of those flushes has ended. At
+  // each delay the core_clk edge takes FLUSH_CUT_PHASES phases against the
+  // first reset when core_clk is the slower clock, so that the second reset
+  // meets every step of the handshake on both sides, and the START follows
+  // the read of 0 after each of FLUSH_CUT_GAPS idle gaps. The trials with a
+  // third reset take one gap each, in turn.
+  task automatic flush_cut_trials();
+    int phases;
+    int delays;
+    int trial;
+    real phase_ns;
+    phases = core_period_ns > APB_PERIOD_NS ? FLUSH_CUT_PHASES : 1;
+    flush_cut_count = 0;
+    flush_cut_refused = 0;
+    flush_cut_first = 0.0;
+    flush_cut_last = 0.0;
+    trial = 0;
+
+    // Measure the flush of one reset
+    for (int phase = 0; phase < phases; phase++) begin
+      phase_ns = core_period_ns * real'(2 * phase + 1) / real'(2 * phases);
+      flush_cut_trial(trial, phase_ns, 0, 0);
+      trial++;
+    end
+    delays = $rtoi(flush_cut_last / APB_PERIOD_NS + 0.999) + FLUSH_CUT_PAST;
+    $display("tb: one APB reset: BUSY read 0 at most %0.1f ns after it; second reset 1 to %0d apb_clk cycles after the first, %0d core_clk phases, START 0 to %0d idle cycles after the read of 0",
+             flush_cut_last, delays, phases, FLUSH_CUT_GAPS - 1);
+
+    // Cut the first reset's flush at every step
+    for (int delay = 1; delay <= delays; delay++)
+      for (int phase = 0; phase < phases; phase++)
+        for (int gap = 0; gap < FLUSH_CUT_GAPS; gap++) begin
+          phase_ns = core_period_ns * real'(2 * phase + 1) / real'(2 * phases);
+          flush_cut_trial(trial, phase_ns, delay, gap);
+          trial++;
+        end
+
+    // Cut the second reset's flush before it raises the flush line
+    for (int delay = 1; delay <= delays; delay++)
+      for (int phase = 0; phase < phases; phase++) begin
+        phase_ns = core_period_ns * real'(2 * phase + 1) / real'(2 * phases);
+        flush_cut_trial(trial, phase_ns, delay, trial % FLUSH_CUT_GAPS, 1);
+        trial++;
+      end
+    $display("tb: %0d flush cut trials at core_clk %0.3f ns, BUSY read 0 first %0.1f to %0.1f ns after the last reset, %0d STARTs refused or not written",
+             flush_cut_count, core_period_ns, flush_cut_first, flush_cut_last, flush_cut_refused);
   endtask
 
   // Test: START accepted as the core reset begins, request high at the release
@@ -2334,6 +2557,187 @@ module mte_top_tb;
     streams_on = 1'b0;
   endtask
 
+  // Block count through a core reset
+  // A block whose last beat transfers at one of the edges up to the one at
+  // which the internal reset takes effect has left the engine, so
+  // BLOCKS_DONE must count it. A first synchronizer stage that settles late
+  // is the same as a later fall of the pin, so the three edges cover it.
+  localparam int COUNT_RESET_EDGES_MAX = 3;
+  localparam int COUNT_FILL_EDGES      = 200;
+  localparam int COUNT_STATUS_POLLS    = 40;
+  localparam int LOST_START_DELAY_MAX  = 4;
+
+  // Poll STATUS until it reads 0
+  task automatic wait_status_idle(input string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = 32'h1;
+    while (value !== 32'd0 && polls < COUNT_STATUS_POLLS) begin
+      apb_read(ADDR_STATUS, value);
+      polls++;
+    end
+    if (value !== 32'd0)
+      fail($sformatf("%s: STATUS reads %h after %0d reads", what, value, polls));
+  endtask
+
+  // Poll STATUS until 0, wait four apb_clk cycles, then check BLOCKS_DONE
+  task automatic expect_count_after_reset(input string what, input int expected);
+    logic [31:0] value;
+    wait_status_idle(what);
+    repeat (4) @(posedge apb_clk);
+    apb_read(ADDR_BLOCKS_DONE, value);
+    if (value !== 32'(expected))
+      fail($sformatf("%s: BLOCKS_DONE reads %0d (%h), expected %0d", what, value, value, expected));
+    else
+      $display("tb: %s: BLOCKS_DONE reads %0d", what, value);
+  endtask
+
+  // Hold the core reset for its minimum time, then release it
+  task automatic end_core_reset(input realtime reset_at);
+    if ($realtime < reset_at + 40.0)
+      #(reset_at + 40.0 - $realtime);
+    while (core_low_edges < CORE_RESET_MIN_EDGES)
+      @(posedge core_clk);
+    release_core_reset();
+  endtask
+
+  // Let the last beat of a one-block job transfer at a given edge after the core reset falls
+  task automatic block_end_trial(input real period_ns, input bit update, input int edge_after);
+    string what;
+    int units;
+    int units_before;
+    longint fall_edge;
+    realtime reset_at;
+    what = $sformatf("%s block, last beat at edge %0d of the core reset, core_clk %0.3f ns",
+                     update ? "update" : "forward", edge_after, period_ns);
+    $display("tb: %s", what);
+    set_core_period(period_ns);
+    clear_traffic();
+
+    // Start the job with its sinks held
+    exact_mode = update ? 32'h9 : 32'h0;
+    exact_ksteps = 1;
+    exact_blocks = 1;
+    load_case(update ? "@block_end_update" : "@block_end_forward");
+    program_case();
+    arm_case();
+    sinks_on = 1'b0;
+    streams_on = 1'b1;
+    start_job();
+
+    // Fill the results buffer, then open the sink
+    while (!(update ? wmw_valid : res_valid) && !bench_done)
+      @(posedge core_clk);
+    wait_core_cycles(COUNT_FILL_EDGES);
+    units = update ? wmw_count : res_count;
+    units_before = units - edge_after;
+    sinks_on = 1'b1;
+
+    // Drop the pin between the edges that leave edge_after beats
+    forever begin
+      @(posedge core_clk);
+      #0.001;
+      if ((update ? wmw_seen : res_seen) >= units_before || bench_done)
+        break;
+    end
+    fall_edge = core_cycle;
+    #(real'(draw(rng_main) % 1000) * 0.0008 * period_ns);
+    core_rst_n = 1'b0;
+    reset_at = $realtime;
+    $display("tb: core reset asserted at %0.3f ns, %0d of %0d beats gone", $realtime,
+             update ? wmw_seen : res_seen, units);
+    end_core_reset(reset_at);
+    streams_on = 1'b0;
+    sinks_on = 1'b0;
+
+    // Check that the trial placed the last beat where it meant to
+    if ((update ? wmw_seen : res_seen) != units)
+      fail($sformatf("%s: %0d of %0d beats transferred", what, update ? wmw_seen : res_seen, units));
+    else if (job_done_cycle - fall_edge != longint'(edge_after))
+      fail($sformatf("%s: the last beat transferred at edge %0d after the fall", what, job_done_cycle - fall_edge));
+    if (a_taken != a_count || b_taken != b_count || wmr_taken != wmr_count)
+      fail($sformatf("%s: operand beats taken A %0d/%0d, B %0d/%0d, wmr %0d/%0d",
+                     what, a_taken, a_count, b_taken, b_count, wmr_taken, wmr_count));
+    expect_results = 1'b0;
+    expect_count_after_reset(what, 1);
+  endtask
+
+  // Write a START whose request reaches the core in reset, and see that BLOCKS_DONE reads 0
+  task automatic lost_start_trial(input real period_ns, input int delay_ns, input string history);
+    string what;
+    realtime reset_at;
+    what = $sformatf("START lost in a core reset %0d ns after the write began, core_clk %0.3f ns, %s",
+                     delay_ns, period_ns, history);
+    $display("tb: %s", what);
+    set_core_period(period_ns);
+    wait_status_idle(what);
+    apb_write(ADDR_KSTEPS, 32'd1);
+    apb_write(ADDR_BLOCKS, 32'd1);
+
+    // Begin the write just past an apb_clk edge and drop the pin during it
+    @(posedge apb_clk);
+    #1;
+    reset_at = $realtime + real'(delay_ns);
+    fork
+      begin
+        #(real'(delay_ns));
+        core_rst_n = 1'b0;
+        $display("tb: core reset asserted at %0.3f ns", $realtime);
+      end
+    join_none
+    apb_transfer(1'b1, ADDR_CTRL, 32'd1, 1'b1, 0);
+    end_core_reset(reset_at);
+    expect_count_after_reset(what, 0);
+  endtask
+
+  // Power up with core_rst_n released first, as the power-up rule asks
+  task automatic power_up_core_first();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #60;
+    while (core_low_edges < CORE_RESET_MIN_EDGES)
+      @(posedge core_clk);
+    release_core_reset();
+    wait_core_cycles(4);
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    $display("tb: APB reset released at %0.3f ns, after the core reset", $realtime);
+    wait_core_cycles(20);
+    repeat (4) @(posedge apb_clk);
+  endtask
+
+  // Test: a START lost in a core reset as the first job after power-up
+  task automatic test_power_up_start();
+    lost_start_trial(core_period_ns, draw(rng_main) % (LOST_START_DELAY_MAX + 1), "first START after power-up");
+    run_case("fwd_k8");
+  endtask
+
+  // Test: BLOCKS_DONE through a core reset
+  task automatic test_reset_count();
+    real periods_end [3] = '{0.833, 2.5, 20.0};
+    real periods_lost [3] = '{0.833, 1.25, 2.5};
+    real run_period;
+    run_period = core_period_ns;
+    lost_start_trial(core_period_ns, draw(rng_main) % (LOST_START_DELAY_MAX + 1), "first START after power-up");
+    foreach (periods_end[i])
+      for (int update = 0; update < 2; update++)
+        for (int edge_after = 1; edge_after <= COUNT_RESET_EDGES_MAX; edge_after++)
+          block_end_trial(periods_end[i], update[0], edge_after);
+    foreach (periods_lost[i])
+      for (int delay = 0; delay <= LOST_START_DELAY_MAX; delay++) begin
+        set_core_period(periods_lost[i]);
+        exact_mode = 32'h0;
+        exact_ksteps = 1;
+        exact_blocks = 3;
+        run_case("@three_blocks");
+        lost_start_trial(periods_lost[i], delay, "after a job of 3 blocks");
+      end
+    set_core_period(run_period);
+    run_case("fwd_k8");
+  endtask
+
   // Main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2349,7 +2753,10 @@ module mte_top_tb;
     #0;
     $display("tb: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
 
-    initial_reset();
+    if (test_name == "reset_count" || test_name == "power_up_start")
+      power_up_core_first();
+    else
+      initial_reset();
     read_lanes();
 
     case (test_name)
@@ -2365,6 +2772,8 @@ module mte_top_tb;
       "apb":          test_apb();
       "crossing":     test_crossing();
       "slow_core":    test_slow_core();
+      "reset_count":  test_reset_count();
+      "power_up_start": test_power_up_start();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
