@@ -20,15 +20,12 @@
       "+test=formats",
       "+test=wg +seed=3",
       "+test=backpressure +seed=4",
-      "+test=short",
-      "+test=resets +seed=5",
+      "+test=short +power_up_start +power_up_period_ns=2.5",
+      "+test=resets +seed=5 +power_up_start",
       "+test=long +seed=6",
-      "+test=apb",
+      "+test=apb +power_up_start +power_up_period_ns=1.25",
       "+test=crossing +seed=7 +sync_window_ps=1666",
-      "+test=slow_core +seed=8 +core_period_ns=20",
-      "+test=reset_count +seed=9",
-      "+test=power_up_start +seed=10 +core_period_ns=1.25",
-      "+test=power_up_start +seed=11 +core_period_ns=2.5"
+      "+test=slow_core +seed=8 +core_period_ns=20"
     ]
   },
   "spec": "doc/specification.rst",

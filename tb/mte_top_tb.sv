@@ -1460,6 +1460,7 @@ module mte_top_tb;
     set_core_period(run_period);
     $display("tb: START at the first BUSY of 0 after a second APB reset");
     flush_cut_trials();
+    reset_count_trials();
     run_case("fwd_k8");
   endtask
 
@@ -2708,19 +2709,26 @@ module mte_top_tb;
     repeat (4) @(posedge apb_clk);
   endtask
 
-  // Test: a START lost in a core reset as the first job after power-up
-  task automatic test_power_up_start();
+  // Lose a START in a core reset as the first job after power-up
+  // A run with +power_up_start powers up this way before its test, at
+  // +power_up_period_ns if given, and then returns to the run's period.
+  task automatic power_up_start();
+    real run_period;
+    run_period = core_period_ns;
+    void'($value$plusargs("power_up_period_ns=%f", core_period_ns));
+    power_up_core_first();
+    read_lanes();
     lost_start_trial(core_period_ns, draw(rng_main) % (LOST_START_DELAY_MAX + 1), "first START after power-up");
-    run_case("fwd_k8");
+    set_core_period(run_period);
   endtask
 
-  // Test: BLOCKS_DONE through a core reset
-  task automatic test_reset_count();
+  // Check BLOCKS_DONE through core resets at block ends and lost STARTs
+  task automatic reset_count_trials();
     real periods_end [3] = '{0.833, 2.5, 20.0};
     real periods_lost [3] = '{0.833, 1.25, 2.5};
     real run_period;
     run_period = core_period_ns;
-    lost_start_trial(core_period_ns, draw(rng_main) % (LOST_START_DELAY_MAX + 1), "first START after power-up");
+    $display("tb: block count through core resets");
     foreach (periods_end[i])
       for (int update = 0; update < 2; update++)
         for (int edge_after = 1; edge_after <= COUNT_RESET_EDGES_MAX; edge_after++)
@@ -2735,7 +2743,6 @@ module mte_top_tb;
         lost_start_trial(periods_lost[i], delay, "after a job of 3 blocks");
       end
     set_core_period(run_period);
-    run_case("fwd_k8");
   endtask
 
   // Main sequence
@@ -2753,11 +2760,12 @@ module mte_top_tb;
     #0;
     $display("tb: test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period_ns);
 
-    if (test_name == "reset_count" || test_name == "power_up_start")
-      power_up_core_first();
-    else
+    if ($test$plusargs("power_up_start")) begin
+      power_up_start();
+    end else begin
       initial_reset();
-    read_lanes();
+      read_lanes();
+    end
 
     case (test_name)
       "workload":     test_workload();
@@ -2772,8 +2780,6 @@ module mte_top_tb;
       "apb":          test_apb();
       "crossing":     test_crossing();
       "slow_core":    test_slow_core();
-      "reset_count":  test_reset_count();
-      "power_up_start": test_power_up_start();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -13,7 +13,7 @@ BUILD = ROOT / "build" / "reset_count"
 DESIGN = "designs/mte_top.json"
 CLOCK_GATE_MODEL = "tb/models/ICGx2_ASAP7_75t_L.sv"
 FAULT = "tests/faults/release_2_1_block_count.patch"
-RUN_TESTS = ("reset_count", "power_up_start")
+RUN_FLAG = "+power_up_start"
 
 
 def design_lists():
@@ -24,10 +24,9 @@ def design_lists():
             relative = str(Path(path).relative_to(ROOT))
             if relative not in files:
                 files.append(relative)
-    runs = [args for args in design["bench"]["plusargs"]
-            if any(f"+test={name}" in args.split() for name in RUN_TESTS)]
-    if len(runs) < 2:
-        sys.exit(f"reset count: {DESIGN} lists {len(runs)} runs of {', '.join(RUN_TESTS)}")
+    runs = [args for args in design["bench"]["plusargs"] if RUN_FLAG in args.split()]
+    if not any("+test=resets" in args.split() for args in runs) or len(runs) < 3:
+        sys.exit(f"reset count: {DESIGN} lists {len(runs)} runs with {RUN_FLAG}, run resets not among them")
     return files, design["bench"]["files"], runs
 
 
