@@ -260,11 +260,13 @@ which is the released form.
        the core's count, which was never cleared and has no reset. At a 7 ns
        ``core_clk`` a read returned 48,590 after power-up.
      - minor
-     - None in the RTL. Release 1.2 behaves the same. The specification and
-       the interface description state that ``BLOCKS_DONE`` can read any
-       value after such a ``START`` until the next job starts.
-     - Specification, *Reset of one domain*.
-     - open, specified
+     - Release 3.0: the core clears the count at every new request that it
+       acknowledges, in reset as well as out of it, so ``BLOCKS_DONE`` reads
+       0 after such a ``START`` until the next job starts.
+     - Bench runs ``resets``, ``apb`` and ``short`` (a ``START`` lost in a
+       core reset after power-up and after a job); ``make reset-count`` at
+       both sizes.
+     - fixed in release 3.0; the runs fail on release 2.1
    * - E3
      - Second form, where the APB reset set the flush and an acknowledge of 1
        cleared it. A flush ends on an acknowledge of 1, and an APB reset
@@ -287,14 +289,15 @@ which is the released form.
        again, and a ``START`` written after the 0 is refused.
      - minor
      - None in the RTL of releases 1.3 and 2.0. No job is lost or
-       disturbed, which ``make formal`` proves. Release 2.1 fixes it with the
-       metal-only ECO ``eco2``: a register ``flush_done`` holds the end of the
-       flush until the next APB reset and masks the late acknowledge.
+       disturbed, which ``make formal`` proves. A register ``flush_done``
+       holds the end of the flush until the next APB reset and masks the late
+       acknowledge, added by the metal-only ECO ``eco2`` in release 2.1 and
+       part of the RTL since release 3.0.
      - Bench runs ``resets`` and ``slow_core`` (flush-cut trials, START after
-       the first read of 0); ``make formal-eco`` (``flush_stays_ended``,
-       ``busy_rise_explained``); ``make formal-bad`` (task ``stays_rtl``
-       fails on ``rtl/``).
-     - fixed in ``eco2``; the runs fail on release 2.0 (run ``eco2``)
+       the first read of 0); ``make formal`` (``flush_stays_ended``,
+       ``busy_rise_explained``); ``make formal-bad`` (task ``release_2_0``
+       fails on the flush of release 2.0).
+     - fixed; the runs fail on release 2.0 (run ``eco2``)
 
 Review of the release 2.0 budgets and spare cells
 =================================================
@@ -441,7 +444,7 @@ power-up.
      - Covered by
      - Status
    * - G1
-     - The cover trace ``late_flush_ack`` of ``make formal-eco``. A second
+     - The cover trace ``late_flush_ack`` of ``make formal``. A second
        reset cuts flush F1, which the core has sampled. F2 is raised, F1's
        acknowledge ends it early, and the acknowledge that comes after the
        end is F2's own. The specification said that the first wait keeps a
@@ -449,12 +452,12 @@ power-up.
        the description of ``eco2`` named the late acknowledge that of the
        cut flush.
      - minor
-     - The specification and the comments of ``eco/eco2/rtl.patch`` now say
+     - The specification and the comments of ``mte_apb_regs`` now say
        that the cut flush's acknowledge can end the new flush early, which
        is harmless, and that ``flush_done`` masks the new flush's own late
        acknowledge. Only a third reset makes the late one that of a cut
        flush.
-     - Covers ``late_flush_ack`` (``make formal-eco``); the reviewer's cover
+     - Covers ``late_flush_ack`` (``make formal``); the reviewer's cover
        of the three-reset case.
      - fixed in the documents
    * - G2

@@ -237,7 +237,7 @@ Register map
    * - 0x004
      - ``STATUS``
      - read-only
-     - 0x0000_0000
+     - 0x0000_0001, ``BUSY`` until the flush has ended
      - job and core reset status
    * - 0x008
      - ``MODE``
@@ -326,7 +326,7 @@ ignore writes.
    * - 3
      - ``UPDATE``
      - 1 sends the gradients through the update pipe to the write-back port.
-       Used only with ``PASS`` = 1.
+       Ignored while ``PASS`` is 0.
 
 .. list-table:: KSTEPS, BLOCKS, BLOCKS_DONE
    :header-rows: 1
@@ -343,10 +343,11 @@ ignore writes.
    * - ``BLOCKS_DONE``
      - 15:0
      - blocks of the current or last job whose results have all left the
-       engine. Reads 0 while a ``START`` is being transferred, and after an
-       APB reset until a ``START`` is accepted or the core is seen busy. Can
-       read any value after a ``START`` that a core reset made lost, until the
-       next job starts.
+       engine. Reads ``BLOCKS`` in every access after ``STATUS`` has read 0 at
+       the end of the job, until the next ``START`` or APB reset. Reads 0
+       while a ``START`` is being transferred, after an APB reset until a
+       ``START`` is accepted or the core is seen busy, and after a ``START``
+       that a core reset made lost until the next job starts.
 
 .. list-table:: BETA, ETA, ID
    :header-rows: 1
@@ -394,8 +395,10 @@ resource, and says where the order is free.
    * - Operand beats before ``START`` or between jobs
      - Accepted while the input buffers have room, and used by the next job.
    * - Operand A and B beats in either order
-     - Order free. A k-step loads when two A beats and one B beat are
-       present.
+     - Order free within the input buffers (three A, two B and two
+       weight-read beats) and the results buffer, and each stream must be
+       offered without waiting for transfers on another. A k-step loads when
+       two A beats and one B beat are present.
    * - ``stall`` at a block end
      - The last k-step's load, the 8-cycle spacing count and the drain all
        freeze together. Results are bit-identical and in order.
@@ -408,10 +411,12 @@ resource, and says where the order is free.
        until 8 buffer entries are free, its earlier k-steps go on, and the
        operand buffers fill and drop ready. No result is lost.
    * - Weight-read beats against gradients
-     - Order free. The n-th gradient pairs with the n-th weight-read beat of
-       the job, and whichever arrives first waits. Weight-read beats wait in
-       their input buffer, and gradients wait in the results buffer, which
-       holds the issue through the reservation.
+     - Order free within the input buffers (three A, two B and two
+       weight-read beats) and the results buffer, and each stream must be
+       offered without waiting for transfers on another. The n-th gradient pairs with the n-th
+       weight-read beat of the job, and whichever arrives first waits.
+       Weight-read beats wait in their input buffer, and gradients wait in
+       the results buffer, which holds the issue through the reservation.
    * - ``wmw_ready`` low
      - The update pipe holds, gradients wait in the results buffer, and the
        issue holds as for ``res_ready``.
@@ -425,7 +430,9 @@ resource, and says where the order is free.
    * - Core reset during a job or a configuration transfer
      - The job is lost. A pending request stays until the core acknowledges
        it, which it does in reset too without taking it. ``BLOCKS_DONE``
-       keeps the count as it stood.
+       keeps the count as it stood, with every block whose last beat
+       transferred up to the first edge at which the internal reset is
+       asserted, and reads 0 after a ``START`` that the reset made lost.
    * - APB reset during a job or a configuration transfer
      - A job that the core has taken, or takes from the request that the
        reset clears, runs to the end with its copied configuration. ``BUSY``
@@ -444,9 +451,7 @@ resource, and says where the order is free.
        reads 1 only while a request is pending or a job runs, and a
        ``START`` written while ``STATUS`` reads 0 is accepted if ``KSTEPS``
        and ``BLOCKS`` are not 0, so you can poll ``STATUS`` until it reads 0
-       and then write ``START``. Release 2.0 without ``eco2`` differs here: ``BUSY`` can
-       read 0 and then 1 again within the 12 ``core_clk`` periods and 15
-       ``apb_clk`` cycles, and a ``START`` there is refused.
+       and then write ``START``.
    * - Stream transfer in the first cycle after the core reset ends
      - Not accepted. Ready stays 0 for the first 10 ``core_clk`` edges after
        ``core_rst_n`` rises, and a sender holds its beat until then.

@@ -269,7 +269,8 @@ reduction depth is ``K = 8 x KSTEPS``.
    * - Weight read and write-back (``PASS`` = 1 with ``UPDATE``)
      - ``64 x BLOCKS`` each
 
-``UPDATE`` is used only with ``PASS`` = 1. The job ends when its last result
+``UPDATE`` is ignored while ``PASS`` is 0, and the job is then a forward job
+on the results port. The job ends when its last result
 beat (results or write-back) has left the engine. Stream beats are accepted
 into the input buffers whenever the core is out of reset and a buffer has
 room, before ``START`` as well, but k-steps issue only during a job.
@@ -290,14 +291,17 @@ Operand ports
 Each operand stream enters through an input buffer at its pins, whose ready
 is registered (ready for the next cycle is 1 when the entries after this
 cycle are fewer than the depth). The A buffer has three entries and the B
-buffer two. The A buffer needs the third entry because the port registers
+buffer two. The weight-read buffer has two entries, with its ready
+registered in the same way as the operand buffers'. The A buffer needs the third entry because the port registers
 take two A beats in one cycle, and with two entries and a registered ready
 the stream would deliver only two beats in three cycles (67%).
 
 The k-step port registers (``kstep_a1_q``, ``kstep_a2_q``, ``kstep_b_q``)
 load in one cycle (``kstep_load``) when all of the following hold:
 
-* a job is running and has k-steps left,
+* a job is running and has k-steps left (a job runs from the second
+  ``core_clk`` edge after the core copies the configuration, so its first
+  k-step loads at the third edge after the copy at the earliest),
 * two A beats and one B beat are at the heads of the input buffers,
 * the pipeline is not frozen,
 * the slot phase is 0 (every 2 cycles at ``LANES`` = 8, every 4 at
@@ -656,25 +660,24 @@ of the handshake. Counted from the rise of ``apb_rst_n``, that is 12
 If the reset came while the flush of an earlier APB reset was still running,
 the acknowledge of the flush that the reset cut short can still be in the
 core's synchronizers and end the new flush early. That is harmless, since
-``make formal-eco`` proves that no job is lost or disturbed, but the new
-flush's own acknowledge can then arrive after the flush has ended. The APB
-side therefore holds the end of the flush in a register of its own
+``make formal`` proves that no job is lost or disturbed, but the new flush's
+own acknowledge can then arrive after the flush has ended. The APB side
+therefore holds the end of the flush in a register of its own
 (``flush_done``), set when the flush ends and cleared only by the next APB
 reset, and ignores the flush acknowledge while it is set. Once the flush of
 the last APB reset has ended, ``BUSY`` reads 1 only while a request is
 pending or a job runs, and a ``START`` written while ``STATUS`` reads 0
 (``BUSY`` and ``CORE_RESET`` both 0) is accepted if ``KSTEPS`` and ``BLOCKS``
 are not 0. A driver can thus poll ``STATUS`` until it reads 0 and then write
-``START``. Release 2.0 built without the ECO ``eco2`` lacks this register.
-There ``BUSY`` can read 0 and then 1 again within the bound above, and a
-``START`` written after the 0 is refused (finding E4 of the design review).
+``START``.
 
 A core reset does not clear the request. The core acknowledges a request in
 reset as well, without taking it, since its previous-request flag is held at
 1 there. A ``START`` accepted before ``CORE_RESET`` reads 1 therefore runs if
 its request reaches the core after the internal reset ends, and is lost if it
 reaches the core in reset. ``BUSY`` reads 0 while ``CORE_RESET`` reads 1 and
-then shows which.
+then shows which, and after a lost ``START`` ``BLOCKS_DONE`` reads 0 until the
+next job starts.
 
 ``make formal`` proves these rules on ``mte_apb_regs`` and ``mte_job_sync``
 at every ratio of the two clocks, with one or two ``core_clk`` edges an
@@ -685,21 +688,26 @@ proves that the core takes a request only while idle and only one that the
 APB side accepted, that a ``START`` is accepted only while the core is idle
 and no request is on its way, that the hold register does not change while
 the core can copy it, that ``BUSY`` reads 1 whenever the core is busy, and
-that the flush ends within the three rounds. ``make formal-eco`` proves the
-same on the RTL with ``eco2``, and that the flush, once ended, stays ended
+that the flush ends within the three rounds and, once ended, stays ended
 until the next APB reset, so that ``BUSY`` rises only with a request or a
 job. The bench runs ``resets`` and ``slow_core`` assert an APB reset right
 after a ``START``, and a second one during the flush, at 14.5, 20 and 40 ns,
-and check every access and every result. With ``eco2`` they also cut the
-flush of a first APB reset with a second, and a third, at every ``apb_clk``
-step of the flush, at 0.833, 14.5, 20 and 40 ns, then poll ``BUSY`` and write
+and check every access and every result. They also cut the flush of a first
+APB reset with a second, and a third, at every ``apb_clk`` step of the
+flush, at 0.833, 14.5, 20 and 40 ns, then poll ``STATUS`` and write
 ``START`` after its first 0, which must be accepted and run its job.
 
 Status returns as levels, each through its own two-flop synchronizer
 (``mte_sync``): busy, acknowledge, flush acknowledge and core-in-reset. The
 count of finished blocks crosses as a 16-bit Gray code with a synchronizer on
-each bit. The core clears the count when a job starts and does not clear it
-on a core reset, so that a reset cannot tear it.
+each bit. The count has no reset, so that a reset cannot tear it. The core
+clears it at every new request that it acknowledges, in reset as well as out
+of it, so a ``START`` that a core reset made lost leaves a count of 0. The
+count takes every block whose last beat transferred up to the first edge at
+which the internal reset is asserted, the third after ``core_rst_n`` falls or
+the fourth when the first synchronizer stage settles late, because the end
+of a block is registered without a reset and the count takes it at every
+edge.
 
 A read of ``BLOCKS_DONE`` cannot return a count that never existed:
 
@@ -712,10 +720,10 @@ A read of ``BLOCKS_DONE`` cannot return a count that never existed:
   synchronizers take either the old count or the new one. At a slower
   ``core_clk`` the changes lie further apart, while the bits of one change
   stay within the same 833 ps, so this holds at every longer period.
-* The clear at a job start changes several bits at once, and is hidden.
+* The clear at a new request changes several bits at once, and is hidden.
   ``BLOCKS_DONE`` reads 0 from the edge that accepts the ``START`` until the
   synchronized acknowledge is low again. The core clears the count in the
-  cycle in which it raises the acknowledge. The acknowledge falls only after
+  cycle in which it raises the acknowledge, in reset too. The acknowledge falls only after
   the request has dropped and crossed to the core, and its fall takes two more
   ``apb_clk`` cycles to cross back, so the cleared count has passed the
   synchronizers before the reads show it. This order does not depend on the
@@ -767,15 +775,28 @@ Reset of one domain
        job through the busy synchronizer, which has no reset and keeps
        sampling.
    * - ``BLOCKS_DONE``
-     - Reads the count as it stood. If the reset made an accepted ``START``
-       lost before its job started, the count was never cleared, and until
-       the next job starts ``BLOCKS_DONE`` can read any value, because the
-       core's count has no reset.
+     - Reads the count as it stood, with every block whose last beat
+       transferred up to the first edge at which the internal reset is
+       asserted. After an accepted
+       ``START`` that the reset made lost, reads 0 until the next job
+       starts.
      - Reads 0 until a ``START`` is accepted or the core is seen busy,
        because before that the core's count may never have been cleared.
 
 Stream beats accepted in the two or three ``core_clk`` cycles between the
-fall of ``core_rst_n`` and the internal reset are lost with the job.
+fall of ``core_rst_n`` and the internal reset are lost with the job. Result
+and write-back beats go on leaving in those cycles, up to and including the
+first edge at which the internal reset is asserted, and a block whose last
+beat is among them has left the engine and is counted. A first synchronizer
+stage that settles late acts as a later fall of the pin.
+
+The bench run ``resets`` puts the last beat of a forward and of an update
+block at each of those edges at 0.833, 2.5 and 20 ns, and writes a ``START``
+that a core reset makes lost after a job of three blocks at 0.833, 1.25 and
+2.5 ns, 0 to 4 ns into the write. The runs ``resets``, ``apb`` and ``short``
+begin with a power-up that releases ``core_rst_n`` first and a ``START``
+lost in this way, at 0.833, 1.25 and 2.5 ns, and ``make reset-count`` runs
+all three at both sizes.
 
 Edges after a core reset are numbered from edge 0, the last ``core_clk`` edge
 at which the internal reset is asserted, which comes two or three edges after
