@@ -106,3 +106,7 @@ ci_clean_14,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone 
 ci_clean_15,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of a1d04ae with an empty HOME: all 21 steps passed in 956 s (15.9 min) beside the release run: the flow at full size through detailed routing and GDS at both levels; the eco2 stage (6 spares taken and 14 nets rerouted) with its gate (frozen 6 of 6 and goals 7 of 7 and bench) and equivalence; formal-eco; every earlier step
 release_2_1,2026-12-23,both,sign-off,17.7,0.0,1.9,0,0,8365.3,49785,clean make signoff of d12ee9c from an empty build (4648 s): SIGNOFF PASS mte_tile (29 checks) mte_top (32) and mte_top_eco2 (33: frozen 0 cells added removed resized moved and 14 nets rerouted of at most 28; fault with the 2.0 RTL caught by the bench; record within 2%); own checks on both tops all pass; DEFs and netlists equal the working build's; ECO GDS same shapes
 eco2_drc_draws,2026-12-23,mte_top,sign-off,,,,,0,,,signoff --only drc --seed 3 11 15 28 on the eco2 top (working build; GDS same shapes as release_2_1): all PASS with no marker in a judged rule; with the whole run every window holding a rerouted net judged ((3 2) (4 1) (4 2)) and 308 of 783 windows; other seeds of 2 to 37 stopped after their clips were placed
+respin_3_0,2026-12-23,both,sign-off,9.8,0.0,0.2,,0,8402.6,50149,working build of the release 3.0 RTL (block count through a core reset and flush_done in rtl/): tile rebuilt identical to release 2.0 and its whole sign-off PASS (29 checks; record 15 of 15); mte_top whole sign-off with --record: 29 checks pass and design (15 bench runs of at most 12; the trials then moved into existing runs) and levels (no tile run yet) fail; faults release_1_2_crossing release_2_0_flush and release_2_1_block_count caught by bench run resets; power_mw recorded again by --only power after the tile run: 110.14 mW (17.81 mW without the tiles); worst setup scan_in[5] at SS; worst hold opa_data[49] +0.2 ps at SS and +2.0 ps at FF; own checks pass but the IR split (no tile report then): flat +1.9 ps setup SS and +2.9 ps hold SS; flat-paths least margins +4.5 ps setup (stall_in) +2.0 ps hold (drain_out) at SS; skew at SS tile 16.0 top 59.4 flat 56.4 ps; 848 spares; SLVT 15.3% of 241221 routed cells
+reset_count_2_1,2026-12-23,mte_top,simulation,,,,,,,,make reset-count: bench runs resets apb and short with +power_up_start at LANES 8 and 4 pass on rtl/ and fail on the block count of release 2.1 (28 wrong BLOCKS_DONE reads in resets: edges 2 and 3 read 0 and the lost START reads 3 after a job of 3 blocks and X after power-up; one in apb at 1.25 ns and one in short at 2.5 ns)
+ci_clean_16,2026-12-23,both,detailed route,,,,,,,,bash .ci/run on a clean clone of e7789dc with an empty HOME: all 19 steps passed in 2256 s (37.6 min) beside the release run release_3_0 on the same machine: the flow at full size through detailed routing and GDS at both levels with sign-off's layout checks and slack; equivalence of both routed netlists; early on both placed levels; lock design bench coverage and mutants at both levels; make reset-count; formal and formal-bad (release_2_0 fails on the ended-flush checks); every earlier step
+release_3_0,2026-12-23,both,sign-off,9.8,0.0,0.2,,0,8402.6,50149,clean make signoff of e7789dc from an empty build (7265 s; CI on another clean clone beside it for 38 min): SIGNOFF PASS mte_tile (29 checks) and mte_top (32: levels; faults release_1_2_crossing release_2_0_flush release_2_1_block_count caught by bench run resets; rebuilt; record 16 of 16); own checks all pass: flat +1.9 ps setup and +2.9 ps hold at SS; IR split VSS 0.676% + 1.82% = 2.50%; power 110.1 mW; DEFs and netlists equal the working build's (respin_3_0)
