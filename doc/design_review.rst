@@ -496,3 +496,29 @@ power-up.
        ``START`` lost). It is not part of the project's checks, and ``make
        formal`` starts every flop at 0.
      - specified
+
+Review of the block count in release 3.0
+========================================
+
+Before the layout of release 3.0, a reviewer who had no part in the change
+worked cases through the new block count with the requirements, the
+specification and the change: a block that ends at each of the three edges
+after the fall of ``core_rst_n``, a core reset at each phase of the
+configuration transfer, a ``START`` after a job whose last block ended in
+the reset window, an APB reset that drops a request that the core then
+takes, power-up with random flop values, and the clear at a new request
+against the reads that hide it. The reviewer ran the bench's new trials and
+a formal harness of ``mte_apb_regs`` and ``mte_job_sync`` whose block ends
+follow ``mte_issue``'s accounting. That the core's count equals the blocks
+ended since the last job start was proved at two to three ``core_clk`` edges
+an ``apb_clk`` period and with ``core_clk`` slower than ``apb_clk``, and it
+failed on the block count of release 2.1. The checks on the value that a
+read returns (a count that the core held, 0 after a lost ``START``, never
+above the true count) held to 80 steps from a zero start, and to 78 steps
+from random power-up values at two to three ``core_clk`` edges an
+``apb_clk`` period with ``apb_rst_n`` released no earlier than
+``core_rst_n``. Their proofs did not end. With both clocks free and random
+power-up values, a read showed the power-up count after a lost ``START``
+only where ``apb_clk`` made no edge for about 27 ``core_clk`` edges, which
+the clock and reset limits of the specification exclude. No fault was found.
+The harness is not part of the project's checks.

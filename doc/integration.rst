@@ -10,125 +10,59 @@ instantiate only ``mte_top``. Its function, registers and stream protocol are
 in the specification and the interface description. These notes give what
 the floorplan, timing, power and test owners of the SoC need.
 
-These notes describe release 2.1. Its top is ``mte_top_eco2``: the routed
-top of release 2.0 with the metal-only ECO ``eco2``, which takes six of its
-spare cells to fix finding E4 of the design review. The tile is that of
-release 2.0. Release 2.0 laid out the tile and the top anew, in the outline,
-tile array and pins of release 1.3, with the configuration crossing fix
-``eco1`` part of the RTL. Run ``release_2_1``, the clean ``make signoff`` of
-release 2.1, rebuilds both levels of release 2.0 from an empty build, applies
-``eco2``, runs the whole sign-off of ``mte_tile``, ``mte_top`` and
-``mte_top_eco2`` and the project's own checks, and writes the hand-off views
-from the ECO's database. Every figure that comes from a layout names the run
-that gave it, and the last section says what each run is.
+These notes describe release 3.0. Its top is laid out anew from ``rtl/``,
+which now holds the register ``flush_done`` that release 2.1 had added as
+the metal-only ECO ``eco2``, and a mend of the block count through a core
+reset. The tile is that of release 2.0, rebuilt byte for byte. Run
+``respin_3_0`` built both levels in the working build, wrote the hand-off
+views and ran the project's own checks, and run ``release_3_0``, the clean
+``make signoff`` of the release, rebuilt the same layouts byte for byte and
+signed both levels off. The tile's figures are those of run ``release_2_0``, since the
+tile has not changed. Every figure that comes from a layout names the run
+that gave it, and the last section says what each run is. The release notes
+of each earlier release (``doc/release-*.rst``) give what it changed.
 
-Changes in release 2.1
+Changes in release 3.0
 ======================
 
-What changes for you against release 2.0:
+What changes for you against release 2.1:
 
-* The top's metal layers, its routed netlist, its parasitics and its timing
-  views. ``eco2`` changes signal wires and vias on M1 to M6 of the top in
-  the corner of the strip beside the APB registers, and no cell, no place,
-  no fill and no pin. The top's LEF and pin order file are byte for byte
-  those of release 2.0, and the tile's views are those of release 2.0. Read
-  the top's Liberty models again: they are written anew from the ECO's
-  database, and their arcs moved by rounding only, since no path to a port
-  runs through the change.
-* Six spare cells of cluster ``apb_0`` are taken (see *Spare cells*), so 842
-  stay at the top and 22 in each tile.
-* Scan chain 0 has one flop more, 5,376 (1,548 of them the top's), and an
-  even number of inversions, so it now shifts without inverting, like chain
-  4. Generate the patterns of chain 0 again.
-* After the flush of the last APB reset has ended, ``BUSY`` reads 1 only
-  while a request is pending or a job runs, and a ``START`` written while
-  ``STATUS`` reads 0 is accepted if ``KSTEPS`` and ``BLOCKS`` are not 0, also
-  after an APB reset
-  that cut short the flush of an earlier one. A driver can poll ``STATUS``
-  until it reads 0 and then write ``START``. Nothing else changes in the
-  function (see *Metal-only ECO eco2*).
-
-Metal-only ECO eco2
-===================
-
-In release 2.0, after an APB reset that cuts short the flush of an earlier
-APB reset at a bring-up ``core_clk`` of 14.5 ns or slower, the cut flush can
-still reach the core after the new flush has ended. ``BUSY`` then reads 0,
-then 1 for 3 to 4 ``apb_clk`` cycles, and a ``START`` written in that time
-is refused with ``pslverr``. ``eco2`` adds a register ``flush_done`` to the
-APB side, set when the flush ends and cleared by the next APB reset, which
-masks the flush acknowledge while set. The register and its four gates are
-spare cells of cluster ``apb_0``, and the ECO only rewires them. ``rtl/`` is
-that of release 2.0, and ``eco/eco2/rtl.patch`` holds the change, which
-``make eco-rtl`` applies to a copy. Run ``eco2`` in the project's runs gives
-the failing test, the proofs and the layout.
-
-========================  ============================  =========================================
-Spare taken               Type                          Becomes
-========================  ============================  =========================================
-``spare_apb_0_SDFHx1_1``  scan flip-flop, ``apb_clk``   ``flush_done``, in chain 0 between
-                                                        ``flush_raised`` and ``cfg_flush``
-``spare_apb_0_INVx1_0``   inverter                      the flush acknowledge's true level
-``spare_apb_0_NAND2x1_0`` NAND2                         the masked acknowledge, inverted
-``spare_apb_0_AND4x1_0``  AND4                          the end of the flush (``~settling``)
-``spare_apb_0_INVx1_1``   inverter                      ``flush_done``'s true level
-``spare_apb_0_OA211x2_0`` OA211                         ``flush_done``'s next state
-========================  ============================  =========================================
-
-Changes in release 2.0
-======================
-
-What changes for you against release 1.3:
-
-* Every view but the LEF abstracts and the pin order is new: the GDS, the
-  routed netlists, the SPEF and the Liberty models of both levels, and the
-  SDC and timing reports written from the routed databases. Read the timing
-  models again, since the tile's clock-to-output and the top's arcs have
-  moved (see *Hand-off views*).
-* Nothing changes at the top's boundary. The top's LEF is byte for byte that
-  of release 1.3, and so is the pin order file. The top's constraints have
-  not changed either (``git diff v1.3 -- constraints/mte_top.sdc`` shows no
-  difference), so every port budget stands. The same holds back to release
-  1.1 for the LEF of both levels and for the top's constraints.
-* The clock comes later at the top's registers, by 13.8 ps at SS and 8.3 ps
-  at FF on the mean (see *Clocks*). Balance your side of each port against
-  the new mean arrival.
-* Both levels hold spare cells for a fix in the metal layers alone, 848 at
-  the top and 22 in each tile (see *Spare cells*).
-* The tile is closed against port budgets taken from the top (see *Tile port
-  budgets*). They matter only if you place the tile in a top of your own.
-* The scan chains are stitched anew. Their lengths, first and last flops and
-  inversions have changed, and chain 4 is now the chain without an inversion
+* The top's GDS, routed netlist, parasitics, SDC, timing reports and its
+  four Liberty models are new, written from the new layout. Read the top's
+  timing models again (see *Hand-off views*).
+* Nothing changes at the top's boundary. The top's LEF and pin order file
+  are byte for byte those of releases 2.1 and 2.0, and the top's
+  constraints have not changed, so every port budget stands. The clock
+  comes earlier at the top's registers, by 15.2 ps at SS and 10.6 ps at FF
+  on the mean (see *Clocks*). Balance your side of each port against the
+  new mean arrival.
+* The tile and its views are those of release 2.0.
+* The spare cells are all free again, 848 at the top in 64 clusters and 22
+  in each tile (see *Spare cells*).
+* The scan chains are stitched anew. Their lengths, ends and inversions
+  have changed, and chains 2 and 5 are now the chains without an inversion
   (see *Scan*). Generate the test patterns again.
-* ``eco1`` is part of the RTL, with the function of release 1.3 (see below).
+* ``flush_done`` is part of the RTL, with the function of release 2.1.
+  After the flush of the last APB reset has ended, ``BUSY`` reads 1 only
+  while a request is pending or a job runs.
+* ``BLOCKS_DONE`` counts every block whose last beat transferred up to the
+  first ``core_clk`` edge at which the internal reset is asserted, which is
+  the third edge after ``core_rst_n`` falls, or the fourth when the first
+  synchronizer stage settles late. After a ``START`` that a core reset made
+  lost, it reads 0 until the next job starts. Before, it could show an
+  earlier job's count or the contents it powered up with (finding E2 of the
+  design review).
 
-Functional ECO eco1
-===================
-
-Release 1.3 shipped ``eco1`` as a functional ECO that added 21 cells to the
-routed top of release 1.2. Release 2.0 has the same change in its RTL, and
-the top is laid out from it. In release 1.2, at a bring-up ``core_clk`` of
-13.4 ns or slower, an APB reset right after a ``START`` could leave ``BUSY``
-at 0 while the job ran, and a second ``START`` could then restart the core in
-the middle of the job. Since ``eco1`` the core takes a request only while no
-job runs, and after an APB reset the APB side holds ``BUSY`` at 1 and
-refuses ``START`` until a flush handshake has crossed to the core and back.
-``BUSY`` then reads 1 for a short time after every APB reset, at the latest
-12 ``core_clk`` periods and 15 ``apb_clk`` cycles after ``apb_rst_n`` rises,
-so software that writes ``START`` right after an APB reset must poll
-``BUSY`` first. A core reset no longer drops a pending request: a ``START``
-accepted just before ``CORE_RESET`` reads 1 runs if its request reaches the
-core after the reset. The specification, *Configuration and status
-crossing*, gives the behaviour, and the interface description gives the
-outcome of each access.
+Nothing else changes in the function.
 
 Outline
 =======
 
-The outline of both levels is fixed. The die and core below are read from
-the routed DEFs of ``release_2_0``, and they have not changed since release
-1.1. The core is the die less a margin of
-1.08 um on every side, in rows of 0.27 um on a site of 0.054 um.
+The outline of both levels is fixed. The top's die and core below are read
+from the routed DEF of ``respin_3_0`` and the tile's from that of
+``release_2_0``, and neither has changed since release 1.1. The core is the
+die less a margin of 1.08 um on every side, in rows of 0.27 um on a site of
+0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +124,8 @@ the data bits ascend, and the valid and ready pins sit between the two halves
 of the data, because they enable every data bit's input register and the
 farthest bit is then half the group away. The table gives the centre of each
 pin from the die's west edge, read from the routed DEF of ``release_1_1``.
-The pins of the routed DEF of ``release_2_0`` are the same, line for line.
+The routed DEFs of ``release_2_0`` and ``respin_3_0`` place every pin at the
+same centre.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +171,8 @@ with its edge, layer and centre. The top's floorplan writes it from the
 memory partition's bus order into ``build/mte_top/pin_order.txt`` (``make
 pin-order``) and places the pins from it, and it is part of the hand-off.
 Written for this die, it gives the position of every pin in the routed DEF,
-and the file of ``release_2_0`` is that of release 1.3 byte for byte. The
+and the file of ``respin_3_0`` is that of releases 2.1, 2.0 and 1.3 byte for
+byte. The
 memory partition must use the same order and pitch, so that every bus wire
 runs straight across the boundary.
 
@@ -246,7 +182,7 @@ West edge
 The 102 west pins are on M4, at a pitch of 0.480 um, each 0.192 um long from
 the die edge and 0.024 um wide. They sit beside the strip, from y = 2.796 um
 to 51.276 um, south to north in this order. The positions are those of the
-routed DEFs of ``release_1_1`` and ``release_2_0``.
+routed DEFs of ``release_1_1``, ``release_2_0`` and ``respin_3_0``.
 
 .. list-table::
    :header-rows: 1
@@ -297,9 +233,10 @@ Insertion delay
 
 The table gives the clock arrival at the register clock pins, from a rising
 edge at the pin, as the latest arrival without the 5% derates. The project's
-skew check (``make check-skew``) timed the routed netlists and parasitics of
-``release_2_0`` in one session for each corner: the top with the tiles as
-their timing views, the tile alone, and both levels flat. The tile clock pins
+skew check (``make check-skew``) timed the routed netlists and parasitics in
+one session for each corner: the top with the tiles as their timing views,
+the tile alone, and both levels flat. The tile's own figures are those of
+``release_2_0``, and the others those of ``respin_3_0``. The tile clock pins
 are the top's session's arrival at each tile less the tile's mean internal
 delay. The counts include the spare flip-flops on ``core_clk``, 146 at the
 top and 4 in each tile.
@@ -314,14 +251,14 @@ top and 4 in each tile.
      - Run
    * - ``core_clk``, the top's own
      - 12,245
-     - 305.5, 336.8, 358.3 ps
-     - 184.0, 200.5, 211.8 ps
-     - ``release_2_0``
+     - 284.0, 318.2, 337.2 ps
+     - 162.0, 188.1, 202.2 ps
+     - ``respin_3_0``
    * - ``core_clk``, tile clock pins
      - 16
-     - 212.6, 218.5, 224.6 ps
-     - 128.3, 131.6, 133.2 ps
-     - ``release_2_0``
+     - 170.7, 190.8, 198.8 ps
+     - 102.4, 114.7, 120.8 ps
+     - ``respin_3_0``
    * - ``core_clk``, tile pin to the tile's registers
      - 1,918
      - 134.0, 144.7, 150.0 ps
@@ -329,20 +266,20 @@ top and 4 in each tile.
      - ``release_2_0``
    * - ``core_clk``, every register, flat
      - 42,933
-     - 305.5, 348.2, 363.3 ps
-     - 184.0, 208.2, 216.6 ps
-     - ``release_2_0``
+     - 284.0, 323.7, 340.5 ps
+     - 162.0, 192.9, 205.0 ps
+     - ``respin_3_0``
 
 The earliest of the top's registers are those of the operand branch of the
 tree, which is led ahead of the others (see Skew below).
 
 Sign-off counts the port budgets from the mean arrival at the top's own
 registers, taken midway between the early and late arrival with the derates.
-In ``release_2_0`` sign-off's clocks check put that mean at 328.6 ps at SS
-and 197.2 ps at FF for ``core_clk``, and at 358.7 ps and 208.6 ps for
-``apb_clk`` (release 1.3: 314.8, 188.9, 335.2 and 195.3 ps). The 280
-``apb_clk`` registers that the check counts lie within 3.5 ps of their mean
-at SS and 3.8 ps at FF. Balance your clock at the registers on the other
+In ``respin_3_0`` sign-off's clocks check put that mean at 313.4 ps at SS
+and 186.6 ps at FF for ``core_clk``, and at 333.3 ps and 193.9 ps for
+``apb_clk`` (release 2.1: 328.6, 197.2, 358.7 and 208.6 ps). The 281
+``apb_clk`` registers that the check counts lie within 3.9 ps of their mean
+at SS and 4.2 ps at FF. Balance your clock at the registers on the other
 side of each stream, and at the APB master, against these means.
 
 Skew
@@ -371,21 +308,21 @@ your side of the port budget.
    * - Top's registers against each tile's pin arrival plus its mean internal
        delay
      - 70 ps
-     - 63.7 ps
-     - 33.8 ps
-     - ``release_2_0``
+     - 59.4 ps
+     - 43.5 ps
+     - ``respin_3_0``
    * - Every ``core_clk`` register, flat
      - 120 ps
-     - 57.7 ps
-     - 32.5 ps
-     - ``release_2_0``
+     - 56.4 ps
+     - 43.0 ps
+     - ``respin_3_0``
 
 The specification shares the 120 ps across the hierarchy out between the
-levels. At TT the tile's skew is 10.8 ps, the top's 43.9 ps and the flat skew
-40.8 ps. At SS the top's skew runs from the crossbar's registers at 305.5 ps
-to tile ``u_tile_r0_c2`` at 369.3 ps (its pin's arrival plus the tile's mean
-of 144.7 ps), and the tile's from ``array_enable_q`` and ``stall_q`` at
-134.0 ps to 150.0 ps.
+levels. At TT the tile's skew is 10.8 ps (``release_2_0``), the top's
+49.1 ps and the flat skew 46.6 ps (``respin_3_0``). At SS the top's skew runs
+from the row launch registers of row 3 at 284.0 ps to tile ``u_tile_r0_c1``
+at 343.5 ps (its pin's arrival plus the tile's mean of 144.7 ps), and the
+tile's from ``array_enable_q`` and ``stall_q`` at 134.0 ps to 150.0 ps.
 
 The tree gives the registers on the operand path, from the operand ports to
 the tile inputs, a branch of their own, led ahead of the other registers.
@@ -393,19 +330,22 @@ The hold checks of the operand port paths pay the 5% derates on the whole
 insertion delay, and with the lead the top needed 3,701 hold buffers in place
 of 7,077 (run ``top_clock_gates``). The layout step that builds the branch
 moves it up the tree until the median operand port path meets hold with the
-repair's margin of 10 ps, then adds delay steps while the port registers
-lead the mean by more than three quarters of the bound below (31.2 ps) or the
-top's registers spread over more than 60 ps. In ``release_2_0`` it moved the branch 2 levels up with 4 delay
-steps (release 1.3: 3 levels and 10 steps), and the top holds 2,828 hold
-buffers (release 1.3: 3,935). The lead is why the top's skew is about twice
-that of earlier layouts, within its 70 ps.
+repair's margin of 10 ps, and adds delay steps while that median still meets
+the margin. It then adds more while the port registers lead the mean by
+more than three quarters of the bound below (31.2 ps) or the top's registers
+spread over more than 60 ps. In ``respin_3_0`` it moved the branch 2 levels
+up with 9 delay steps, where the port registers led the mean by up to
+28.7 ps at SS, and the top holds 3,163 hold buffers (release 2.1: 2 levels,
+4 steps and 2,828 buffers). The lead is why the top's skew is about twice
+that of layouts without it, within its 70 ps.
 
 Sign-off also holds every ``core_clk`` register on a port path within
-41.65 ps (5% of the period) of the mean arrival in ``func``. In
-``release_2_0`` the largest distance from the mean was 9.2 ps at SS over the
-tile's 370 port registers, at ``array_enable_q[10]``, and 21.5 ps at SS and
-12.0 ps at FF over the top's 2,329 port registers, at an operand B entry
-register.
+41.65 ps (5% of the period) of the mean arrival in ``func``. The largest
+distance from the mean was 9.2 ps at SS over the tile's 370 port registers,
+at ``array_enable_q[10]`` (``release_2_0``). Over the top's 2,331 port
+registers it was 22.6 ps at SS, at the register that drives
+``scan_out[5]``, and 20.5 ps at FF, at an operand B entry register
+(``respin_3_0``).
 
 Port budgets
 ============
@@ -465,24 +405,26 @@ reset synchronizer, the path from the pin to that stage is bounded to
 together in ``shift``.
 
 Sign-off's slack check, port paths included, passed in both modes at SS, TT
-and FF in ``release_2_0``. Its worst setup slack was +17.7 ps (``func`` at
-SS, from ``scan_in[7]`` to the scan input of the first flop of chain 7 in the
-column launch) and its worst hold slack +1.9 ps (FF, from ``opa_data[37]``
-to an entry of the operand A buffer). The operand A inputs thus keep the
-least hold margin of the partition, with your side's minimum delay at 0.
-Flat timing of both levels together gave +3.1 ps setup at SS, on the same
-path from ``scan_in[7]``, and +6.1 ps hold at FF.
+and FF in ``respin_3_0``. Its worst setup slack was +9.8 ps (``func`` at
+SS, from ``scan_in[5]`` to the scan input of the first flop of chain 5 in the
+job synchronizer). Its worst hold slack was +0.2 ps at SS, from
+``opa_data[49]`` to an entry of the operand A buffer, and +2.0 ps at FF,
+from ``scan_in[7]`` to the first flop of chain 7, with the operand A path at
++3.3 ps there. The operand A inputs thus keep the least hold margin of the
+partition, with your side's minimum delay at 0. Flat timing of both levels
+together gave +1.9 ps setup at SS, on the same path from ``scan_in[5]``, and
++2.9 ps hold at SS and +6.1 ps at FF.
 
 The flat setup figure is a port path, and the flat check counts its budget
 from another clock arrival than the one above. Read flat, the constraints
 take the mean over all 42,933 ``core_clk`` registers, the tiles' included,
-which is 339.6 ps at SS in the flat check's timer against 328.4 ps over the
-top's own registers. Each input budget therefore starts 15.1 ps later in the
-flat check and each output budget ends 5.3 ps later, so ``scan_in[7]`` has
-+3.0 ps there and +18.1 ps in the top alone in the same timer (``make
+which is 315.3 ps at SS in the flat check's timer against 310.1 ps over the
+top's own registers. Each input budget therefore starts 6.9 ps later in the
+flat check and each output budget ends 3.6 ps later, so ``scan_in[5]`` has
++1.9 ps there and +8.8 ps in the top alone in the same timer (``make
 flat-paths``). Your side of every port is counted from the top's own mean,
-as above. Counted so, flat timing gives +16.2 ps setup at SS, inside the
-weight-update pipe, the same as the top alone in that timer. Note that the
+as above. Counted so, flat timing gives +8.8 ps setup at SS on the same
+path, the same as the top alone in that timer. Note that the
 flat check times in the router's timer with the layout flow's parasitics,
 which in run ``flat_timing`` put the worst paths 10.0 ps below sign-off
 inside the tile and 5.8 ps below inside the top.
@@ -507,7 +449,10 @@ than in release 1.3. If your top's tree puts it later than that, pad the
 drain routes in the top. If you build a new top, run ``make flat-paths``
 with ``TOP_FINAL_NETLIST`` and ``TOP_FINAL_SPEF`` set to it, because the
 top's own sign-off sees a tile only through its timing view and will not
-show a route that leaves a tile less than its budget.
+show a route that leaves a tile less than its budget. With the top of
+``respin_3_0`` the check passed, and the least margins were +2.0 ps on the
+``drain_out`` minimum into ``u_tile_r0_c0`` and +4.5 ps on the ``stall_in``
+maximum into ``u_tile_r3_c0``, both at SS.
 
 Resets
 ======
@@ -616,7 +561,8 @@ since release 1.1, whose layout holds no taller stack, and sign-off's DRC in
 Note that sign-off's DRC judges a sample of 157 of the top's 783 windows in
 each run. On the layout of release 1.1, fifteen further draws
 (``runs/top_drc_draws.rst``) brought the count to 466 windows, with no
-marker. Run ``release_2_0`` judges its own sample of the release 2.0 layout.
+marker. On the new top, run ``respin_3_0`` judged its own sample of 157
+windows and found no marker beyond a stock block's.
 The tile's DRC covers the whole tile, and found no marker beyond a stock
 block's in run ``respin_final``.
 
@@ -647,16 +593,15 @@ every rail.
      - 2.0%
      - 1.46% (10.2 mV)
      - 1.82% (12.7 mV)
-     - ``release_2_0``
+     - ``release_3_0``
    * - Sum
      - 3.0%
      - 2.03%
      - 2.50%
-     - ``release_2_0``
+     - ``release_3_0``
 
-The top's worst point lies in tile ``u_tile_r0_c0`` on both rails, where the
-tiles' current meets the strip's. In release 1.3 the top read 1.44% and
-1.79%, and the sums were 2.01% and 2.45%.
+The top's figures include the tiles' current. Its worst point lies in tile
+``u_tile_r0_c0`` on both rails, where the tiles' current meets the strip's.
 
 The whole 3% belongs to the partition, so none of it is left for your grid.
 The drop of your grid up to the M9 pins comes on top and must come out of the
@@ -671,7 +616,7 @@ is 1. Chain k runs from ``scan_in[k]`` through flops of the top, then both
 chains of tiles 2k and 2k + 1 (tile index 4R + C), then more flops of the
 top, to ``scan_out[k]``. The lengths and inversions below were counted by
 tracing every scan input back to its driver in the routed netlists of
-``release_2_0`` (the scan simulation and the floorplan check on the routed
+``respin_3_0`` (the scan simulation and the floorplan check on the routed
 DEF). Each tile chain holds 957 flops. The spare flip-flops are in no chain.
 
 .. list-table::
@@ -686,43 +631,43 @@ DEF). Each tile chain holds 957 flops. The spare flip-flops are in no chain.
    * - 0
      - 5.196, 5.676 um
      - ``u_tile_r0_c0``, ``u_tile_r0_c1``
-     - 1,366, 181
+     - 1,369, 178
      - 5,375
      - 1
    * - 1
      - 11.436, 11.916 um
      - ``u_tile_r0_c2``, ``u_tile_r0_c3``
-     - 773, 774
+     - 772, 775
      - 5,375
      - 1
    * - 2
      - 17.196, 17.676 um
      - ``u_tile_r1_c0``, ``u_tile_r1_c1``
-     - 1,225, 322
-     - 5,375
-     - 1
+     - 1,227, 321
+     - 5,376
+     - 0
    * - 3
      - 23.436, 23.916 um
      - ``u_tile_r1_c2``, ``u_tile_r1_c3``
-     - 772, 777
-     - 5,377
+     - 773, 774
+     - 5,375
      - 1
    * - 4
      - 29.676, 30.156 um
      - ``u_tile_r2_c0``, ``u_tile_r2_c1``
-     - 1,225, 321
-     - 5,374
-     - 0
+     - 1,229, 318
+     - 5,375
+     - 1
    * - 5
      - 35.916, 36.396 um
      - ``u_tile_r2_c2``, ``u_tile_r2_c3``
-     - 773, 774
-     - 5,375
-     - 1
+     - 773, 775
+     - 5,376
+     - 0
    * - 6
      - 41.676, 42.156 um
      - ``u_tile_r3_c0``, ``u_tile_r3_c1``
-     - 1,223, 324
+     - 1,227, 320
      - 5,375
      - 1
    * - 7
@@ -732,22 +677,21 @@ DEF). Each tile chain holds 957 flops. The spare flip-flops are in no chain.
      - 5,377
      - 1
 
-The chains hold 43,003 flops in all, every flop of the partition but the
+The chains hold 43,004 flops in all, every flop of the partition but the
 spares, so a load takes 5,377 shift cycles (53.77 us at 100 MHz). A bit that
 you shift in at ``scan_in[k]`` leaves ``scan_out[k]`` complemented on the
-chains with one inversion and unchanged on chain 4. Note that this differs
-from release 1.3, in which chain 5 did not invert, and from release 1.0, in
-which every chain inverted once (run ``release_build``). Chain 0 also holds
-the ``apb_clk`` registers, which is why both clock pins take the scan clock
-in ``shift``. The ``shift`` mode times shift and capture at 10 ns, including
-the change of ``scan_en`` at every flop and clock gate.
+chains with one inversion and unchanged on chains 2 and 5. Note that this
+differs from release 2.1, in which chains 0 and 4 did not invert. Chain 0
+also holds the ``apb_clk`` registers, which is why both clock pins take the
+scan clock in ``shift``. The ``shift`` mode times shift and capture at
+10 ns, including the change of ``scan_en`` at every flop and clock gate.
 
 Each chain starts on a top flop near its ``scan_in`` that is not on the
 operand branch of the clock tree, and ends on a top flop near its
 ``scan_out``. A chain that starts on the operand branch, which clocks ahead
 of the mean, leaves little setup to the path from the scan input pin. The
 floorplan check holds both ends within 80 um of their pins. The distances
-below are its figures on the routed DEF of ``release_2_0``.
+below are its figures on the routed DEF of ``respin_3_0``.
 
 .. list-table::
    :header-rows: 1
@@ -758,49 +702,49 @@ below are its figures on the routed DEF of ``release_2_0``.
      - Last flop
      - To ``scan_out``
    * - 0
-     - ``u_job_sync.blocks_done_count[0]``
-     - 53.6 um
-     - ``u_opb_buffer.g_entry[1].value_q[42]``
-     - 35.9 um
+     - ``u_job_sync.blocks_done_count[7]``
+     - 49.6 um
+     - ``u_opb_buffer.g_entry[1].value_q[28]``
+     - 31.2 um
    * - 1
-     - ``u_job_sync.blocks_done_count[3]``
-     - 47.6 um
-     - ``u_opb_buffer.g_entry[1].value_q[48]``
-     - 38.1 um
+     - ``u_job_sync.blocks_done_count[4]``
+     - 43.2 um
+     - ``u_opb_buffer.g_entry[1].value_q[165]``
+     - 57.7 um
    * - 2
-     - ``u_job_sync.blocks_done_gray[0]``
-     - 43.6 um
-     - ``u_opb_buffer.g_entry[0].value_q[139]``
-     - 64.1 um
+     - ``u_job_sync.blocks_done_count[2]``
+     - 37.7 um
+     - ``u_issue.kstep_b_q[38]``
+     - 57.0 um
    * - 3
-     - ``u_job_sync.core_flush_ack``
-     - 45.9 um
-     - ``u_job_sync.blocks_done_count[1]``
-     - 49.0 um
+     - ``u_job_sync.blocks_done_gray[0]``
+     - 42.3 um
+     - ``u_issue.kstep_b_q[204]``
+     - 73.8 um
    * - 4
-     - ``u_job_sync.blocks_done_gray[1]``
-     - 52.0 um
-     - ``u_job_sync.core_ack``
-     - 51.6 um
+     - ``u_job_sync.core_in_reset``
+     - 47.9 um
+     - ``u_job_sync.core_flush_ack``
+     - 40.8 um
    * - 5
-     - ``u_issue.ksteps_left_q[13]``
-     - 58.5 um
-     - ``u_opa_buffer.g_entry[0].value_q[16]``
-     - 66.1 um
+     - ``u_job_sync.blocks_done_gray[1]``
+     - 54.5 um
+     - ``g_slice[0].u_crossbar_slice.col_data_q[28]``
+     - 60.7 um
    * - 6
-     - ``g_row_launch[0].u_row_launch.run_enable_q``
-     - 63.4 um
-     - ``g_col_launch[0].u_col_launch.q[57]``
-     - 47.7 um
+     - ``u_job_sync.blocks_done_count[1]``
+     - 60.8 um
+     - ``g_slice[0].u_crossbar_slice.col_data_q[85]``
+     - 49.5 um
    * - 7
-     - ``g_col_launch[0].u_col_launch.run_enable_q``
-     - 65.3 um
-     - ``g_row_launch[0].u_row_launch.q[9]``
-     - 70.8 um
+     - ``u_drain_collector.beat_data_q[14]``
+     - 63.9 um
+     - ``g_slice[2].u_crossbar_slice.col_data_q[28]``
+     - 73.0 um
 
 The project's scan simulation shifts a flush pattern through all 8 chains of
 the routed netlists, captures and unloads, and passed on the netlists of
-``release_2_0``.
+``respin_3_0``.
 
 Spare cells
 ===========
@@ -809,58 +753,37 @@ Both levels hold spare cells, so that a later fix can be made in the metal
 layers alone. They stand in clusters near the control logic and on a grid
 over the south strip, with their inputs tied low and their outputs open. The
 specification, section *Spare cells*, gives the plan and the reasons for it.
-The tables count them in the routed layouts that run ``spare_reach`` read,
-and the cells that ``eco2`` left, as the floorplan check of the ECO's layout
-counts them. Each tile instance holds the tile's 22, none of them taken.
+The tables count them as the floorplan check counts them in the routed
+layouts of ``respin_3_0`` (top) and ``release_2_0`` (tile). None of them is
+taken, and each tile instance holds the tile's 22.
 
 .. list-table::
    :header-rows: 1
 
    * - Cell (``*_ASAP7_75t_R``)
-     - ``mte_top``, placed
-     - ``mte_top``, left after ``eco2``
+     - ``mte_top``
      - ``mte_tile``
    * - ``SDFHx1``
      - 168 (22 on ``apb_clk``, 146 on ``core_clk``)
-     - 167 (21 on ``apb_clk``)
      - 4
    * - ``INVx1``
      - 176
-     - 174
      - 4
-   * - ``AOI21x1``, ``NOR2x1``, ``OAI21x1``, ``XOR2x1``
-     - 64 each
+   * - ``AOI21x1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``, ``XOR2x1``
      - 64 each
      - 2 each
-   * - ``NAND2x1``
-     - 64
-     - 63
-     - 2
-   * - ``OA211x2``, ``AND4x1``
+   * - ``OA211x2``, ``AND4x1``, ``AND2x2``
      - 8 each
-     - 7 each
-     - none
-   * - ``AND2x2``
-     - 8
-     - 8
      - none
    * - ``HB1xp67``
-     - 88
      - 88
      - 2
    * - ``TIELOx1``
      - 72
-     - 72
      - 2
    * - All
-     - 848
-     - 842
-     - 22
-
-Cluster ``apb_0`` keeps 21 cells and its two tie cells: six ``SDFHx1`` (all
-on ``apb_clk``), six ``INVx1``, four ``HB1xp67`` and one each of ``AND2x2``,
-``AOI21x1``, ``NOR2x1``, ``OAI21x1`` and ``XOR2x1``. Its second cluster
-``apb_1`` and the clusters of the job synchronizer are untouched.
+     - 848 in 64 clusters
+     - 22 in 2 clusters
 
 .. list-table::
    :header-rows: 1
@@ -906,10 +829,11 @@ A cell is named ``spare_<cluster>_<cell>_<n>`` and a tie net
 ``spare_<cluster>_tie_<n>``. The placement step lists every cluster with its
 location in ``spares.rpt`` among each level's layout reports. The number of
 channel clusters follows the placement. Every register of the top has a
-cluster within 20 um, and ``sync_0`` alone holds what ``eco1`` took: 7
-flip-flops, 4 of them on ``apb_clk``, 8 inverters, the ``AOI21x1``,
-``OA211x2``, ``AND2x2`` and ``AND4x1`` and two ``HB1xp67``, and it holds
-two delay cells more for a second crossing.
+cluster within 20 um (17.5 um at most in ``respin_3_0``). ``sync_0`` alone
+can take a change of the size of ``eco1`` of release 1.3: 7 flip-flops, 4
+of them on ``apb_clk``, 8 inverters, the ``AOI21x1``, ``OA211x2``,
+``AND2x2`` and ``AND4x1`` and two ``HB1xp67``, with two delay cells more
+for a second crossing.
 
 Taking spares in a metal-only ECO
 ---------------------------------
@@ -932,9 +856,10 @@ stay as they are. Take it as follows.
    ``scripts/spare_reach.tcl`` shows the reconnection in the router's timer.
 2. Clear ``dont_touch`` on each spare cell and tie net that the change takes
    (``setDoNotTouch 0`` on the database object, as ``flow/eco/eco2.tcl``
-   does). The database holds the spare gates, delay cells,
-   tie cells and tie nets as ``dont_touch``, and the router refuses to
-   disconnect their pins otherwise (ODB-0370). Then, for each cell taken, cut
+   does, the script of ``eco2``, which runs at tag ``v2.1``). The database
+   holds the spare gates, delay cells, tie cells and tie nets as
+   ``dont_touch``, and the router refuses to disconnect their pins otherwise
+   (ODB-0370). Then, for each cell taken, cut
    its inputs off the cluster's tie net and connect them to the nets of the
    new logic, and connect its output to its loads, cutting those loads off
    their old drivers. Inputs that the new function does not use stay on the
@@ -975,7 +900,7 @@ stay as they are. Take it as follows.
    clock: cut one link, and connect the previous flop's QN to its SI and its
    QN to the next flop's SI. The chain gains one flop and one inversion, so
    write them into the chain report that the scan simulation reads, as the
-   script of ``eco1`` did. Keep a synchronizer's second stage right behind its
+   script of ``eco2`` does. Keep a synchronizer's second stage right behind its
    first, and end no chain on a first stage.
 4. Keep each taken cell's name, since a rename counts in the frozen table
    as a cell removed and one added. List the cells taken by role in
@@ -988,7 +913,7 @@ stay as they are. Take it as follows.
 5. Route the changed nets again in the router's incremental mode, extract,
    and check setup and hold through every new connection in ``func`` and
    ``shift`` at SS and FF with the flow's hold margin of 10 ps, as the script
-   of ``eco1`` did. Where hold falls short, put an ``HB1xp67`` of the same
+   of ``eco2`` does. Where hold falls short, put an ``HB1xp67`` of the same
    cluster in front of the endpoint. One adds about 12.5 ps at FF, and a new
    crossing between ``apb_clk`` and ``core_clk`` can take two.
 
@@ -999,11 +924,11 @@ Hand-off views
 into ``build/handoff/``, with a manifest of the views and the commit that they
 were built from. The LEF and Liberty views are also committed under
 ``views/``, so that you can read them without a build. The views there are
-those that ``make handoff`` wrote in ``release_2_1``, byte for byte. The top's
-come from the database of ``eco2``. Against release 2.0 the LEF of both
-levels, the top's pin order and the tile's Liberty views are unchanged,
-while the top's four Liberty views are written anew. In the file names,
-``LEVEL`` is ``mte_tile`` or ``mte_top``.
+those that ``make handoff`` wrote in ``respin_3_0``, byte for byte. Against
+release 2.1 the LEF of both levels, the top's pin order and the tile's
+Liberty views are unchanged, while the top's four Liberty views are written
+anew from the new layout. In the file names, ``LEVEL`` is ``mte_tile`` or
+``mte_top``.
 
 .. list-table::
    :header-rows: 1
@@ -1045,32 +970,33 @@ while the top's four Liberty views are written anew. In the file names,
      - ``manifest.csv``
      - every view with its checksum and source commit
 
-In ``release_2_0`` the models differed from flat timing by at most 1.0 ps
-at any port of the top (``res_data[122]`` at SS) and 0.5 ps at any port of
-the tile (``scan_out[1]`` at SS), against the 1 ps that the comparison
-allows. Each model keeps its own corner's delays: the tile's
+The top's models differed from flat timing by at most 0.8 ps at any port
+(``res_data[247]`` at SS) in ``respin_3_0``, and the tile's by 0.5 ps
+(``scan_out[1]`` at SS) in ``release_2_0``, against the 1 ps that the
+comparison allows. Each model keeps its own corner's delays: the tile's
 ``drain_out_valid``, for one, follows the clock pin by 146.4 ps in the FF
 model and 259.0 ps in the SS model, at the smallest input slew and load of
 the committed views' tables (128.4 ps and 226.2 ps in release 1.3, before the
 tile padded its drain outputs for hold). The two reset pins are the
 exception. Their bound of 833 ps can't be expressed in a Liberty arc, so the
-top's models gave them 291.0 ps (``core_rst_n``) and 330.8 ps
-(``apb_rst_n``) more slack at SS than the routed top has. The models also
-leave out the bounds between ``core_clk`` and ``apb_clk``, on which no port
-path depends.
+top's models gave them 267.9 ps (``core_rst_n``) and 308.4 ps
+(``apb_rst_n``) more slack at SS than the routed top has (``respin_3_0``).
+The models also leave out the bounds between ``core_clk`` and ``apb_clk``,
+on which no port path depends.
 
 The tile's SS model also agrees with flat timing of both levels. In
-``release_2_0`` the worst path through each group of tile ports had the same
-setup slack at SS within 1.1 ps with the top timed through the model as with
-both levels flat, and within 2.3 ps on ``rst_n`` (``make flat-paths``). The
-model carries the tile's own clock arrival in its arcs (the
-``drain_out_valid`` figures above), and the top times each tile from the
-arrival at its own clock pin, which spreads from 212.6 to 224.6 ps over the
-16 tiles at SS without the derates.
+``respin_3_0`` the worst path through each group of tile ports had the same
+setup slack at SS within 1.5 ps with the top timed through the model as with
+both levels flat, the largest difference on ``drain_out`` (``make
+flat-paths``). The model carries the tile's own clock arrival in its arcs
+(the ``drain_out_valid`` figures above), and the top times each tile from
+the arrival at its own clock pin, which spreads from 170.7 to 198.8 ps over
+the 16 tiles at SS without the derates.
 
 The top's GDS holds the tile without a second copy of its standard cells'
-shapes (run ``top_gds_merge``), and the merge check passed on both levels'
-GDS when ``make handoff`` wrote them in ``release_2_0``.
+shapes (run ``top_gds_merge``). The merge check passed on the tile's GDS
+in ``release_2_0`` and on the top's in ``respin_3_0``, with the tile placed
+16 times and no cell holding a shape twice.
 
 To rebuild the views, run ``make handoff`` in a checkout. It first builds
 each level from synthesis through routing and GDS where its database is
@@ -1083,17 +1009,16 @@ measured.
 Sign-off status
 ===============
 
-Release 2.1 is signed off by run ``release_2_1``, the clean ``make signoff``
-of release 2.1. It rebuilds both levels of release 2.0 from an empty build,
-applies ``eco2`` and runs the whole sign-off of ``mte_tile``, of the frozen
-``mte_top`` and of the released ``mte_top_eco2``, among them DRC, LVS, IR
+Release 3.0 is signed off by run ``release_3_0``, the clean ``make signoff``
+of the release commit. It builds both levels from an empty build and runs
+the whole sign-off of ``mte_tile`` and ``mte_top``, among them DRC, LVS, IR
 drop, equivalence with the RTL, gate-level simulation, crossings, timing in
-both modes at SS, TT and FF, the frozen table against release 2.0's routed
-top and the committed views against the rebuilt ones, and then the project's
-own checks on both tops, the floorplan check on both routed levels and on
-the ECO's layout included. It gave SIGNOFF PASS for all three, and every own
-check passed. The table gives the released top's figures, which are those of
-release 2.0 (run ``release_2_0``) but for the wire length and the spares.
+both modes at SS, TT and FF and the committed views against the rebuilt
+ones, and then the project's own checks, the floorplan check on both routed
+levels included. It gave SIGNOFF PASS for both levels, and every own check
+passed. Its routed DEFs and netlists equal those of run ``respin_3_0`` byte
+for byte. The table gives the tile's figures of ``release_2_0`` and the
+top's of ``release_3_0``, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -1105,21 +1030,19 @@ release 2.0 (run ``release_2_0``) but for the wire length and the spares.
    * - Setup slack, ``func``, SS
      - 0
      - +21.9 ps
-     - +17.7 ps, flat +3.1 ps
-   * - Hold slack, FF
+     - +9.8 ps, flat +1.9 ps
+   * - Hold slack, SS and FF
      - 0
-     - +5.8 ps
-     - +1.9 ps, flat +6.1 ps
+     - +16.7 ps, +5.8 ps
+     - +0.2 ps, +2.0 ps, flat +2.9 ps, +6.1 ps
    * - Static IR drop, worst rail
      - 1.0%, 2.0%
      - 0.68%
-     - 1.82%, sum 2.50%
+     - 1.82% (VSS), sum with the tile 2.50%
    * - DRC markers beyond a stock block's
      - 0
      - 0
-     - 0, on 157 of 783 windows; the three windows of the change judged
-       by the whole run and four further draws, and 544 windows of release
-       2.0's top by its draws (``runs/top_drc_draws.rst``)
+     - 0, on 157 of 783 windows
    * - LVS, opens and shorts
      - 0
      - 0
@@ -1131,24 +1054,25 @@ release 2.0 (run ``release_2_0``) but for the wire length and the spares.
    * - Utilization
      - 68% (tile), 60 to 70% (strip)
      - 69.0% (68.9% without spares)
-     - strip 61.5% placed, 64.2% routed
+     - strip 61.6% placed, 64.5% routed
    * - Spare cells
      -
      - 22 in 2 clusters
-     - 848 in 64 clusters, 842 left after ``eco2``
+     - 848 in 64 clusters
    * - Power, workload, TT
      -
      - 5.8 mW
-     - 109.7 mW, of which 17.4 mW in the top's own cells
+     - 110.1 mW with the tiles, 17.8 mW in the top's own cells
+       (``respin_3_0``)
 
-Sign-off counts each tile at the 5.771 mW of its own run, so 92.3 mW of the
-top's power is in the tiles. The strip's utilization counts every cell and
-tap of the top against the strip's rows, and in release 1.0 it had reached
-73.5% after routing (run ``release_build``). The tile's utilization is 1.0
-point above its target of 68%, from the hold padding that its new port
-minimums ask for and 0.1 point of spare cells, within the floorplan check's
-63 to 70% (``runs/respin_2_0.rst``). The project's list of open items holds only
-mutants that survive the testbench, each with its reason.
+Sign-off counts each tile at the power of its own run, 5.771 mW, so the
+tiles draw 92.3 mW. The strip's utilization counts every cell and
+tap of the top against the strip's rows, 63.6% routed without the spares
+in ``respin_3_0``. The tile's utilization is 1.0 point above its target of
+68%, from the hold padding that its port minimums ask for and 0.1 point of
+spare cells, within the floorplan check's 63 to 70% (``runs/respin_2_0.rst``).
+The project's list of open items holds only mutants that survive the
+testbench, each with its reason.
 
 Runs behind the figures
 =======================
@@ -1162,21 +1086,18 @@ detail.
    * - Run
      - Level
      - What it is
-   * - ``release_2_1``
+   * - ``release_3_0``
      - both
-     - The clean ``make signoff`` of release 2.1 from an empty build: both
-       levels of release 2.0 laid out anew, ``eco2`` on the routed top, the
-       whole sign-off of ``mte_tile``, ``mte_top`` and ``mte_top_eco2``, the
-       project's own checks on both tops and the hand-off views from the
-       ECO's database.
-   * - ``eco2``
-     - ``mte_top``
-     - The metal-only ECO: its failing test, proofs, mapping onto the spares,
-       trial timing, layout and frozen table (``runs/eco2.rst``).
-   * - ``top_hold_trace``
-     - ``mte_top``
-     - The operand A port hold at FF traced through the stage databases of
-       release 2.0 (``runs/top_hold_trace.rst``).
+     - The clean ``make signoff`` of commit ``e7789dc`` from an empty build:
+       both levels laid out, the whole sign-off of ``mte_tile`` and
+       ``mte_top`` (both SIGNOFF PASS), the project's own checks and the
+       hand-off views.
+   * - ``respin_3_0``
+     - both
+     - The layout of release 3.0 in the working build: the flow of both
+       levels, with the tile rebuilt identical to that of release 2.0,
+       ``make handoff``, the project's own checks, and the whole sign-off of
+       ``mte_top`` with its figures recorded.
    * - ``release_2_0``
      - both
      - The clean ``make signoff`` of release 2.0 from an empty build: both
@@ -1189,23 +1110,10 @@ detail.
        with the flow on 8 router threads, the design files of release 2.0,
        the tile's whole sign-off, most of the top's, the top's power with
        the tiles counted, and every own check (``runs/respin_2_0.rst``).
-   * - ``tile_budgets``
-     - both
-     - The tile's port budgets taken from flat timing of the release 1.3
-       layout, with the margins for a new layout, and ``make flat-paths``
-       made to fail on a budget easier than flat timing.
-   * - ``spare_cells``
-     - both
-     - The spare cells at both levels, their plan and the floorplan check's
-       count, ties, clocks and reach.
    * - ``spare_reach``
      - ``mte_top``
      - The setup cost of a spare gate put in front of 30 registers of a
        routed top with its spares.
-   * - ``eco1_rtl``
-     - ``mte_top``
-     - ``eco1`` folded into the RTL and bench, shown equal to the patched copy
-       of release 1.3, with its bench, fault, formal and mutant runs.
    * - ``release_1_3``
      - both
      - The clean ``make signoff`` of commit ``4db5804`` from an empty build:
@@ -1217,7 +1125,7 @@ detail.
      - both
      - The clean ``make signoff`` of commit ``86fa9e8`` from an empty build.
        Both levels gave SIGNOFF PASS. Its DEF gives the pin positions and its
-       DRC the grid's figures, which release 2.0 keeps.
+       DRC the grid's figures, which releases 2.0 and 3.0 keep.
    * - ``flat_timing``
      - both
      - Flat timing at SS broken down by path group and tile port, against

@@ -15,58 +15,55 @@ above the top level's own strip (`mte_top`). The specification is
 
 ## Status
 
-The figures below come from commit `d12ee9c`, whose clean `make signoff`
-(run `release_2_1`, [runs/release_2_1.rst](runs/release_2_1.rst)) rebuilt
-both levels of release 2.0 from an empty build, applied the metal-only ECO
-`eco2` to the routed top and ran the whole sign-off of `mte_tile`, `mte_top`
-and `mte_top_eco2` and the project's own checks on both tops. Release 2.1 is
-tagged `v2.1` on the commit that adds its notes
-([doc/release-2.1.rst](doc/release-2.1.rst)). Its design files equal those of
-`d12ee9c`. After it the ECO gate of CI also runs the bench (`a1d04ae`), and
-only records, documents and the ECO's picture changed. Releases 2.0, 1.3,
-1.2, 1.1 and 1.0 are tagged `v2.0` (`b58d052`), `v1.3` (`d6d331e`), `v1.2`
-(`085dd18`), `v1.1` (`07a971e`) and `v1.0` (`42c768d`). Every run is named in
+The figures below come from commit `e7789dc`, whose clean `make signoff`
+(run `release_3_0`, [runs/release_3_0.rst](runs/release_3_0.rst)) rebuilt
+both levels from an empty build, wrote the hand-off views and ran the whole
+sign-off of `mte_tile` and `mte_top` and the project's own checks. Release
+3.0 is tagged `v3.0` on the commit that adds its notes
+([doc/release-3.0.rst](doc/release-3.0.rst)), whose design files equal those
+of `e7789dc`. Releases 2.1, 2.0, 1.3, 1.2, 1.1 and 1.0 are tagged `v2.1`
+(`08a42ad`), `v2.0` (`b58d052`), `v1.3` (`d6d331e`), `v1.2` (`085dd18`),
+`v1.1` (`07a971e`) and `v1.0` (`42c768d`). Every run is named in
 [runs/runs.csv](runs/runs.csv). The layout is built at full size with
 `LANES` = 8.
 
-![The change of eco2: its 14 rerouted nets by layer (M2 blue, M3 red, M4 green, M5 purple, M6 orange) over the cells of the strip's west corner, 31 to 49 um by 18 to 27 um, with the six spare cells that it takes in red](doc/images/mte_top_eco2.png)
-
-- **Release 2.1 is a metal-only ECO.** `eco2` fixes finding E4: after an
-  APB reset that cut short the flush of an earlier one at a slow
-  `core_clk`, `BUSY` read 0 and then 1, and a `START` written after the 0
-  was refused. A register `flush_done` now masks the flush acknowledge once
-  the flush has ended. It and its four gates are six spare cells of cluster
-  `apb_0`, rewired in the metal layers: no cell was added, removed, moved or
-  resized, and 14 nets were rerouted. The top's LEF and pin order are those
-  of release 2.0, and the tile does not change. `rtl/` is release 2.0, and
-  the change is `eco/eco2/rtl.patch` with its failing test
-  `eco/eco2/test.patch` ([runs/eco2.rst](runs/eco2.rst)).
-- **Sign-off.** In run `release_2_1` `signoff run` gave SIGNOFF PASS for
-  `mte_tile`, for the frozen `mte_top` of release 2.0 and for the released
-  `mte_top_eco2`, with the frozen table at its goals (0 cells added,
-  removed, resized or moved, 14 nets rerouted of at most 28), the committed
-  views equal to the rebuilt ones and the figures within 2% of
-  [runs/signoff.csv](runs/signoff.csv).
-- **The project's own checks all pass on both tops**: skew by scope and
-  flat, flat timing at SS and FF, the tile's budgets against flat timing,
-  SLVT share, IR split, scan shift simulation with chain 0 one flop longer,
-  four-state simulation, latency simulation, and the floorplan check on the
-  placed and routed layouts of both levels and on the ECO's layout, which
-  lists the spares taken and counts those left.
-- **The design as a whole is signed off** at release 2.1.
-- **Rebuilding release 2.0 alone.** `make signoff` on this line always
-  applies the ECO whose patches stand in `eco/`. For release 2.0 without
-  it, check out `v2.0` in a clean worktree (`git worktree add ../kayes-2.0
-  v2.0`) and run `make signoff` there. Release 1.3 rebuilds its own ECO the
-  same way from `v1.3`.
-- **DRC of the change.** Sign-off's DRC judges a sample of 157 of the top's
-  783 windows a draw. The windows that hold the 14 rerouted nets, (3, 2),
-  (4, 1) and (4, 2), were judged by the whole run and the draws `--seed 3`,
-  `11`, `15` and `28` with no marker in a judged rule
-  ([runs/top_drc_draws.rst](runs/top_drc_draws.rst)). The other windows
-  carry no change against release 2.0, whose draws judged 544 of them.
-- **RTL freeze** is declared at commit `227fac3`. The RTL in `rtl/` is that of
-  release 2.0, and the limits are locked.
+- **Release 3.0 lays the top out anew** from `rtl/`, which now holds two
+  changes. `BLOCKS_DONE` counts every block whose last beat transferred up
+  to the first `core_clk` edge at which the internal reset is asserted
+  (before, a block that left at the second or third edge after
+  `core_rst_n` fell was not counted), and after a `START` that a core reset
+  made lost it reads 0 until the next job starts (finding E2, before an
+  earlier count). The register `flush_done`, which release 2.1 added as the
+  metal-only ECO `eco2`, is part of the RTL. The tile is that of release
+  2.0, rebuilt byte for byte. The top keeps its outline, tile array, pins,
+  LEF and pin order, and its GDS, netlist, parasitics and Liberty views are
+  new ([runs/respin_3_0.rst](runs/respin_3_0.rst)).
+- **Sign-off.** In run `release_3_0` `signoff run` gave SIGNOFF PASS for `mte_tile`
+  (29 checks) and `mte_top` (32 checks, among them the three faults caught
+  by the bench, the committed views equal to the rebuilt ones and the
+  figures within 2% of [runs/signoff.csv](runs/signoff.csv)). The run took
+  7,265 s, and its routed DEFs and netlists equal those of the working
+  build byte for byte.
+- **The project's own checks all pass**: skew by scope and flat, flat
+  timing at SS and FF, the tile's budgets against flat timing, SLVT share,
+  IR split, scan shift simulation through all 8 chains, four-state and
+  latency simulation, and the floorplan check on the placed and routed
+  layouts of both levels.
+- **The design as a whole is signed off** at release 3.0.
+- **The bench shows the change.** `make reset-count` runs the block-count
+  trials of the bench runs `resets`, `apb` and `short` at both sizes, on
+  `rtl/` (all pass) and on the block count of release 2.1, where 28 reads in
+  `resets` and one each in `apb` and `short` are wrong at both sizes.
+  Sign-off's faults plant that count, the flush of release 2.0 and the
+  crossing of release 1.2 in copies of the project, and the bench fails on
+  each.
+- **Earlier ECOs.** `eco/eco2/` (its patches, spares, sign-off
+  configuration and design description) and `flow/eco/eco2.tcl` ran on the
+  layout of release 2.0 and run at `v2.1` (`08a42ad`). Release 1.3's
+  `eco1` runs at `v1.3`. Neither is part of the build or CI here.
+- **RTL freeze** is declared at commit `227fac3`, and the limits are locked.
+  Release 3.0 changes the top's RTL as the block-count fix and the fold-in
+  of `eco2` require, and nothing else.
 - **Open items** stand in [signoff/pending](signoff/pending). Each is a
   mutant that the top bench does not catch, with why: two proved equal, six
   lost resets inside a tile that the top's core reset hides and that the
@@ -74,60 +71,55 @@ only records, documents and the ECO's picture changed. Releases 2.0, 1.3,
   ports at every clock ratio ([runs/mutants_1_2.rst](runs/mutants_1_2.rst),
   [runs/eco1_rtl.rst](runs/eco1_rtl.rst)). Every configuration passes
   sign-off's mutant bars.
-- **Known weaknesses.** The top keeps +1.9 ps of hold at FF on the operand
-  A port paths, unchanged by `eco2`. Run `top_hold_trace`
-  ([runs/top_hold_trace.rst](runs/top_hold_trace.rst)) traced the loss on the
-  2.0 database: the flow's hold repair at global route read constraints
-  whose port budgets counted from a reference pin 9.8 ps late, and the next
-  base-layer release should read them on the global routes before the
-  repair. Flat timing keeps +3.1 ps of setup at SS on a scan input. The
-  routed tile fills 69.0% of its core against its 68% target. The tile's
-  hold margin rests on the move of the top's registers measured between two
-  top layouts, and `make flat-paths` must be run on every new layout. At
-  power-up `apb_rst_n` must be released no earlier than `core_rst_n`
-  (finding G4): otherwise, at a slow `core_clk`, the flush can end on an
-  acknowledge left from power-up and a `START` accepted then is lost in the
-  core reset, in release 2.0 as well; no project check covers that order.
-  After a `START` that a core reset made lost, `BLOCKS_DONE` can read any
-  value until the next job starts (finding E2, specified). The formal proof
-  of the crossing takes a first synchronizer stage at most one edge late and
-  every flop at 0 at power-up. Crosstalk is not timed, the crossing run with
-  late synchronizer bits runs in the project's simulator only, and the tile
-  reset bench runs on the RTL only. A first run of the ECO script preceded
-  the review of the change; the layout of record is that of `release_2_1`.
-  The message of one early commit of `tools/` (`b64e1b5`) names the
-  router's product, against the project's rule that only files in `tools/`
-  do; the history is kept as it stands.
-- **CI** (`bash .ci/run`) took 956 s (15.9 min) on a clean clone of
-  `a1d04ae` with an empty HOME and passed all 21 steps, the ECO stage of
-  `eco2` with its gate, equivalence and proof among them (run
-  `ci_clean_15`). The run on `d12ee9c` failed in the ECO's gate, whose goals
-  need the bench's figure (run `ci_clean_14`); `a1d04ae` runs the bench in
-  the gate and changes no design file.
+- **Known weaknesses.** The top meets hold with +0.2 ps at SS on the
+  operand A port path `opa_data[49]` (+3.3 ps at FF), the path that run
+  `top_hold_trace` ([runs/top_hold_trace.rst](runs/top_hold_trace.rst))
+  traced on release 2.0: the flow's hold repair at global route reads
+  constraints whose port budgets count from a reference pin that comes
+  late. The fix that it proposes, reading them on the global routes before
+  the repair, changes the flow and was not tried. The top's setup margin is
+  +9.8 ps at SS, on a scan input in `func`, and flat timing keeps +1.9 ps of
+  setup at SS on a scan input. The tile's budgets against flat timing keep
+  +2.0 ps on the hold of `drain_out` and +4.5 ps on the setup of `stall_in`
+  at SS, and `make flat-paths` must be run on every new layout. The routed
+  tile fills 69.0% of its core against its 68% target. At power-up
+  `apb_rst_n` must be released no earlier than `core_rst_n` (finding G4),
+  and no project check covers that order beyond the bench's power-up runs,
+  which keep it. The formal proof of the crossing takes a first
+  synchronizer stage at most one edge late and every flop at 0 at power-up,
+  and it leaves the block count's value free. Crosstalk is not timed, the
+  crossing run with late synchronizer bits runs in the project's simulator
+  only, and the tile reset bench runs on the RTL only. The message of one
+  early commit of `tools/` (`b64e1b5`) names the router's product, against
+  the project's rule that only files in `tools/` do; the history is kept as
+  it stands.
+- **CI** (`bash .ci/run`) passed all 19 steps on a clean clone of
+  `e7789dc` with an empty HOME in 2,256 s (37.6 min), beside the clean
+  release run on the same machine (run `ci_clean_16`). Alone, the CI runs of
+  release 2.1 took 13 to 16 minutes.
 
 ## Targets and results
 
-Figures are from run `release_2_1` unless another run is named, the top's
-from the released `mte_top_eco2`. `eco2` moved none of them beyond the wire
-length of the top (+86.7 um); the before-and-after table is in
-[runs/eco2.rst](runs/eco2.rst), and release 2.0's record of the layout is
-[runs/respin_2_0.rst](runs/respin_2_0.rst).
+Figures are from run `release_3_0` unless another run is named. The tile's
+layout is that of release 2.0 ([runs/respin_2_0.rst](runs/respin_2_0.rst)),
+and the top's record with its before-and-after table is
+[runs/respin_3_0.rst](runs/respin_3_0.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +21.9 ps; top setup +17.7 ps; flat +3.1 ps (port budgets from the mean of every register) | sign-off `slack`; `make flat-timing` |
-| hold at SS and FF | 0 ps | tile +5.8 ps; top +1.9 ps; flat +6.1 ps (all at FF) | sign-off `slack`; `make flat-timing` |
+| clock, `core_clk` at SS, 0.63 V, 100 C | 833 ps | tile setup +21.9 ps; top setup +9.8 ps; flat +1.9 ps (port budgets from the mean of every register) | sign-off `slack`; `make flat-timing` |
+| hold at SS and FF | 0 ps | tile +5.8 ps at FF; top +0.2 ps at SS, +2.0 ps at FF; flat +2.9 ps at SS, +6.1 ps at FF | sign-off `slack`; `make flat-timing` |
 | setup and hold uncertainty | 25 ps, 10 ps | in both levels' SDC | sign-off `sdc` |
 | port budgets: streams, stall, APB, scan in shift | 330 ps, 380 ps, 5 ns, 5 ns | met, budgets from the mean clock arrival | sign-off `sdc`, `slack` at the top |
-| tile port budgets no easier than what the top delivers | every port, both modes, SS and FF, max and min | met on all 672 ports; least margins: setup +15.0 ps (`stall_in`), hold +27.5 ps (`drain_out`) at SS | `make flat-paths` |
+| tile port budgets no easier than what the top delivers | every port, both modes, SS and FF, max and min | met on all 672 ports; least margins: setup +4.5 ps (`stall_in`), hold +2.0 ps (`drain_out`) at SS | `make flat-paths` |
 | outline, tile | at most 2,751 um2 | 2,750.8 um2 (53.622 x 51.300 um) | sign-off `goals` |
 | outline, top | at most 75,615 um2 | 75,614.9 um2 (262.224 x 288.360 um) | sign-off `goals` |
 | tile utilization at freeze | 68% | 69.0% routed with the spares (68.9% without), 65.4% placed | sign-off `placement`; `make floorplan-check` |
-| top's cells in the south strip, placed and routed | 65% +- 5 | 61.5%, 64.2%, spares included | `make floorplan-check`, `make floorplan-check-final-top` |
+| top's cells in the south strip, placed and routed | 65% +- 5 | 61.6%, 64.5%, spares included | `make floorplan-check`, `make floorplan-check-final-top` |
 | channels between tiles | 10 um | 8.0 um between columns, 6.5 um between rows | `make floorplan-check` |
-| spare cells: near the APB registers, job synchronizer, update pipe and crossbar control, twice a change of `eco1`'s size; every top register within the plan's reach | 42 cells a region; 20 um | 58 a region (14 flip-flops, 44 gates and delay cells) in 2 clusters; top 848 in 64 clusters, farthest register 17.9 um; tile 22 in 2 clusters; `eco2` took 6 of cluster `apb_0`, 842 left | `make floorplan-check-final-top`, `make floorplan-check-final-tile`, `make floorplan-check-eco` |
-| clock skew: tile, top, flat | 50, 70, 120 ps | 16.0, 63.7, 57.7 ps (SS) | `make check-skew`, every corner |
-| SLVT share of cells | 25% | 15.0% of 240,857 routed cells (tile 18.0%, top 3.5%, the same with `eco2`); 14.9% of 197,976 synthesized | `make check-vt VT_STAGE=final`; `make check-vt-eco`; `make checks` |
+| spare cells: near the APB registers, job synchronizer, update pipe and crossbar control, twice a change of `eco1`'s size; every top register within the plan's reach | 42 cells a region; 20 um | 58 a region (14 flip-flops, 44 gates and delay cells) in 2 clusters; top 848 in 64 clusters, farthest register 17.5 um; tile 22 in 2 clusters | `make floorplan-check-final-top`, `make floorplan-check-final-tile` |
+| clock skew: tile, top, flat | 50, 70, 120 ps | 16.0, 59.4, 56.4 ps (SS) | `make check-skew`, every corner |
+| SLVT share of cells | 25% | 15.3% of 241,221 routed cells (tile 18.0%, top 5.3%); 15.0% of 198,308 synthesized | `make check-vt VT_STAGE=final`; `make checks` |
 | static IR drop per rail: tile, top | 1.0% + 2.0% (3%) | tile 0.68%; top 1.82%; sum 2.50% (VSS) | sign-off `ir`; `make check-ir` |
 | stall freeze, same cycle in every tile | 4 cycles | 4 cycles in all 16 tiles, at 8 and 4 lanes | `make latency` |
 | operand broadcast, same cycle in every tile | 5 cycles | 4 (column, `acc0` row), 5 (`acc1` row) in all 16 tiles | `make latency` |
@@ -137,7 +129,7 @@ length of the top (+86.7 um); the before-and-after table is in
 | bench coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off `coverage` |
 | mutants caught: all, control | 85%, 70% | tile 96.7%, 85%; top 96.7%, 100%; seed 17 of the top 100%, 95% (run `eco1_rtl_mutants_s17`) | sign-off `mutants` |
 | fanout | 44 loads, from the SS slew limit | tile 44, top 44 | sign-off `electrical` |
-| size, cells as placed | about 300,000 (estimate) | 240,857 as routed at `LANES` = 8: 16 tiles of 11,942 (10,392 synthesized, 22 spares) and the top's own 49,785 (31,704 synthesized, 848 spares) | sign-off `placement`, `size` |
+| size, cells as placed | about 300,000 (estimate) | 241,221 as routed at `LANES` = 8: 16 tiles of 11,942 (10,392 synthesized, 22 spares) and the top's own 50,149 (32,036 synthesized, 848 spares) | sign-off `placement`, `size` |
 
 The planned cell counts (17,000 a tile, 30,000 for the top of its own) were
 estimates made before the RTL. The first synthesis gave the tile 10,369 cells
@@ -153,12 +145,9 @@ both levels.
 
 `make handoff` builds every view of both levels into `build/handoff/`, with
 `manifest.csv` naming each file, its level, corner and mode, checksum and
-commit. The top's views come from the database of the ECO under work, here
-`eco2`. Both levels' LEF and the top's pin order are byte-identical to those
-of release 2.0 and 1.3; the top's GDS, netlist, parasitics, constraints and
-Liberty views are new, and the tile's are those of release 2.0. In the
-working build the views of both levels took 2 min 39 s from the routed
-databases. The LEF and Liberty views that integration reads are
+commit. Both levels' LEF and the top's pin order are byte-identical to those
+of releases 2.1, 2.0 and 1.3; the top's GDS, netlist, parasitics, constraints
+and Liberty views are new, and the tile's are those of release 2.0. The LEF and Liberty views that integration reads are
 also committed under [views/](views/), and the whole sign-off run checks
 them against the rebuilt ones (`[[rebuilt]]`). The integration notes
 describe each view.
@@ -193,9 +182,8 @@ bad inputs (the tile reset bench on each of its six mutants), the formal
 proof of the crossing and the check of one surviving mutant with their bad
 inputs,
 the top-level bench with coverage and mutants at both levels (sign-off's
-`lock,design,bench,coverage,mutants`), the ECO under work (`eco2`) on the
-routed top with sign-off's layout checks, slack, frozen table and goals, its
-bench, its equivalence and the crossing proof on its RTL, the crossing run with late
+`lock,design,bench,coverage,mutants`), the block-count trials at both sizes
+with their bad input (`make reset-count`), the crossing run with late
 synchronizer bits in the simulator, synthesis, the layout flow of both levels
 at full size through detailed routing and GDS, sign-off's placement, macros,
 grid, routing and slack checks on the routed levels, `signoff run --early`
@@ -212,9 +200,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every level from a clean build to GDS, the ECO under work, the hand-off views, the whole sign-off of `mte_tile`, `mte_top` and `mte_top_eco2`, then the project's own checks on both tops |
-| `make eco`, `make eco-rtl`, `make eco-gate`, `make bench-eco`, `make equiv-eco`, `make formal-eco` | the rules of the ECO whose patches stand in `eco/NAME/` and whose script is `flow/eco/NAME.tcl`, here `eco2`: the patched copy, the ECO on the routed top, its layout gate with the frozen table and goals, its bench, its equivalence and the crossing proof on its RTL; with no such folder they do not exist |
-| `make checks-eco`, `make latency-eco`, `make floorplan-check-eco`, `make floorplan-check-eco-bad`, `make check-vt-eco`, `make image-eco` | the own checks on the ECO's top, the floorplan check listing the spares taken (and failing on the 2.0 layout), the SLVT share, and the picture of the change |
+| `make signoff` | every level from a clean build to GDS, the hand-off views, the whole sign-off of `mte_tile` and `mte_top`, then the project's own checks; with `ECO=NAME` also that ECO on the routed top and its sign-off |
+| `make eco`, `make eco-rtl`, `make eco-gate`, `make bench-eco`, `make equiv-eco`, `make formal-eco` | with `ECO=NAME`, the rules of the ECO whose patches stand in `eco/NAME/` and whose script is `flow/eco/NAME.tcl`: the patched copy, the ECO on the routed top, its layout gate with the frozen table and goals, its bench, its equivalence and the crossing proof on its RTL; none is named in this release |
+| `make checks-eco`, `make latency-eco`, `make floorplan-check-eco`, `make floorplan-check-eco-bad`, `make check-vt-eco`, `make image-eco` | with `ECO=NAME`, the own checks on the ECO's top, the floorplan check listing the spares taken, the SLVT share, and the picture of the change |
 | `make hold-trace` | the operand A port hold at FF on every saved stage of the top, a report |
 | `make handoff` | the hand-off views of both levels into `build/handoff/`; `make handoff-commit-views` copies the LEF and Liberty views into `views/` |
 | `make synth-tile`, `make synth-top` | synthesis of one level |
@@ -224,12 +212,13 @@ Other targets:
 | `make floorplan-check`, `make floorplan-check-final-tile`, `make floorplan-check-final-top` | floorplan, scan and spare-cell targets on the placed levels, and on each routed level; `make floorplan-check-nospares` and `make floorplan-check-bad-spares` see the spare checks fail |
 | `make spare-reach` | the setup cost of a spare gate put in front of sampled registers of the routed top, a report |
 | `make latency` | stall and broadcast latency in all 16 tiles at 8 and 4 lanes |
+| `make reset-count` | the block-count trials of the bench runs `resets`, `apb` and `short` at 8 and 4 lanes, on `rtl/` and on the block count of release 2.1, which must fail |
 | `make crossing-sim` | the crossing bench run with late synchronizer bits, three seeds |
 | `make clock-branches` | insertion delay of each `core_clk` branch of the routed top at SS and FF |
 | `make growth-report GROWTH_BUILD=DIR` | the top's cells added after placement by class and region, clock insertion delay by level at both levels, and the hold requirement of the top's port paths split into its parts |
 | `make power-classes POWER_BUILD=DIR` | workload power at TT by cell class at both levels, from a build that sign-off has run on |
 | `make unit` | unit benches of the tile, the tile's reset, accumulator, FMA, update pipe and APB handshake |
-| `make formal`, `make formal-bad` | the proof of the job crossing at every clock ratio and the formal check of the seed-41 mutant that loads `job_beta` in every cycle, and both on bad inputs (the crossing of release 1.2, two edited copies, and `rtl/` held to the ended flush of `eco2`), which must fail |
+| `make formal`, `make formal-bad` | the proof of the job crossing at every clock ratio and the formal check of the seed-41 mutant that loads `job_beta` in every cycle, and both on bad inputs (the crossing of release 1.2, two edited copies, and the flush of release 2.0), which must fail |
 | `make unit-bad` | each unit check on a bad input: a wrong expected word and the tile's six reset mutants |
 | `make flat-paths` | every tile port's budget against what flat timing gives in the worst tile, in both modes at SS and FF, max and min; fails where a budget is easier (`TILE_SDC` and the netlist variables take another layout or constraints) |
 | `make model-test` | reference model unit tests |
@@ -240,13 +229,13 @@ Give `build/` its own disk space: a full run writes several GB there.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file: release 2.0 (release 1.2 with the crossing fix `eco1`) |
-| `eco/` | the patches of the ECO under work (`eco2`: RTL and bench), the spares it takes and the register that the taken flip-flop stands for |
+| `rtl/` | SystemVerilog, one module per file: release 3.0 |
+| `eco/` | earlier ECOs as they ran: `eco2` (RTL and bench patches, spares taken, the register that the taken flip-flop stands for, its sign-off configuration and design description), which runs at `v2.1` |
 | `tb/` | top-level self-checking testbench, the clock gate model for own simulations and the synchronizer model with late bits for the simulator |
 | `tests/` | unit benches, formal checks, latency, four-state and scan simulations, sign-off faults, generated cases in `tests/cases/` |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, repair and view scripts, and the ECO script `flow/eco/eco2.tcl` |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, repair and view scripts, and the script of `eco2`, `flow/eco/eco2.tcl`, which runs at `v2.1` |
 | `signoff/` | sign-off configuration of each level and of the tile with its reset bench, the top's shared settings, locked limits, `signoff/pending` |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `runs/` | table of runs, run records and excerpts of the sign-off reports |
